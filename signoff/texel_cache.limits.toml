@@ -1,0 +1,79 @@
+kind = "block"
+kit = "asap7"
+
+# twice the planned 50,000 placed cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# macro power for the drop analysis
+[power]
+macro_mw = { fakeram_256x64 = 4.0, fakeram7_64x256 = 6.0, fakeregfile_128x64 = 3.0 }
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# port budgets
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+# four texels per clock on a sustained hit stream
+[[goal]]
+figure = "bench_hit_texels_per_kcycle"
+min = 4000
+
+[[goal]]
+figure = "bench_max_hit_latency_cycles"
+max = 14
+
+# last compressed sector to last bank write: seven cycles plus one per beat
+[[goal]]
+figure = "decode_latency_over_beats"
+value = "bench_max_decode_latency_cycles - bench_decode_beats"
+max = 7
