@@ -1,0 +1,209 @@
+Boomslang-TXC interface
+=======================
+
+This is what ``texel_cache`` shows at its ports and registers. It is complete
+enough to verify the block from, and states the outcome, or that the order is
+free, wherever two requests can meet on one address or resource. Formats and
+internal structure are in the specification (*Boomslang-TXC texel cache*).
+
+Conventions
+-----------
+
+All ports except the ring ports are in ``clk``. Edges are rising edges of the
+port's clock. A transfer on a valid/ready port happens at an edge that samples
+both valid and ready high. An event "at edge E" is a register loaded at E; its
+output is seen from just after E until just after the next edge. Outputs are
+registered.
+
+Ports
+-----
+
+============== ===== ===== =====================================================
+Port           Dir.  Bits  Meaning
+============== ===== ===== =====================================================
+clk            in    1     core clock, 909 ps
+rst_n          in    1     core reset, active low, asynchronous to all
+ring_clk       in    1     ring clock, 5 ns, asynchronous to ``clk``
+ring_rst_n     in    1     ring reset, active low
+scan_en        in    1     scan shift enable, 0 in functional mode
+scan_in        in    16    scan chain inputs
+scan_out       out   16    scan chain outputs
+req_valid      in    1     footprint request valid
+req_ready      out   1     request accepted at this edge if valid
+req_surface    in    4     surface index
+req_u          in    14    x of the footprint's top-left texel
+req_v          in    14    y of the footprint's top-left texel
+req_tag        in    16    returned unchanged with the response
+rsp_valid      out   1     response valid
+rsp_ready      in    1     response taken at this edge if valid
+rsp_texel      out   128   texel k in bits 32k + 31 to 32k
+rsp_tag        out   16    the request's tag
+l2_req_valid   out   1     one sector request
+l2_req_addr    out   35    sector address, byte address bits 39:5
+l2_req_credit  in    1     one request credit returned
+l2_rsp_valid   in    1     one sector returned
+l2_rsp_data    in    256   the sector, byte 0 in bits 7:0
+ring_in_valid  in    1     ring word valid (``ring_clk``)
+ring_in_data   in    16    ring word (``ring_clk``)
+ring_out_valid out   1     forwarded ring word valid (``ring_clk``)
+ring_out_data  out   16    forwarded ring word (``ring_clk``)
+============== ===== ===== =====================================================
+
+Requests and responses
+----------------------
+
+A request names a 2x2 footprint by its top-left texel (``req_u``, ``req_v``) on
+surface ``req_surface``. The texels are clamped to the surface, x0 = min(u,
+W-1), x1 = min(u+1, W-1), y0 = min(v, H-1), y1 = min(v+1, H-1), and texel k of
+``rsp_texel`` is (x0,y0), (x1,y0), (x0,y1), (x1,y1) for k = 0 to 3. A texel is
+RGBA8 with R in bits 7:0 and A in bits 31:24.
+
+Every accepted request gets exactly one response, in acceptance order.
+``rsp_valid``, ``rsp_texel`` and ``rsp_tag`` stay stable while ``rsp_valid`` is
+high and ``rsp_ready`` is low. ``req_ready`` does not depend on ``req_valid``.
+It is low while the FIFO could overflow, while the tag stage waits for a free
+way, while a ring packet waits to be applied, and in reset.
+
+With ``rsp_ready`` high and every tile resident, one footprint is accepted and
+answered every cycle. A hit accepted at edge 0 with nothing older outstanding
+and ``rsp_ready`` high has ``rsp_valid`` loaded at edge 10.
+
+The texel value of tile (tx, ty) at (x, y) inside it comes from memory at the
+tile address BASE + ty x PITCH + tx, as the specification's fill formats say.
+The cache does not snoop memory: a tile once filled keeps its data until an
+invalidate or until its line is reused, so the memory image must not change
+between invalidates.
+
+L2 port
+-------
+
+``l2_req_valid`` high at an edge is one request for the sector at
+``l2_req_addr``. The cache leaves reset holding 8 credits, spends one per
+request, and regains one at each edge that samples ``l2_req_credit`` high. It
+never has more requests outstanding than credits allow. The L2 answers each
+request with one ``l2_rsp_valid`` beat, in request order, at any edge after the
+one that sampled the request, and may return its credit at any edge after that
+request too, independently of the data. There is no back-pressure on
+responses.
+
+For each missed tile, the metadata sector (if its metadata is not cached) is
+requested before any sector of the tile. A cleared tile needs no sector, a raw
+tile requests sectors 0 to 7, and a compressed tile of n sectors requests
+sectors 0 to n - 1. The last sector of a compressed tile is requested only
+after every earlier fill has written its last beat.
+
+Ring and registers
+------------------
+
+Registers are written by ring packets of three words (format and register map
+in the specification). Each word is sampled at a ``ring_clk`` edge with
+``ring_in_valid`` high, the three words on consecutive edges. The controller
+sends the next packet only after the previous one has come back, so a copy
+holds at most one. A write or invalidate packet is forwarded, unchanged and on
+three consecutive edges, once this copy has applied it. A packet with another
+operation is forwarded without effect.
+
+A packet is applied only when no request is in the cache and no fill is
+pending. From a few ``clk`` edges after the packet arrives until it is applied
+``req_ready`` is low. A request accepted before ``req_ready`` falls sees the
+old state, and every later request the new state. An invalidate makes every
+cached tile and metadata sector invalid, so later requests fetch from memory
+again.
+
+Unwritten surfaces read as all-zero descriptors: a 1x1 surface at tile
+address 0, pitch 0, metadata base 0 and clear color 0. Their requests are
+served like any other.
+
+Resets
+------
+
+================================ ==============================================
+Event                            Outcome
+================================ ==============================================
+``rst_n`` low                    from the third ``clk`` edge that samples it
+                                 low the core is in reset: ``req_ready``,
+                                 ``rsp_valid`` and ``l2_req_valid`` low, every
+                                 request and fill dropped without a response,
+                                 every tile and metadata sector invalid, 8 L2
+                                 credits. Descriptors and ring are unaffected.
+``rst_n`` rises before edge 1    ``req_ready`` is high from edge 3; the first
+                                 request can be accepted at edge 4
+``ring_rst_n`` low               from the third ``ring_clk`` edge that samples
+                                 it low the ring node is in reset and drops its
+                                 packet; from the third ``clk`` edge that
+                                 samples it low every descriptor is zero, and
+                                 stays so until written again. Core traffic
+                                 continues: each request accepted still gets
+                                 exactly one response, in order, with
+                                 unspecified texels if it was in flight when
+                                 the descriptors changed.
+``ring_rst_n`` rises before      ring words sampled at ring edges 1 to 2 are
+ring edge 1                      ignored; a packet may start at ring edge 4
+================================ ==============================================
+
+``rst_n`` must be held low for at least four ``clk`` edges and ``ring_rst_n``
+for at least four ``ring_clk`` edges. The L2 far end is reset by ``rst_n`` as
+well: it drops every outstanding request and returns no credit or data for
+them. A request accepted in the two ``clk`` edges after ``rst_n`` falls may or
+may not be answered.
+
+Where requests meet
+-------------------
+
+============================================ =================================
+Case                                         Outcome
+============================================ =================================
+Same tile in consecutive footprints          one fill; the later footprints
+                                             are hits on the pending line and
+                                             wait in order
+Hits behind a miss                           wait in order behind it, even to
+                                             resident lines
+Footprint across two or four tiles           every tile looked up; each miss
+                                             filled in allocation order
+Fill write beat and a read on one bank       the write goes first; the read
+                                             waits one cycle per beat
+Every way of a set referenced or pending     ``req_ready`` falls until a
+                                             reference is released
+128 footprints waiting                       ``req_ready`` low until the FIFO
+                                             drains
+``rsp_ready`` low                            responses wait, in order; nothing
+                                             is lost or repeated
+L2 credits exhausted                         requests wait for a credit
+Ring write or invalidate during traffic      applied between requests, as in
+                                             "Ring and registers"
+Coordinates beyond the surface               clamped to the last row or column
+Reserved metadata code (9 to 15)             tile filled as raw
+Malformed compressed tile                    filled normally, texels
+                                             unspecified
+Two surfaces over the same tiles             share the cached tiles
+============================================ =================================
+
+Performance and figures
+-----------------------
+
+The specification's limits are 14 cycles from request to response on a hit,
+and seven cycles plus one per decode beat from the last compressed sector to
+the last bank write. The design's own figures are 10 and five plus one per
+beat.
+
+The last bank write is inside the block. When the footprint waiting for a tile
+is at the head of the FIFO, nothing else waits on the banks and ``rsp_ready``
+is high, its response register loads exactly three edges after the last bank
+write of that tile. The testbench measures the decode latency as (edge at which
+``rsp_valid`` is loaded) - 3 - (edge that sampled the tile's last sector).
+
+============================== ==============================================
+Line printed by the testbench  Meaning
+============================== ==============================================
+FIGURE hit_texels_per_kcycle N workload run, all-hit phase with ``rsp_ready``
+                               high: 4000 x responses / cycles, from the
+                               first to the last response of the phase
+                               inclusive
+FIGURE hit_latency_cycles N    highest count, over hits accepted with nothing
+                               older outstanding and ``rsp_ready`` high, of
+                               edges from acceptance to ``rsp_valid``
+FIGURE decode_latency_cycles N highest count, over compressed fills, of edges
+                               from the last sector's arrival to the last bank
+                               write
+FIGURE decode_beats N          64 / DECODE_TEXELS
+============================== ==============================================

@@ -1,0 +1,392 @@
+Boomslang-TXC texel cache
+=========================
+
+``texel_cache`` is the texel L1 cache of one shader core. It accepts one
+bilinear footprint per clock from the address unit, returns the four RGBA8
+texels of each footprint in request order, and fills missing 8x8-texel tiles
+from L2, decompressing them on the way in. It is one flat ASAP7 hard macro,
+arrayed 96 times on the GPU.
+
+Clocks, resets and modes
+------------------------
+
+The core clock follows from 422 Gtexel/s over 96 copies at four texels per
+clock: 422e9 / (96 x 4) = 1.099 GHz, so ``clk`` runs at 1.1 GHz (909 ps).
+
+========== ============================= =================================
+Clock      Period                        Registers
+========== ============================= =================================
+clk        909 ps                        everything except the ring node
+ring_clk   5 ns, asynchronous to ``clk`` ``ring_node``
+========== ============================= =================================
+
+Each domain has an active-low reset port. ``rst_n`` passes a two-flop
+synchronizer in ``clk`` and then acts as a synchronous reset of the cache
+pipeline, the tags, the queues, the staging slots and the L2 port.
+``ring_rst_n`` passes a two-flop synchronizer in ``ring_clk`` for the ring
+node, and a second two-flop synchronizer in ``clk`` for ``config_registers``.
+No ASAP7 scan flop has an asynchronous reset, which is why every reset is
+synchronous behind its synchronizer.
+
+A core reset alone keeps the descriptor table and never stalls the ring,
+because ``config_registers`` is reset only by the ring reset and applies and
+acknowledges ring packets while the core is in reset. A ring reset alone clears
+the descriptor table and drops the packet held in the ring node. Requests in
+flight across a ring reset still get exactly one response each, in order, with
+unspecified texels.
+
+========= ======================================= ===================
+Mode      Clocks                                  ``scan_en``
+========= ======================================= ===================
+func      ``clk`` 909 ps, ``ring_clk`` 5 ns       0
+shift     both 10 ns from the tester              1
+========= ======================================= ===================
+
+Every register is a scan flop. Clock gates are ASAP7 ICG cells behind the
+``clock_gate`` wrapper, with the test enable tied to ``scan_en``. There are 16
+chains: chains 0 to 14 hold the ``clk`` registers and chain 15 the
+``ring_clk`` registers, so no chain crosses between clock trees. Each chain
+leaves through a lockup latch that is transparent while the clock is low, which
+gives the first register of the copy above half a shift period of hold margin.
+
+Ports
+-----
+
+The port list, the handshakes and what is seen at each port are given in
+the interface specification (*Boomslang-TXC interface*). All names are fixed
+because the integration uses them.
+
+Units
+-----
+
+Every unit is one module in one file. Macros, clock gates and synchronizers
+stand behind wrappers (``bank_ram``, ``metadata_ram``, ``fifo_ram``,
+``clock_gate``, ``synchronizer``).
+
+====================== ===================================================
+Unit                   Function
+====================== ===================================================
+address_generator      request register, descriptor read, clamp, tile
+                       coordinates, pitch multiply, up to four tile
+                       addresses
+tag_array              16 sets of 4 ways in flops, four lookup ports,
+                       forwarding, pseudo-LRU, line state and reference
+                       counts, miss issue
+hit_fifo               control of the 128x64 two-port FIFO macro, no bypass
+bank_reader            head check, bank addresses, reference release when
+                       the banks capture the read
+texel_banks            eight bank wrappers, fill write registers, write
+                       priority over reads
+response_crossbar      texel selection, response register, skid buffer
+fill_sequencer         miss queue in allocation order, metadata lookup,
+                       sector requests, slot reservation, L2 credits
+metadata_cache         16 sets of 4 ways of tags in flops over the 64x256
+                       macro
+sector_staging         seven 256-bit sector slots in flops
+tile_decoder           header decode, residual extraction, delta and plane
+                       reconstruction, raw copy, clear fill, write beats
+config_registers       descriptor table, invalidate, drain control, ``clk``
+                       side of the ring handshake
+ring_node              ``ring_clk`` side: packet receive, hold, forward
+====================== ===================================================
+
+Surfaces and the ring
+---------------------
+
+Sixteen surface descriptors live in ``config_registers``. Every field resets
+to zero on a ring reset, so an unwritten surface is a 1x1 surface at tile
+address 0 with pitch 0, metadata base 0 and clear color 0, and its requests are
+served like any other.
+
+======== ====== ============ ==============================================
+Register Number Bits         Meaning
+======== ====== ============ ==============================================
+BASE     0      31:0         tile address of tile (0,0), byte address / 256
+SIZE     1      13:0         width - 1, in texels
+SIZE     1      29:16        height - 1, in texels
+PITCH    2      11:0         pitch in tiles
+META     3      31:0         metadata base, byte address / 256
+CLEAR    4      31:0         clear color, RGBA8
+======== ====== ============ ==============================================
+
+Unused bits read as zero and are ignored on write. Register numbers 5 to 7 are
+ignored.
+
+A ring packet is three 16-bit words on consecutive ``ring_clk`` edges with
+``ring_in_valid`` high:
+
+====== ======== ===============================================
+Word   Bits     Field
+====== ======== ===============================================
+0      15:12    operation: 1 write, 2 invalidate, others no-op
+0      11:8     surface
+0      2:0      register number
+1      15:0     data 15:0
+2      15:0     data 31:16
+====== ======== ===============================================
+
+The ring node receives a packet, hands it to ``config_registers`` over a
+four-phase request and acknowledge handshake through synchronizers, holding it
+stable while the request is raised, and forwards the three words unchanged on
+``ring_out_valid`` and ``ring_out_data`` once the handshake has completed. A
+no-op packet is forwarded without the handshake. The controller keeps one
+packet on the ring at a time, so a node never holds more than one; words that
+arrive while a packet is held are ignored.
+
+``config_registers`` applies a packet only while the cache is idle: no request
+between the request register and the response register, the FIFO empty and no
+fill pending. From the moment a packet is seen it holds ``req_ready`` low, waits
+for idle, applies the packet and acknowledges. Every request therefore sees
+either the old or the new state. While the core is in reset the cache counts as
+idle. An invalidate makes every tag line and every metadata entry invalid.
+
+Address generation
+------------------
+
+For a footprint at (u, v) on a surface of width W and height H the four texel
+coordinates are clamped: x0 = min(u, W-1), x1 = min(u+1, W-1), y0 = min(v,
+H-1), y1 = min(v+1, H-1). Texel k of the response is (x0,y0), (x1,y0), (x0,y1),
+(x1,y1) for k = 0 to 3. A texel (x, y) lies in tile (tx, ty) = (x >> 3, y >>
+3) at (x[2:0], y[2:0]) inside it. The tile index is ty x PITCH + tx (22 bits,
+modulo 2^22) and the tile address is BASE + tile index (32 bits, modulo 2^32).
+A footprint touches one, two or four distinct tiles. Clamping can make two
+texels equal; they are then read from the same bank word.
+
+The line set of a tile is {ty[1:0], tx[1:0]}, so the distinct tiles of one
+footprint fall into different sets. The tag is the full 32-bit tile address.
+Surfaces that share tile addresses share lines; such surfaces must also share
+their metadata.
+
+Tag array and references
+------------------------
+
+Each of the 64 lines is invalid, pending or valid, and holds a tag, an 8-bit
+reference count and its set's pseudo-LRU bits. A way can be allocated when it
+is invalid, or valid with a zero count, never while pending; among those the
+pseudo-LRU choice wins. A footprint whose set has no such way stalls the
+pipeline until a reference is released. An allocation sets the line pending
+with a count of one and issues the miss to the fill sequencer; a hit adds one
+to the count. The line becomes valid when its last bank write is captured.
+
+Every footprint between tag compare and tag write forwards its allocations and
+evictions to the compares behind it, whatever the depth of that span after
+timing repair, so no tile is ever resident in two ways.
+
+A footprint holds one reference on each distinct line it uses from allocation
+or hit until the banks capture its read. The release comes only then, because
+fill writes take the banks ahead of reads and a line released earlier could be
+refilled under a waiting read.
+
+Hit path
+--------
+
+========= =============================================
+Edge      Stage
+========= =============================================
+0         request register (the accepting edge)
+1         descriptor read, clamp, tile coordinates
+2, 3      pitch multiply, tile addresses
+4         tag compare
+5         resolve, allocate, references
+6         FIFO write
+7         FIFO read
+8         head check, bank addresses
+9         bank read
+10        crossbar, response register (``rsp_valid``)
+========= =============================================
+
+A hit is answered ten edges after it is accepted, against the specification's
+limit of 14, which leaves four stages for timing repair. Hits sustain one
+footprint per clock, because the FIFO is written and read every cycle and a
+footprint reads exactly four banks, or fewer where clamping repeats a texel.
+The FIFO has no bypass, because a bypass taken while the last entry is still
+leaving the read port reorders or loses a footprint.
+
+A FIFO entry is 64 bits: for each texel, its line (6 bits) and its position in
+the tile (y[2:0], x[2:0]), and the 16-bit request tag. The head waits until
+all its lines are valid and no fill write beat holds the banks. A line made
+valid at edge W is read at edge W + 2 and its texels reach the response
+register at edge W + 3.
+
+The FIFO holds at most 128 footprints. ``req_ready`` falls early enough that
+every footprint accepted finds room, and a footprint waiting on a miss holds
+back every footprint behind it.
+
+Bank swizzle
+------------
+
+Inside a tile, texel (x, y) lies in bank {y[0], x[0], x[1] ^ y[1]}, in bank
+row line x 4 + y[2:1], in the 32-bit half selected by x[2] (low half for 0).
+Tile widths are even, so any 2x2 footprint, inside one tile or across tiles,
+reads four different banks. One texel row (8 texels) writes four banks, and
+two rows 2p and 2p + 1 (16 texels) write all eight banks in row line x 4 + p.
+Fill writes have priority over reads, so a hit stream loses one cycle for each
+write beat.
+
+Fill and decompression
+----------------------
+
+Misses are filled strictly in allocation order, so the FIFO head never waits
+on a later fill, and fills write the banks in that order.
+
+Metadata
+~~~~~~~~
+
+Each tile has a 4-bit code. The metadata of tile index t is in the 32-byte
+sector at sector address META x 8 + t[21:6] (35 bits), nibble t[5:0] (bits
+4n + 3 to 4n of the 256-bit sector).
+
+====== =====================================================
+Code   Tile
+====== =====================================================
+0      cleared: every texel is the surface's clear color
+1 to 7 compressed into that many sectors
+8      raw: eight sectors, one texel row each
+9-15   reserved: filled as raw
+====== =====================================================
+
+``metadata_cache`` keeps 64 metadata sectors in 16 sets of 4 ways, indexed by
+sector address bits 3:0, with tags in flops and data in the 64x256 macro. A
+metadata miss fetches the sector before any sector of the tile.
+
+L2 port
+~~~~~~~
+
+``l2_req_addr`` is a 32-byte sector address (byte address bits 39:5). Sector s
+of the tile with tile address T is at {T, s[2:0]}. The L2 returns one 256-bit
+beat per request, in request order. The cache leaves reset holding 8 credits
+(``L2_CREDITS``), spends one per request and regains one per
+``l2_req_credit`` pulse. A request is issued only when its landing place is
+reserved: the metadata line buffer, or a staging slot. The response channel
+therefore needs no flow control.
+
+The far end of the L2 port is reset by the same ``rst_n``, so both ends drop
+outstanding requests together, and nothing arrives before the cache's first
+request after reset.
+
+Raw, cleared and compressed tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cleared tile is written as four beats of the clear color without any L2
+traffic beyond the metadata. A raw tile streams its eight sectors through the
+seven staging slots, and each sector is written to four banks as it lands. A
+compressed tile waits until all its sectors have landed and then decodes in
+64 / ``DECODE_TEXELS`` beats.
+
+A compressed tile's last sector is requested only after every earlier fill has
+issued its last bank write, so the decoder is free when the last sector lands.
+The specification's limit from the last compressed sector to the last bank
+write is seven cycles plus one per beat; the plan is five plus one per beat.
+
+Compressed tile format
+~~~~~~~~~~~~~~~~~~~~~~
+
+The n sectors of a compressed tile are concatenated into one bit stream, sector
+s at bits 256s + 255 to 256s. The stream begins with a 128-bit header of four
+32-bit channel words, channel c at bits 32c + 31 to 32c, in the order R, G, B,
+A, which is also the byte order of an RGBA8 texel (R in bits 7:0).
+
+====== =============================================================
+Bits   Field of a channel word
+====== =============================================================
+7:0    a, the base value
+15:8   b, the x gradient
+23:16  c, the y gradient
+26:24  residual width w, 0 to 7 bits
+27     mode: 0 delta, 1 plane
+31:28  ignored
+====== =============================================================
+
+The residuals of channel c form one block that starts at bit 128 + 64 x (sum
+of the widths of the channels before c). Inside the block the residual of texel
+i = 8y + x starts at bit i x w, least significant bit first, as a w-bit two's
+complement number (zero when w is zero). Each channel is rebuilt modulo 256:
+
+- delta: a + r
+- plane: a + b x + c y + r, with x and y the texel's position in the tile
+
+A tile whose header and residuals need more bits than its n sectors hold is
+malformed. It is filled and used like any other, but its texels are
+unspecified.
+
+Internal interfaces
+-------------------
+
+Signals between the groups of units, all in ``clk`` and registered at their
+source unless marked. Arrays are packed, index 0 first.
+
+==================== ====== ===================================================
+Signal               Dir.   Meaning
+==================== ====== ===================================================
+miss_valid[3:0]      tag    miss issue, one bit per tile slot, slot order is
+                     to     allocation order within the footprint
+                     fill
+miss_line[3:0][5:0]         allocated line, set x 4 + way
+miss_tile_addr               tile address, [3:0][31:0]
+miss_tile_index              tile index, [3:0][21:0]
+miss_surface[3:0]            surface of the footprint
+miss_ready           fill   the miss queue can take four misses this cycle
+                     to tag
+fill_write_valid     fill   one write beat
+                     to
+                     banks
+fill_write_line[5:0]        line written
+fill_write_pair[1:0]        row pair p: rows 2p and 2p + 1
+fill_write_rows[1:0]        bit 0 writes row 2p, bit 1 writes row 2p + 1
+fill_write_texels           [15:0][31:0], texel j at row 2p + j[3], x = j[2:0]
+fill_done_valid      fill   with the tile's last write beat
+                     to tag
+fill_done_line[5:0]         line completed; it becomes valid at the edge at
+                            which the macros capture that beat
+fill_idle            fill   no fill pending, miss queue empty
+hit_idle             hit    no request from request register to response
+                            register, FIFO empty
+cfg_drain            cfg    hold ``req_ready`` low (combinational from cfg)
+cfg_invalidate       cfg    one-cycle pulse: every line and metadata entry
+                            invalid
+cfg_base                    [15:0][31:0] BASE of each surface
+cfg_width_m1                [15:0][13:0]
+cfg_height_m1               [15:0][13:0]
+cfg_pitch                   [15:0][11:0]
+cfg_meta                    [15:0][31:0]
+cfg_clear                   [15:0][31:0]
+==================== ====== ===================================================
+
+``texel_banks`` registers each fill write beat at the edge that samples
+``fill_write_valid`` and writes it into the macros at the next edge. A read
+cannot use the banks at an edge at which a write is captured.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box 1.6 high by 1 wide with a notch a third of
+the width by a quarter of the height at the northwest corner, where the address
+unit sits. The first estimate, with about 7,800 um2 of standard cells and
+7,455 um2 of macros at 53% utilization over the L, is a box of 140 x 224 um
+with a 47 x 56 um notch; the figures are derived again from the first
+synthesis (see the layout settings).
+
+- Banks: two columns of four ``fakeram_256x64`` (16.72 x 42.0 um) from the
+  south edge with 2 um gaps, in the full-height part east of the notch. Column
+  A stands just east of the notch's east face, mirrored so its pins face east.
+  Column B stands about 25 um further east, pins facing west. The channel
+  between them holds the bank reader, the write registers, the read capture
+  and the response crossbar.
+- West part, under the notch: request registers along the notch faces, address
+  generator, descriptor table, tag array, the FIFO macro beside column A, and
+  the response registers along the west edge. The crossbar output crosses
+  column A on M6, the only east-west layer above a bank's M1 to M4
+  obstruction.
+- East part: L2 interface, sector staging, decoder and fill sequencer, with the
+  staging flops spread through the decoder. The decoder's write data crosses
+  column B on M6.
+- Metadata macro: in the northeast corner above column B, pins facing south.
+- Ring and scan pins: a narrow column in the east two thirds, input registers
+  at the south edge, output registers and lockup latches at the north edge,
+  ``*_in`` and ``*_out`` of each signal at the same x.
+
+Macros keep 2 um halos, and every row beside a macro is at least 14 um long or
+blocked, because shorter rows get no well taps. The clock enters at the notch's
+east face near the inner corner. The SRAM clock pins are sinks of the register
+tree, each with its own driver. The power grid uses the M1 and M2 rails and
+straps up to M7, with the block's supply pins on M7 straps.
