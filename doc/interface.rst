@@ -144,7 +144,7 @@ ring edge 1                      ignored; a packet may start at ring edge 4
 ``rst_n`` must be held low for at least four ``clk`` edges and ``ring_rst_n``
 for at least four ``ring_clk`` edges. The L2 far end is reset by ``rst_n`` as
 well: it drops every outstanding request and returns no credit or data for
-them. A request accepted in the two ``clk`` edges after ``rst_n`` falls may or
+them, and it must leave reset no later than the cache's first accepting edge. A request accepted in the two ``clk`` edges after ``rst_n`` falls may or
 may not be answered.
 
 Where requests meet

@@ -170,7 +170,22 @@ to the count. The line becomes valid when its last bank write is captured.
 
 Every footprint between tag compare and tag write forwards its allocations and
 evictions to the compares behind it, whatever the depth of that span after
-timing repair, so no tile is ever resident in two ways.
+timing repair, so no tile is ever resident in two ways. A footprint compares
+against the registered tags and against the tiles of the footprints still
+between compare and tag write: at resolve a tile that one of them allocated
+takes that footprint's way, and a compare hit on a way allocated since then
+becomes a miss. A footprint writes its tags and takes its references only at
+the edge at which it leaves the resolve stage, all its tiles at once, and a
+stalled footprint writes nothing. The victim is the pseudo-LRU way (a 3-bit
+tree per set, updated at resolve for hits and allocations) when it can be
+allocated, and otherwise the way the tree reaches among those that can. A hit
+on a pending line takes its reference at once and waits at the head.
+
+The tag stage also stalls when the miss queue cannot take the footprint's
+misses. ``miss_ready`` high in cycle t means that the misses shown on
+``miss_valid`` in cycles t and t + 1 together fit, up to four, so the tag stage
+allocates only when the misses it shows now and the new ones number at most
+four.
 
 A footprint holds one reference on each distinct line it uses from allocation
 or hit until the banks capture its read. The release comes only then, because
@@ -202,15 +217,21 @@ footprint reads exactly four banks, or fewer where clamping repeats a texel.
 The FIFO has no bypass, because a bypass taken while the last entry is still
 leaving the read port reorders or loses a footprint.
 
-A FIFO entry is 64 bits: for each texel, its line (6 bits) and its position in
-the tile (y[2:0], x[2:0]), and the 16-bit request tag. The head waits until
+A FIFO entry is 64 bits: texel k in bits 12k + 11 to 12k as {line, y[2:0],
+x[2:0]}, and the 16-bit request tag in bits 63:48. The head waits until
 all its lines are valid and no fill write beat holds the banks. A line made
 valid at edge W is read at edge W + 2 and its texels reach the response
 register at edge W + 3.
 
-The FIFO holds at most 128 footprints. ``req_ready`` falls early enough that
-every footprint accepted finds room, and a footprint waiting on a miss holds
-back every footprint behind it.
+The FIFO holds at most 128 footprints. ``req_ready`` is a register, the AND of
+FIFO room, no tag stall and no ``cfg_drain``. The room count runs from
+acceptance to the FIFO read, so all 128 entries are usable, and a request
+accepted at the edge at which a stall begins waits in a one-entry skid
+register. A footprint waiting on a miss holds back every footprint behind it.
+A request can still be accepted at the first edge that samples ``cfg_drain``
+high, and none after it while it stays high. ``hit_idle`` is a register that
+falls at the accepting edge of a request and rises one edge after the last
+response has left.
 
 Bank swizzle
 ------------
@@ -227,7 +248,18 @@ Fill and decompression
 ----------------------
 
 Misses are filled strictly in allocation order, so the FIFO head never waits
-on a later fill, and fills write the banks in that order.
+on a later fill, and fills write the banks in that order. L2 requests are
+issued in allocation order too. A later fill that passed a held-back last
+sector could take every staging slot with a raw tile, and then no fill would
+complete.
+
+The miss queue holds eight misses. Metadata is looked up one fill at a time, in
+queue order, ahead of the sector requests, with at most one metadata request
+outstanding. The metadata line buffer is also the landing place of a fetched
+metadata sector, and a lookup that hits the sector held there skips the macro
+read. Sector s of a compressed tile lands in staging slot s, and a raw tile's
+sectors take the slots in turn. A raw sector frees its slot with its own bank
+write, and a compressed tile frees slots 0 to n - 1 with its last beat.
 
 Metadata
 ~~~~~~~~
@@ -262,7 +294,11 @@ therefore needs no flow control.
 
 The far end of the L2 port is reset by the same ``rst_n``, so both ends drop
 outstanding requests together, and nothing arrives before the cache's first
-request after reset.
+request after reset. Both ends must be in reset together at some edge, which
+the minimum ``rst_n`` width of four edges gives, and the far end must leave
+reset no later than the cache's first accepting edge. A far end that left
+reset after the cache could drop the first request, and that fill would never
+complete.
 
 Raw, cleared and compressed tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,6 +344,14 @@ complement number (zero when w is zero). Each channel is rebuilt modulo 256:
 A tile whose header and residuals need more bits than its n sectors hold is
 malformed. It is filled and used like any other, but its texels are
 unspecified.
+
+The decoder runs four stages from the edge at which the last sector lands:
+header decode and the offsets of each beat, a coarse shift of the residual
+window, a fine shift with width split and sign extension (or the raw row or
+clear color), and the three-input add into the write beat. ``texel_banks``
+samples the first beat five edges after the last sector lands, so the last
+bank write comes five edges plus one per beat after it: 9 edges with 16 texels
+a beat and 13 with 8. A raw row is written seven edges after its sector lands.
 
 Internal interfaces
 -------------------
