@@ -1,0 +1,284 @@
+module address_generator
+  import texel_cache_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       reset,
+
+  // request port
+  input  logic                                       req_valid,
+  output logic                                       req_ready,
+  input  logic [3:0]                                 req_surface,
+  input  logic [COORD_BITS-1:0]                      req_u,
+  input  logic [COORD_BITS-1:0]                      req_v,
+  input  logic [REQ_TAG_BITS-1:0]                    req_tag,
+
+  // surface descriptors and drain
+  input  logic [SURFACES-1:0][TILE_ADDR_BITS-1:0]    cfg_base,
+  input  logic [SURFACES-1:0][COORD_BITS-1:0]        cfg_width_m1,
+  input  logic [SURFACES-1:0][COORD_BITS-1:0]        cfg_height_m1,
+  input  logic [SURFACES-1:0][11:0]                  cfg_pitch,
+  input  logic                                       cfg_drain,
+
+  // occupancy
+  input  logic                                       tag_stall,
+  input  logic                                       fifo_read_valid,
+  input  logic                                       response_taken,
+  output logic                                       hit_idle,
+
+  // lookup to the tag array
+  output logic                                       lookup_valid,
+  output logic                                       lookup_step_x,
+  output logic                                       lookup_step_y,
+  output logic [3:0][TILE_ADDR_BITS-1:0]             lookup_tile_addr,
+  output logic [3:0][TILE_INDEX_BITS-1:0]            lookup_tile_index,
+  output logic [1:0][1:0]                            lookup_tile_x_low,
+  output logic [1:0][1:0]                            lookup_tile_y_low,
+  output logic [1:0][2:0]                            lookup_texel_x,
+  output logic [1:0][2:0]                            lookup_texel_y,
+  output logic [3:0]                                 lookup_surface,
+  output logic [REQ_TAG_BITS-1:0]                    lookup_tag
+);
+
+  localparam int TILE_BITS = COORD_BITS - 3;
+  localparam int COUNT_BITS = 8;
+
+  logic advance;
+  logic accept;
+
+  // request register and skid
+  logic                      request_valid;
+  logic [3:0]                request_surface;
+  logic [COORD_BITS-1:0]     request_u;
+  logic [COORD_BITS-1:0]     request_v;
+  logic [REQ_TAG_BITS-1:0]   request_tag;
+  logic                      request_free;
+  logic                      skid_valid;
+  logic [3:0]                skid_surface;
+  logic [COORD_BITS-1:0]     skid_u;
+  logic [COORD_BITS-1:0]     skid_v;
+  logic [REQ_TAG_BITS-1:0]   skid_tag;
+
+  // occupancy counters
+  logic [COUNT_BITS-1:0]     reserved;
+  logic [COUNT_BITS-1:0]     reserved_after_read;
+  logic                      room;
+  logic [COUNT_BITS-1:0]     in_flight;
+
+  // descriptor read and clamp
+  logic [TILE_ADDR_BITS-1:0] base;
+  logic [COORD_BITS-1:0]     width_m1;
+  logic [COORD_BITS-1:0]     height_m1;
+  logic [11:0]               pitch;
+  logic [COORD_BITS-1:0]     x0;
+  logic [4:0]                x1;
+  logic [COORD_BITS-1:0]     y0;
+  logic [COORD_BITS-1:0]     y1;
+
+  logic                      clamp_valid;
+  logic [TILE_BITS-1:0]      clamp_tile_x0;
+  logic [1:0]                clamp_tile_x1_low;
+  logic [TILE_BITS-1:0]      clamp_tile_y0;
+  logic [TILE_BITS-1:0]      clamp_tile_y1;
+  logic [1:0][2:0]           clamp_texel_x;
+  logic [1:0][2:0]           clamp_texel_y;
+  logic [TILE_ADDR_BITS-1:0] clamp_base;
+  logic [11:0]               clamp_pitch;
+  logic [3:0]                clamp_surface;
+  logic [REQ_TAG_BITS-1:0]   clamp_tag;
+
+  // pitch multiply
+  logic                      row_valid;
+  logic [TILE_INDEX_BITS-1:0] row_index_top;
+  logic [TILE_INDEX_BITS-1:0] row_index_bottom;
+  logic                      row_step_x;
+  logic                      row_step_y;
+  logic [1:0][1:0]           row_tile_x_low;
+  logic [1:0][1:0]           row_tile_y_low;
+  logic [1:0][2:0]           row_texel_x;
+  logic [1:0][2:0]           row_texel_y;
+  logic [TILE_ADDR_BITS-1:0] row_base;
+  logic [3:0]                row_surface;
+  logic [REQ_TAG_BITS-1:0]   row_tag;
+
+  // tile addresses
+  logic [3:0][TILE_INDEX_BITS-1:0] tile_index;
+  logic [3:0][TILE_ADDR_BITS-1:0]  tile_addr;
+  logic                            wrap_top;
+  logic                            wrap_bottom;
+
+  assign advance = !tag_stall;
+  assign accept = req_valid & req_ready;
+  assign request_free = !request_valid | advance;
+
+  // request register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (request_free) begin
+      request_valid <= skid_valid | accept;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid | accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_free & skid_valid) begin
+      request_surface <= skid_surface;
+      request_u <= skid_u;
+      request_v <= skid_v;
+      request_tag <= skid_tag;
+    end else if (request_free & accept) begin
+      request_surface <= req_surface;
+      request_u <= req_u;
+      request_v <= req_v;
+      request_tag <= req_tag;
+    end
+  end
+
+  // A request accepted at the edge at which the tag stage first stalls finds the request register held, so it waits
+  // in the skid register.
+  always_ff @(posedge clk) begin
+    if (!request_free & accept) begin
+      skid_surface <= req_surface;
+      skid_u <= req_u;
+      skid_v <= req_v;
+      skid_tag <= req_tag;
+    end
+  end
+
+  // fifo reservation
+  // Every footprint counts from its accepting edge until its entry is read from the fifo, so none can find the fifo
+  // full. The late accept only selects between two compares.
+  assign reserved_after_read = reserved - COUNT_BITS'(fifo_read_valid);
+  assign room = accept ? (reserved_after_read < COUNT_BITS'(FIFO_DEPTH - 1))
+                       : (reserved_after_read < COUNT_BITS'(FIFO_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= '0;
+      req_ready <= 1'b0;
+    end else begin
+      reserved <= reserved_after_read + COUNT_BITS'(accept);
+      req_ready <= room & advance & !cfg_drain;
+    end
+  end
+
+  // footprints anywhere up to the response register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight <= '0;
+      hit_idle <= 1'b1;
+    end else begin
+      in_flight <= in_flight + COUNT_BITS'(accept) - COUNT_BITS'(response_taken);
+      hit_idle <= !accept & (in_flight == COUNT_BITS'(response_taken));
+    end
+  end
+
+  // descriptor read and clamp
+  assign base = cfg_base[request_surface];
+  assign width_m1 = cfg_width_m1[request_surface];
+  assign height_m1 = cfg_height_m1[request_surface];
+  assign pitch = cfg_pitch[request_surface];
+
+  // x1 keeps five bits, because the right tile is the left one plus a step and only its set bits are needed
+  assign x0 = (request_u > width_m1) ? width_m1 : request_u;
+  assign x1 = (request_u >= width_m1) ? width_m1[4:0] : request_u[4:0] + 5'd1;
+  assign y0 = (request_v > height_m1) ? height_m1 : request_v;
+  assign y1 = (request_v >= height_m1) ? height_m1 : request_v + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clamp_valid <= 1'b0;
+    end else if (advance) begin
+      clamp_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      clamp_tile_x0 <= x0[COORD_BITS-1:3];
+      clamp_tile_x1_low <= x1[4:3];
+      clamp_tile_y0 <= y0[COORD_BITS-1:3];
+      clamp_tile_y1 <= y1[COORD_BITS-1:3];
+      clamp_texel_x <= {x1[2:0], x0[2:0]};
+      clamp_texel_y <= {y1[2:0], y0[2:0]};
+      clamp_base <= base;
+      clamp_pitch <= pitch;
+      clamp_surface <= request_surface;
+      clamp_tag <= request_tag;
+    end
+  end
+
+  // pitch multiply
+  // Both rows start from the left tile, and the right tile is one more in the next stage.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_valid <= 1'b0;
+    end else if (advance) begin
+      row_valid <= clamp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      row_index_top <= TILE_INDEX_BITS'(clamp_tile_y0) * TILE_INDEX_BITS'(clamp_pitch)
+                       + TILE_INDEX_BITS'(clamp_tile_x0);
+      row_index_bottom <= TILE_INDEX_BITS'(clamp_tile_y1) * TILE_INDEX_BITS'(clamp_pitch)
+                          + TILE_INDEX_BITS'(clamp_tile_x0);
+      row_step_x <= clamp_tile_x1_low[0] ^ clamp_tile_x0[0];
+      row_step_y <= clamp_tile_y1[0] ^ clamp_tile_y0[0];
+      row_tile_x_low <= {clamp_tile_x1_low, clamp_tile_x0[1:0]};
+      row_tile_y_low <= {clamp_tile_y1[1:0], clamp_tile_y0[1:0]};
+      row_texel_x <= clamp_texel_x;
+      row_texel_y <= clamp_texel_y;
+      row_base <= clamp_base;
+      row_surface <= clamp_surface;
+      row_tag <= clamp_tag;
+    end
+  end
+
+  // tile addresses
+  // The step to the right tile rides in the carry of the base add. Where the step wraps the 22-bit index to zero, the
+  // address is the base itself.
+  assign wrap_top = row_step_x & (&row_index_top);
+  assign wrap_bottom = row_step_x & (&row_index_bottom);
+
+  assign tile_index[0] = row_index_top;
+  assign tile_index[1] = row_index_top + TILE_INDEX_BITS'(row_step_x);
+  assign tile_index[2] = row_index_bottom;
+  assign tile_index[3] = row_index_bottom + TILE_INDEX_BITS'(row_step_x);
+
+  assign tile_addr[0] = row_base + TILE_ADDR_BITS'(row_index_top);
+  assign tile_addr[1] = wrap_top ? row_base
+                                 : row_base + TILE_ADDR_BITS'(row_index_top) + TILE_ADDR_BITS'(row_step_x);
+  assign tile_addr[2] = row_base + TILE_ADDR_BITS'(row_index_bottom);
+  assign tile_addr[3] = wrap_bottom ? row_base
+                                    : row_base + TILE_ADDR_BITS'(row_index_bottom) + TILE_ADDR_BITS'(row_step_x);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else if (advance) begin
+      lookup_valid <= row_valid;
+    end
+  end
+
+  // slot j is the tile of (x[j[0]], y[j[1]]), and a step flag clear means that its slots repeat the earlier ones
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      lookup_step_x <= row_step_x;
+      lookup_step_y <= row_step_y;
+      lookup_tile_index <= tile_index;
+      lookup_tile_addr <= tile_addr;
+      lookup_tile_x_low <= row_tile_x_low;
+      lookup_tile_y_low <= row_tile_y_low;
+      lookup_texel_x <= row_texel_x;
+      lookup_texel_y <= row_texel_y;
+      lookup_surface <= row_surface;
+      lookup_tag <= row_tag;
+    end
+  end
+
+endmodule

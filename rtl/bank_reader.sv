@@ -1,0 +1,158 @@
+module bank_reader
+  import texel_cache_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset,
+
+  // fifo read side
+  input  logic                              fifo_read_valid,
+  input  logic [3:0][LINE_BITS-1:0]         fifo_read_line,
+  input  logic [1:0][2:0]                   fifo_read_texel_x,
+  input  logic [1:0][2:0]                   fifo_read_texel_y,
+  input  logic [REQ_TAG_BITS-1:0]           fifo_read_tag,
+  output logic                              fifo_read_ready,
+
+  // line state and fill writes
+  input  logic [LINES-1:0]                  line_valid,
+  input  logic                              fill_write_valid,
+
+  // response side
+  input  logic                              rsp_valid,
+  input  logic                              rsp_ready,
+
+  // bank read request
+  output logic                              read_valid,
+  output logic [BANKS-1:0]                  read_enable,
+  output logic [BANKS-1:0][7:0]             read_row,
+  output logic [1:0][2:0]                   read_texel_x,
+  output logic [1:0][1:0]                   read_texel_y,
+  output logic [REQ_TAG_BITS-1:0]           read_tag,
+
+  // reference release
+  output logic [3:0]                        release_valid,
+  output logic [3:0][LINE_BITS-1:0]         release_line
+);
+
+  // Every entry read from the fifo is also written into one of two waiting slots, so a head that cannot issue needs
+  // no second read. The fifo is read only while a slot is sure to be free, which keeps its read port on registers.
+  logic [1:0][3:0][LINE_BITS-1:0]   slot_line;
+  logic [1:0][1:0][2:0]             slot_texel_x;
+  logic [1:0][1:0][2:0]             slot_texel_y;
+  logic [1:0][REQ_TAG_BITS-1:0]     slot_tag;
+  logic [1:0]                       waiting;
+  logic                             head_pointer;
+  logic                             tail_pointer;
+
+  // head
+  logic                             head_present;
+  logic [3:0][LINE_BITS-1:0]        head_line;
+  logic [1:0][2:0]                  head_texel_x;
+  logic [1:0][2:0]                  head_texel_y;
+  logic [REQ_TAG_BITS-1:0]          head_tag;
+  logic                             lines_ready;
+  logic                             room;
+  logic                             issue;
+  logic [3:1]                       distinct;
+
+  // bank addresses
+  logic [3:0][2:0]                  texel_bank;
+  logic [BANKS-1:0]                 bank_used;
+  logic [BANKS-1:0][7:0]            bank_row;
+
+  // reads issued and not yet taken at the response port
+  logic [1:0]                       outstanding;
+  logic                             response_pop;
+
+  assign fifo_read_ready = (waiting == 2'd0) | ((waiting == 2'd1) & !fifo_read_valid);
+  assign tail_pointer = head_pointer ^ (waiting == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (fifo_read_valid) begin
+      slot_line[tail_pointer] <= fifo_read_line;
+      slot_texel_x[tail_pointer] <= fifo_read_texel_x;
+      slot_texel_y[tail_pointer] <= fifo_read_texel_y;
+      slot_tag[tail_pointer] <= fifo_read_tag;
+    end
+  end
+
+  // head check
+  assign head_present = (waiting != 2'd0) | fifo_read_valid;
+  assign head_line = (waiting != 2'd0) ? slot_line[head_pointer] : fifo_read_line;
+  assign head_texel_x = (waiting != 2'd0) ? slot_texel_x[head_pointer] : fifo_read_texel_x;
+  assign head_texel_y = (waiting != 2'd0) ? slot_texel_y[head_pointer] : fifo_read_texel_y;
+  assign head_tag = (waiting != 2'd0) ? slot_tag[head_pointer] : fifo_read_tag;
+
+  assign lines_ready = line_valid[head_line[0]] & line_valid[head_line[1]]
+                       & line_valid[head_line[2]] & line_valid[head_line[3]];
+
+  // The response side holds three footprints, the response register and two skid entries. A read may issue while
+  // fewer than three are outstanding, or three with one leaving the response register at this edge.
+  assign response_pop = rsp_valid & rsp_ready;
+  assign room = (outstanding != 2'd3) | response_pop;
+
+  // A fill beat sampled at this edge takes the banks at the next one, which is when this read would be captured.
+  assign issue = head_present & lines_ready & !fill_write_valid & room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting <= 2'd0;
+      head_pointer <= 1'b0;
+      outstanding <= 2'd0;
+    end else begin
+      waiting <= waiting + 2'(fifo_read_valid) - 2'(issue);
+      head_pointer <= head_pointer ^ (issue & (waiting != 2'd0));
+      outstanding <= outstanding + 2'(issue) - 2'(response_pop);
+    end
+  end
+
+  // bank addresses
+  // Texel k at (x[k[0]], y[k[1]]) lies in bank {y[0], x[0], x[1] ^ y[1]}, row {line, y[2:1]}, and the crossbar picks
+  // the half x[2]. Texels that clamping made equal share one bank word, so the rows of one bank can be merged by or.
+  always_comb begin
+    bank_used = '0;
+    bank_row = '0;
+    for (int texel = 0; texel < 4; texel++) begin
+      logic [1:0] x;
+      logic [2:0] y;
+      x = head_texel_x[texel % 2][1:0];
+      y = head_texel_y[texel / 2];
+      texel_bank[texel] = {y[0], x[0], x[1] ^ y[1]};
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (texel_bank[texel] == 3'(bank)) begin
+          bank_used[bank] = 1'b1;
+          bank_row[bank] = bank_row[bank] | {head_line[texel], y[2:1]};
+        end
+      end
+    end
+  end
+
+  // one release per distinct line
+  assign distinct[1] = head_line[1] != head_line[0];
+  assign distinct[2] = (head_line[2] != head_line[0]) & (head_line[2] != head_line[1]);
+  assign distinct[3] = (head_line[3] != head_line[0]) & (head_line[3] != head_line[1]) & (head_line[3] != head_line[2]);
+
+  // The banks capture the read at the next edge, and the references are released at that same edge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      read_enable <= '0;
+      release_valid[3:1] <= '0;
+    end else begin
+      read_valid <= issue;
+      read_enable <= {BANKS{issue}} & bank_used;
+      release_valid[3:1] <= {3{issue}} & distinct[3:1];
+    end
+  end
+
+  // the line of texel 0 is released with every read
+  assign release_valid[0] = read_valid;
+
+  always_ff @(posedge clk) begin
+    read_row <= bank_row;
+    read_texel_x <= head_texel_x;
+    read_texel_y <= {head_texel_y[1][1:0], head_texel_y[0][1:0]};
+    read_tag <= head_tag;
+    release_line <= head_line;
+  end
+
+endmodule
