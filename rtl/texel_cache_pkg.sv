@@ -1,7 +1,7 @@
 package texel_cache_pkg;
 
   // sizing
-  localparam int DECODE_TEXELS = 16;
+  localparam int DECODE_TEXELS = 8;
   localparam int DECODE_BEATS = 64 / DECODE_TEXELS;
   localparam int L2_CREDITS = 8;
   localparam int STAGING_SLOTS = 7;

@@ -30,3 +30,81 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# drivers and loads, as the constraints choose them
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "l2_req_*"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# shift mode keeps the functional budgets and adds the scan hop
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [3.5, 6.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-3.5, 3.5]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.227]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its own two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_config_registers.acknowledge"]
+reason = "four-phase handshake between the ring node and the configuration registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.words*"]
+reason = "the packet is held stable while the synchronized request is raised"

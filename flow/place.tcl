@@ -1,0 +1,61 @@
+source flow/setup.tcl
+check_constraints
+check_macros
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# global placement
+global_placement -timing_driven -density $placement_density
+save_stage global
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+check_constraints
+check_supplies
+
+# figures
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set outline_area [expr {[microns [[$block getDieArea] dx]] * [microns [[$block getDieArea] dy]] - [microns [$notch dx]] * [microns [$notch dy]]}]
+set figures [dict create \
+  cells $cells \
+  cell_area_um2 [format %.1f $cell_area] \
+  utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $outline_area}]] \
+  slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
+  wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] \
+  tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]]
+file mkdir $build/place
+set file [open $build/place/figures.txt w]
+dict for {name value} $figures {
+  puts $file "$name $value"
+  puts "$name $value"
+}
+close $file
+report_checks -path_delay max -fields {fanout capacitance slew} > $build/place/worst.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $build/place/ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build/place/paths.rpt
+if {$slvt > $slvt_share_limit * $cells} {
+  error "SLVT cells are [dict get $figures slvt_pct]% of all, over [expr {100 * $slvt_share_limit}]%"
+}
+
+save_stage place

@@ -1,0 +1,70 @@
+set top texel_cache
+set threads 8
+
+# technology
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor {R L SL} { file join $platform lef asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# macros
+set bank_macro fakeram_256x64
+set bank_hierarchy u_texel_banks.*
+set metadata_macro fakeram7_64x256
+set fifo_macro fakeregfile_128x64
+set macro_masters [list $bank_macro $metadata_macro $fifo_macro]
+set macro_lefs [lmap name $macro_masters { file join $platform lef $name.lef }]
+set macro_libs [lmap name $macro_masters { file join $platform lib NLDM $name.lib }]
+
+# libraries by corner
+set threshold_flavors {LVT RVT SLVT}
+set library_groups {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+set corner_names {slow SS fast FF typical TT}
+foreach {corner process} $corner_names {
+  set libraries($corner) {}
+  foreach flavor $threshold_flavors {
+    foreach {group release} $library_groups {
+      lappend libraries($corner) [file join $platform lib NLDM asap7sc7p5t_${group}_${flavor}_${process}_nldm_$release]
+    }
+  }
+}
+
+# no scan twin for DFFHQx4, and the platform's thin cells crowd the pins
+set dont_use_layout {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+set dont_use_synthesis [concat $dont_use_layout {SDF* ICG*}]
+set slvt_share_limit 0.32
+
+# floorplan
+set utilization 0.53
+# Scan flops and repair buffers grew the synthesized cell area by 17% at the first placement.
+set placement_growth 1.17
+set aspect 1.6
+set notch_width_share [expr {1.0 / 3}]
+set notch_height_share 0.25
+set core_margin 1.08
+set macro_halo 2.0
+set bank_gap 2.0
+set bank_channel 25.0
+set min_row_length 14.0
+
+# pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set pin_track_step 4
+set abutment_column_share 0.5
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.192 pitch 10.8 offset 1.0}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set placement_density 0.62
