@@ -69,3 +69,18 @@ check-floorplan-catches:
 	  grep -q "^FAIL $$item" $(FLOW)/bad_floorplan.log || { echo "the floorplan check missed $$item"; exit 1; }; done
 
 FORCE:
+
+# protocol models, outside CI
+.PHONY: model bench early ci
+model:
+	$(MAKE) -C protocol model
+
+# specification lock, design description, testbench and mutants
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# constraints and taps on the placed layout
+early: $(FLOW)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
+
+ci: bench ci-flow equiv early check-floorplan-catches check-floorplan

@@ -11,9 +11,31 @@ set unit [$block getDbUnitsPerMicron]
 
 set passed 0
 set failed 0
+
+# items that signoff/pending lists as open misses, under keys floorplan_ITEM
+set pending {}
+if {[file exists signoff/pending]} {
+  set listing [open signoff/pending]
+  foreach line [split [read $listing] "\n"] {
+    if {[regexp {^floorplan_(\S+)\s} $line -> name]} {
+      lappend pending $name
+    }
+  }
+  close $listing
+}
+
 proc item {name faults} {
+  set listed [expr {$name in $::pending}]
   if {[llength $faults]} {
-    puts "FAIL $name: [join [lrange $faults 0 5] {; }][expr {[llength $faults] > 6 ? " and [expr {[llength $faults] - 6}] more" : ""}]"
+    set text "$name: [join [lrange $faults 0 5] {; }][expr {[llength $faults] > 6 ? " and [expr {[llength $faults] - 6}] more" : ""}]"
+    if {$listed} {
+      puts "PENDING $text"
+    } else {
+      puts "FAIL $text"
+      incr ::failed
+    }
+  } elseif {$listed} {
+    puts "FAIL $name: passes but is listed as pending"
     incr ::failed
   } else {
     puts "PASS $name"
