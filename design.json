@@ -48,14 +48,33 @@
   ],
   "bench": {
     "top": "texel_cache_tb",
-    "files": [],
+    "files": [
+      "model/tile_format_pkg.sv",
+      "model/texel_model_pkg.sv",
+      "model/tile_encoder_pkg.sv",
+      "tb/texel_cache_tb_pkg.sv",
+      "tb/texel_cache_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": []
+    "data": [
+      "tests/cases/compressed_tiles.hex"
+    ],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=fills",
+      "+test=footprints",
+      "+test=backpressure",
+      "+test=l2",
+      "+test=ring",
+      "+test=resets",
+      "+test=sets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/texel_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256",
