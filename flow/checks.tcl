@@ -56,3 +56,22 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# proc: ports that meet logic with no buffer or inverter between, clocks aside
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    if {[sta::is_clock [sta::find_pin [$bterm getName]]]} continue
+    set direction [$bterm getIoType]
+    foreach iterm [$net getITerms] {
+      set repeater [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+      if {!$repeater && (($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal]))} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}

@@ -101,12 +101,15 @@ set fifo_y [expr {$core_margin + ($notch_bottom - $core_margin - [microns [$fifo
 place_macro -macro_name $fifo -location [list $fifo_x $fifo_y] -orientation R0
 
 # metadata
-# Turned so that its pins face south toward the fill sequencer, in the core's northeast corner.
+# Upright in the core's northeast corner, pins facing west. Turned, its M4 pins would stand across the M4
+# tracks at the track pitch, and the router finds no access to any of them.
 set metadata [instances_of $metadata_macro]
 set metadata_master [[$block findInst $metadata] getMaster]
-set metadata_x [expr {$width - $core_margin - [microns [$metadata_master getHeight]]}]
-set metadata_y [expr {$height - $core_margin - [microns [$metadata_master getWidth]]}]
-place_macro -macro_name $metadata -location [list $metadata_x $metadata_y] -orientation R90
+set metadata_x [expr {$width - $core_margin - [microns [$metadata_master getWidth]]}]
+# The macro snaps to the M4 track pitch, so its place is rounded down to stay inside the core.
+set track_pitch [microns [[$tech findLayer $horizontal_pin_layer] getPitch]]
+set metadata_y [expr {floor(($height - $core_margin - [microns [$metadata_master getHeight]]) / $track_pitch) * $track_pitch}]
+place_macro -macro_name $metadata -location [list $metadata_x $metadata_y] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -143,9 +146,11 @@ proc place_port_row {ports layer face inward from to spacing} {
   if {$spacing < $::pin_track_step || ($count - 1) * $spacing >= [llength $tracks]} {
     error "[lindex $ports 0] and [expr {$count - 1}] more do not fit on $layer between $from and $to um"
   }
-  # A pin keeps the layer's spacing from the face, clear of the notch's routing blockage.
+  # A pin keeps the layer's spacing to wide metal from the face, clear of the notch's routing blockage,
+  # which the router treats as one wide shape.
   set length [expr {4 * [microns [$layer_object getWidth]]}]
-  set centre [expr {$face + $inward * ([microns [$layer_object getSpacing]] + $length / 2)}]
+  set clearance [microns [$layer_object getSpacing [dbu 1.0] 0]]
+  set centre [expr {$face + $inward * ($clearance + $length / 2)}]
   set index [expr {([llength $tracks] - 1 - ($count - 1) * $spacing) / 2}]
   foreach port $ports {
     set along [microns [lindex $tracks $index]]

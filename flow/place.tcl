@@ -7,9 +7,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $placement_density
 save_stage global
 
+# scan chains
+source flow/scan_stitch.tcl
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
+
+# scan enable tree
+# The scan enable reaches every SE pin, so it must leave this step as a buffer tree.
+set widest 0
+foreach net [$block getNets] {
+  set enables [llength [lsearch -all [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }] SE]]
+  set widest [expr {max($widest, $enables)}]
+}
+if {$widest > 64} {
+  error "one net drives $widest scan enable pins, so scan_en has no buffer tree"
+}
+
 detailed_placement
 repair_timing -setup
 detailed_placement

@@ -68,3 +68,26 @@ set max_routing_layer M7
 
 # placement
 set placement_density 0.62
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 35
+set clock_max_slew 55
+set clock_insertion_limit 350
+set clock_skew_limit 80
+
+# timing repair
+# Hold is repaired with both corners loaded, and the margin covers the gap to sign-off's one-corner timing.
+set hold_margin 15
+
+# routing stage
+# Detailed routing starts only when global routing leaves setup within this slack.
+set route_entry_slack -20
+set fill_cells [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
+set extraction_rules $platform/rcx_patterns.rules
+
+# eco stage
+# The routed block is mended when extracted hold slack falls under this margin, or setup or a limit fails.
+set eco_hold_margin 5

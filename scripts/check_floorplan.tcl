@@ -280,8 +280,8 @@ foreach inst $macros {
   set master [[$inst getMaster] getName]
   if {$master eq $bank_macro} {
     lappend banks [list [lindex [box_of $inst] 0] $inst]
-  } elseif {$master eq $metadata_macro && [facing $inst] ne "south"} {
-    lappend faults "[$inst getName] faces [facing $inst], not south"
+  } elseif {$master eq $metadata_macro && [facing $inst] ne "west"} {
+    lappend faults "[$inst getName] faces [facing $inst], not west"
   } elseif {$master eq $fifo_macro && [facing $inst] ne "west"} {
     lappend faults "[$inst getName] faces [facing $inst], not west"
   }
@@ -300,8 +300,8 @@ if {[llength $banks] != 8} {
 item macros $faults
 
 # scan chains
-# A chain is followed from its scan_in port through SI pins and repeaters to the lockup latch before its scan_out.
-# Chains 0 to 14 must hold clk registers only, chain 15 ring_clk registers only.
+# A chain is followed from its scan_in port through SI pins, and repeaters such as hold buffers, to the lockup
+# latch and on to its scan_out. Chains 0 to 14 must hold clk registers only, chain 15 ring_clk registers only.
 
 # proc: a cell with one signal input and one output, such as a buffer, inverter or delay cell
 proc repeater {inst} {
@@ -317,9 +317,19 @@ proc repeater {inst} {
   expr {$inputs == 1 && $outputs == 1}
 }
 
+# proc: the output net of a cell
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
 # proc: the input port behind a net, through repeaters and, for clocks, clock gates
 proc source_port {net} {
-  while {$net ne "NULL"} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
@@ -350,24 +360,35 @@ proc source_port {net} {
   return ""
 }
 
-# proc: the next pin of a chain on a net, a scan input before a latch before a repeater
-proc chain_step {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found 0 $iterm
-    } elseif {[string match DLL* [[$inst getMaster] getName]]} {
-      lappend found 1 $iterm
-    } elseif {[repeater $inst]} {
-      lappend found 2 $iterm
+# proc: what a chain reaches next from a net through repeaters: {SI pins} {latch D pins} {output ports}
+proc chain_reach {net} {
+  set scan_pins {}
+  set latch_pins {}
+  set ports {}
+  set front [list $net]
+  for {set depth 0} {[llength $front] && $depth < 16} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend ports [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend scan_pins $iterm
+        } elseif {[string match DLL* [[$inst getMaster] getName]]} {
+          lappend latch_pins $iterm
+        } elseif {[repeater $inst] && [output_net $inst] ne "NULL"} {
+          lappend next [output_net $inst]
+        }
+      }
     }
+    set front $next
   }
-  if {![llength $found]} {
-    return ""
-  }
-  lindex [lsort -integer -stride 2 -index 0 $found] 1
+  list $scan_pins $latch_pins $ports
 }
 
 set faults {}
@@ -377,6 +398,7 @@ foreach inst [$block getInsts] {
     incr waiting
   }
 }
+set lengths {}
 if {$waiting} {
   lappend faults "not stitched yet: $waiting scan flops have SI on the scan enable"
 } else {
@@ -389,48 +411,52 @@ if {$waiting} {
     set clock [expr {$chain == 15 ? "ring_clk" : "clk"}]
     set net [$port getNet]
     set length 0
-    set end ""
+    set last ""
+    set latch ""
     set strays {}
-    while {$net ne "NULL" && $length < 100000} {
-      set step [chain_step $net]
-      if {$step eq ""} break
-      set inst [$step getInst]
-      if {[string match DLL* [[$inst getMaster] getName]] || [[$step getMTerm] getName] eq "SI"} {
-        if {[source_port [[$inst findITerm CLK] getNet]] ne $clock} {
-          lappend strays [$inst getName]
+    while {$length < 100000} {
+      lassign [chain_reach $net] scan_pins latch_pins
+      if {[llength $scan_pins] + [llength $latch_pins] != 1} {
+        if {[llength $scan_pins] + [llength $latch_pins] > 1} {
+          lappend faults "chain $chain forks after [expr {$last eq "" ? "its input" : $last}]"
         }
-      }
-      if {[string match DLL* [[$inst getMaster] getName]]} {
-        set end [$inst getName]
-        set net [[$inst findITerm Q] getNet]
         break
       }
-      if {[[$step getMTerm] getName] eq "SI"} {
-        incr length
+      set inst [[lindex [concat $scan_pins $latch_pins] 0] getInst]
+      if {[source_port [[$inst findITerm CLK] getNet]] ne $clock} {
+        lappend strays [$inst getName]
       }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
+      if {[llength $latch_pins]} {
+        set latch $inst
+        break
       }
+      incr length
+      set last [$inst getName]
+      set net [output_net $inst]
     }
+    lappend lengths $length
     set reaches 0
-    if {$net ne "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set reaches 1
-        }
-      }
+    if {$latch ne ""} {
+      lassign [chain_reach [output_net $latch]] - - ports
+      set reaches [expr {"scan_out\[$chain\]" in $ports}]
     }
-    if {$end eq "" || !$reaches} {
+    if {!$reaches} {
       lappend faults "chain $chain does not reach scan_out\[$chain\] through a lockup latch"
     } elseif {$length == 0} {
       lappend faults "chain $chain holds no flop"
+    }
+    if {[string match *synchronizer.first* $last]} {
+      lappend faults "chain $chain ends on the synchronizer stage $last"
     }
     if {[llength $strays]} {
       lappend faults "chain $chain holds [llength $strays] cells off $clock, such as [lindex $strays 0]"
     }
     puts "chain $chain: $length flops on $clock"
+  }
+  # Stitching cuts the clk registers into chains of equal length.
+  set clock_lengths [lsort -integer [lrange $lengths 0 14]]
+  if {[llength $clock_lengths] == 15 && [lindex $clock_lengths end] - [lindex $clock_lengths 0] > 1} {
+    lappend faults "clk chains run from [lindex $clock_lengths 0] to [lindex $clock_lengths end] flops"
   }
 }
 item scan $faults

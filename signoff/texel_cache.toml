@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/texel_cache.v"
-def = "build/flow/place/texel_cache.def"
+def = "build/flow/eco/texel_cache.def"
+gds = "build/flow/gds/texel_cache.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +31,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves through a lockup latch that is open while its clock is low, for hold between abutted copies"
 
 # drivers and loads, as the constraints choose them
 [[timing.port]]
@@ -78,6 +84,27 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.5]
 
+# the scan hop in functional mode, timed at the core and ring periods once the chains are stitched
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [1.75, 3.25]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [-1.75, 1.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.3182, 0.5908]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.3181, 0.3181]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -91,6 +118,27 @@ output_ns = [-3.5, 3.5]
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 0.227]
+
+# functional mode keeps the scan hop budgets, chain 15 on ring_clk
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [1.75, 3.25]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [-1.75, 1.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.319, 0.590]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.318, 0.318]
 
 # crossings
 [[crossing]]
