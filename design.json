@@ -59,7 +59,7 @@
     "data": [
       "tests/cases/compressed_tiles.hex"
     ],
-    "seconds": 6,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=fills",

@@ -33,7 +33,9 @@ because ``config_registers`` is reset only by the ring reset and applies and
 acknowledges ring packets while the core is in reset. A ring reset alone clears
 the descriptor table and drops the packet held in the ring node. Requests in
 flight across a ring reset still get exactly one response each, in order, with
-unspecified texels.
+unspecified texels. Tiles filled under the cleared descriptors stay cached, so
+after a ring reset the controller reprograms the descriptors and then sends an
+invalidate.
 
 ========= ======================================= ===================
 Mode      Clocks                                  ``scan_en``
@@ -155,7 +157,7 @@ texels equal; they are then read from the same bank word.
 The line set of a tile is {ty[1:0], tx[1:0]}, so the distinct tiles of one
 footprint fall into different sets. The tag is the full 32-bit tile address.
 Surfaces that share tile addresses share lines; such surfaces must also share
-their metadata.
+their metadata and their clear color.
 
 Tag array and references
 ------------------------
@@ -309,6 +311,11 @@ seven staging slots, and each sector is written to four banks as it lands. A
 compressed tile waits until all its sectors have landed and then decodes in
 64 / ``DECODE_TEXELS`` beats.
 
+``DECODE_TEXELS`` is 8. At the first placement, 8 texels a beat gave 52,118
+placed cells and 16 gave 56,515, and the plan takes the width nearest 50,000.
+A beat is then one texel row written to four banks, and a tile decodes in
+eight beats.
+
 A compressed tile's last sector is requested only after every earlier fill has
 issued its last bank write, so the decoder is free when the last sector lands.
 The specification's limit from the last compressed sector to the last bank
@@ -405,10 +412,13 @@ Floorplan
 
 The outline is an L: a bounding box 1.6 high by 1 wide with a notch a third of
 the width by a quarter of the height at the northwest corner, where the address
-unit sits. The first estimate, with about 7,800 um2 of standard cells and
-7,455 um2 of macros at 53% utilization over the L, is a box of 140 x 224 um
-with a 47 x 56 um notch; the figures are derived again from the first
-synthesis (see the layout settings).
+unit sits. The outline is sized for 53% utilization over the L from the
+synthesized cell area, grown by 17% for the scan flops and repair buffers that
+placement adds, plus 7,455 um2 of macros. With 7,657 um2 of synthesized cells
+(8 texels a decode beat) the box is 145.80 x 233.28 um and the notch 48.60 x
+58.32 um, every edge on a 1.08 um grid of 20 sites and four rows. The placed
+design then fills 52.9% of the L. Hold buffers added after the clock tree
+bring the routed design to about 55%.
 
 - Banks: two columns of four ``fakeram_256x64`` (16.72 x 42.0 um) from the
   south edge with 2 um gaps, in the full-height part east of the notch. Column
@@ -424,7 +434,10 @@ synthesis (see the layout settings).
 - East part: L2 interface, sector staging, decoder and fill sequencer, with the
   staging flops spread through the decoder. The decoder's write data crosses
   column B on M6.
-- Metadata macro: in the northeast corner above column B, pins facing south.
+- Metadata macro: in the northeast corner above column B, upright with its
+  pins facing west toward the fill sequencer. Turned to face south, its M4
+  pins would stand across the horizontal M4 tracks at the track pitch, and the
+  router found no access point for any of them.
 - Ring and scan pins: a narrow column in the east two thirds, input registers
   at the south edge, output registers and lockup latches at the north edge,
   ``*_in`` and ``*_out`` of each signal at the same x.

@@ -1,0 +1,2480 @@
+`timescale 1ns/1ps
+
+module texel_cache_tb;
+  import texel_cache_pkg::*;
+  import tile_format_pkg::*;
+  import texel_model_pkg::*;
+  import tile_encoder_pkg::*;
+  import texel_cache_tb_pkg::*;
+
+  localparam int HIT_EDGES = 10;
+  localparam int BEATS = 64 / DECODE_TEXELS;
+  localparam int DECODE_LIMIT = 7 + BEATS;
+
+  // surfaces
+  localparam int SURFACE_MAIN = 1;
+  localparam int SURFACE_ODD = 2;
+  localparam int SURFACE_HUGE = 3;
+  localparam int SURFACE_HIGH = 4;
+  localparam int SURFACE_WRAP = 5;
+  localparam int SURFACE_SETS = 6;
+  localparam int SURFACE_FILLS = 7;
+  localparam int SURFACE_SPREAD = 8;
+
+  // request flags
+  localparam logic [7:0] FLAG_MEASURE_DECODE = 8'h01;
+  localparam logic [7:0] FLAG_HIT_PHASE = 8'h02;
+  localparam logic [7:0] FLAG_DECODE_CHAIN = 8'h04;
+  localparam logic [7:0] FLAG_MUST_FETCH = 8'h08;
+
+  // response modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_PERIODIC = 3;
+
+  typedef struct packed {
+    logic [3:0] surface;
+    logic [13:0] u;
+    logic [13:0] v;
+    logic [7:0] gap;
+    logic [7:0] flags;
+  } request_t;
+
+  typedef struct packed {
+    logic [34:0] address;
+    logic [63:0] ready;
+    logic grouped;
+    logic last_of_group;
+    logic [31:0] tile;
+  } beat_t;
+
+  typedef struct packed {
+    logic [15:0] word2;
+    logic [15:0] word1;
+    logic [15:0] word0;
+  } packet_t;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic req_valid;
+  logic req_ready;
+  logic [3:0] req_surface;
+  logic [13:0] req_u;
+  logic [13:0] req_v;
+  logic [15:0] req_tag;
+  logic rsp_valid;
+  logic rsp_ready;
+  logic [127:0] rsp_texel;
+  logic [15:0] rsp_tag;
+  logic l2_req_valid;
+  logic [34:0] l2_req_addr;
+  logic l2_req_credit;
+  logic l2_rsp_valid;
+  logic [255:0] l2_rsp_data;
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  texel_cache dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_surface(req_surface),
+    .req_u(req_u),
+    .req_v(req_v),
+    .req_tag(req_tag),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_texel(rsp_texel),
+    .rsp_tag(rsp_tag),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_credit(l2_req_credit),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_data(l2_rsp_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // run setup
+  string test_name;
+  int seed;
+  real period_ns;
+  real ring_period_ns;
+  int clock_high_ps;
+  int clock_low_ps;
+  real core_skew_ns;
+  real ring_skew_ns;
+  longint timeout_ns;
+
+  memory_image memory;
+  texel_model model;
+  random_source random;
+  random_source stimulus;
+  memory_builder builder;
+
+  int errors;
+  int notes;
+  bit trace;
+
+  // configuration, applied and proposed
+  descriptor_t target[16];
+  descriptor_t alternate[16];
+  descriptor_t applied[16];
+  descriptor_t proposed[16];
+  bit packet_pending;
+  bit pending_invalidate;
+  int pending_window;
+  int window_counter;
+  bit window_switched[int];
+  logic [31:0] clear_history[16][$];
+
+  // ring controller
+  packet_t ring_queue[$];
+  packet_t ring_current;
+  bit ring_busy;
+  int ring_words_driven;
+  longint ring_last_word_edge;
+  longint ring_start_edge;
+  logic [15:0] ring_returned[3];
+  int ring_returned_count;
+  int ring_sent;
+  int ring_back;
+  int ring_dropped;
+  int seen_sent;
+  int seen_back;
+  int seen_dropped;
+  bit ring_garbage_armed;
+  longint ring_edge;
+  int ring_low;
+  int ring_high;
+  bit ring_reset_acted;
+  int ring_packets_checked;
+
+  // requester
+  request_t send_queue[$];
+  request_t current_request;
+  bit presenting;
+  int idle_left;
+  bit hold_requests;
+  longint accepted_count;
+  longint offered_release_edge;
+
+  // responses
+  expectation expected[$];
+  int rsp_mode;
+  int rsp_percent;
+  int rsp_on;
+  int rsp_period;
+  bit previous_rsp_valid;
+  bit previous_rsp_ready;
+  logic [127:0] previous_rsp_texel;
+  logic [15:0] previous_rsp_tag;
+  longint rsp_load_edge;
+  longint last_transfer_edge;
+  longint last_ready_low_edge;
+  longint last_progress_edge;
+  longint responses;
+
+  // core edges and resets
+  longint core_edge;
+  int core_low;
+  int core_high;
+  int last_hold;
+  bit core_reset_acted;
+  int release_checks;
+  int ring_low_clk;
+  longint ring_window_until;
+  bit stale;
+  bit l2_loose;
+
+  // l2 model
+  int credits;
+  beat_t beats[$];
+  longint credit_due[$];
+  longint last_beat_ready;
+  bit driving_beat;
+  bit driving_credit;
+  int data_latency_low;
+  int data_latency_high;
+  int credit_latency_low;
+  int credit_latency_high;
+  bit credit_hold;
+  longint l2_requests;
+
+  // what waiting footprints may fetch
+  int tile_refs[logic [31:0]];
+  int tile_loose_refs[logic [31:0]];
+  int tile_limit[logic [31:0]];
+  logic [34:0] tile_meta[logic [31:0]];
+  int meta_refs[logic [34:0]];
+
+  // fills seen on the l2 port
+  bit [7:0] group_mask[logic [31:0]];
+  int group_count[logic [31:0]];
+  int group_in_flight[logic [31:0]];
+  longint group_last_request[logic [31:0]];
+  longint group_first_request[logic [31:0]];
+  int group_opens[logic [31:0]];
+  longint tile_last_request[logic [31:0]];
+  longint l2_requests_since_reset;
+  longint last_arrival[logic [31:0]];
+  longint meta_last_request[logic [34:0]];
+  longint meta_epoch_edge;
+  longint meta_bound;
+  longint invalidate_send_edge;
+
+  // residency
+  int epoch;
+  bit seen_line[logic [35:0]];
+  int seen_count[16];
+  bit filled_line[logic [35:0]];
+  logic [35:0] window_lines[$];
+
+  // figures
+  int hit_latency_max;
+  int hit_latency_count;
+  int decode_latency_max;
+  int decode_latency_count;
+  int decode_skipped;
+  int r1_checks;
+  longint hit_phase_first;
+  longint hit_phase_last;
+  longint hit_phase_responses;
+  bit chain_previous_valid;
+  longint chain_previous_load;
+  bit chain_previous_clean;
+
+  // check counters and test state
+  longint accepted_at_release;
+  int first_edge_packets;
+  int must_fetch_checks;
+  longint texel_checks;
+  bit accepted_now;
+  bit req_tag_held;
+  bit test_ready = 1'b0;
+  bit traffic_on;
+  int walk_u[16];
+  int walk_v[16];
+
+  function automatic void fail(string text);
+    errors += 1;
+    $display("error: %0.1f ns edge %0d: %s", $realtime, core_edge, text);
+    if (errors >= 30) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    notes += 1;
+    $display("note: %0.1f ns edge %0d: %s", $realtime, core_edge, text);
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    wait (test_ready);
+    forever begin
+      #(clock_low_ps / 1000.0);
+      clk = 1'b1;
+      #(clock_high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    wait (test_ready);
+    #(1.37);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = 1'b1;
+      #(ring_period_ns / 2.0);
+      ring_clk = 1'b0;
+    end
+  end
+
+  // global watchdog
+  initial begin
+    #1;
+    #(timeout_ns * 1.0);
+    $display("watchdog: run still going at %0d ns", timeout_ns);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+
+  function automatic bit is_loose_tile(logic [31:0] tile_address);
+    return tile_address == 32'd0 || tile_address[31:22] == 10'h004;
+  endfunction
+
+  function automatic void clear_history_reset();
+    for (int s = 0; s < 16; s++) begin
+      clear_history[s].delete();
+      clear_history[s].push_back(applied[s].clear);
+    end
+  endfunction
+
+  function automatic void add_tile_ref(expectation e, logic [31:0] tile_address, int limit, bit loose,
+                                       logic [34:0] meta);
+    e.tiles.push_back(tile_address);
+    if (!tile_refs.exists(tile_address)) begin
+      tile_refs[tile_address] = 0;
+      tile_loose_refs[tile_address] = 0;
+      tile_limit[tile_address] = 0;
+    end
+    tile_refs[tile_address] += 1;
+    if (loose) tile_loose_refs[tile_address] += 1;
+    if (limit > tile_limit[tile_address]) tile_limit[tile_address] = limit;
+    tile_meta[tile_address] = meta;
+  endfunction
+
+  function automatic void add_meta_ref(expectation e, logic [34:0] address);
+    e.metas.push_back(address);
+    if (!meta_refs.exists(address)) meta_refs[address] = 0;
+    meta_refs[address] += 1;
+  endfunction
+
+  function automatic void release_refs(expectation e);
+    foreach (e.tiles[i]) begin
+      logic [31:0] tile_address = e.tiles[i];
+      if (tile_refs.exists(tile_address)) begin
+        tile_refs[tile_address] -= 1;
+        if (tile_refs[tile_address] <= 0) begin
+          tile_refs.delete(tile_address);
+          tile_loose_refs.delete(tile_address);
+          tile_limit.delete(tile_address);
+        end
+      end
+    end
+    foreach (e.metas[i]) begin
+      logic [34:0] address = e.metas[i];
+      if (meta_refs.exists(address)) begin
+        meta_refs[address] -= 1;
+        if (meta_refs[address] <= 0) meta_refs.delete(address);
+      end
+    end
+    e.tiles.delete();
+    e.metas.delete();
+  endfunction
+
+  // expectation of one accepted request
+  function automatic expectation build_expectation(request_t request, logic [15:0] tag, bit in_window);
+    expectation e = new();
+    descriptor_t candidate[2];
+    int surface = int'(request.surface);
+    e.tag = tag;
+    e.surface = surface;
+    e.u = int'(request.u);
+    e.v = int'(request.v);
+    e.accepted = core_edge;
+    e.epoch = epoch;
+    e.window = packet_pending ? pending_window : -1;
+    e.unchecked = stale || in_window;
+    e.hit_phase = (request.flags & FLAG_HIT_PHASE) != 0;
+    e.measure_decode = (request.flags & FLAG_MEASURE_DECODE) != 0;
+    e.decode_chain = (request.flags & FLAG_DECODE_CHAIN) != 0;
+    e.must_fetch = (request.flags & FLAG_MUST_FETCH) != 0;
+    candidate[0] = applied[surface];
+    candidate[1] = proposed[surface];
+    e.candidates = (packet_pending && proposed[surface] != applied[surface]) ? 2 : 1;
+    for (int c = 0; c < e.candidates; c++) begin
+      footprint_t place = place_footprint(candidate[c], e.u, e.v);
+      logic [31:0] seen_tiles[$];
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] value;
+        bit cleared;
+        bit specified;
+        bit repeated;
+        model.texel_value(candidate[c], place[k], value, cleared, specified);
+        e.options[c][k] = 0;
+        e.any[c][k] = !specified;
+        if (specified && cleared) begin
+          for (int j = 0; j < clear_history[surface].size(); j++) e.add_option(c, k, clear_history[surface][j]);
+          e.add_option(c, k, candidate[c].clear);
+        end else if (specified) begin
+          e.add_option(c, k, value);
+        end
+        repeated = 0;
+        foreach (seen_tiles[j]) if (seen_tiles[j] == place[k].tile_address) repeated = 1;
+        if (!repeated) begin
+          int code = model.metadata_code(candidate[c], place[k].tile_index);
+          bit loose = is_loose_tile(place[k].tile_address) || l2_loose || in_window;
+          logic [34:0] meta = metadata_sector(candidate[c], place[k].tile_index);
+          seen_tiles.push_back(place[k].tile_address);
+          add_tile_ref(e, place[k].tile_address, loose ? 8 : sector_count(code), loose, meta);
+          add_meta_ref(e, meta);
+          if (l2_loose || in_window) add_meta_ref(e, {19'd0, place[k].tile_index[21:6]});
+          if (c == 0) begin
+            e.decode_tile = place[k].tile_address;
+            e.decode_code = code;
+            e.decode_meta = meta;
+          end
+          if (e.candidates == 1 && !is_loose_tile(place[k].tile_address))
+            e.lines.push_back({place[k].set, place[k].tile_address});
+        end
+      end
+    end
+    if (in_window) begin
+      // descriptors may turn to zero under it
+      footprint_t place = place_footprint('0, e.u, e.v);
+      add_tile_ref(e, place[0].tile_address, 8, 1, 35'd0);
+      add_meta_ref(e, 35'd0);
+    end
+
+    // sure hit
+    e.sure_hit = e.candidates == 1 && !stale && !l2_loose && !pending_invalidate && !in_window &&
+                 e.lines.size() > 0;
+    foreach (e.lines[i]) begin
+      if (!filled_line.exists(e.lines[i]) || seen_count[e.lines[i][35:32]] > 2) e.sure_hit = 0;
+    end
+    e.measure_hit = e.sure_hit && expected.size() == 0;
+
+    foreach (e.lines[i]) begin
+      if (!seen_line.exists(e.lines[i])) begin
+        seen_line[e.lines[i]] = 1;
+        seen_count[e.lines[i][35:32]] += 1;
+      end
+      if (pending_invalidate) window_lines.push_back(e.lines[i]);
+    end
+    return e;
+  endfunction
+
+  // configuration events
+
+  function automatic void begin_packet(packet_t packet);
+    int operation = int'(packet.word0[15:12]);
+    int surface = int'(packet.word0[11:8]);
+    int number = int'(packet.word0[2:0]);
+    window_counter += 1;
+    pending_window = window_counter;
+    if (trace) $display("trace %0d: packet %04h %04h %04h sent", core_edge, packet.word0, packet.word1, packet.word2);
+    proposed = applied;
+    if (operation == OP_WRITE) begin
+      proposed[surface] = write_register(applied[surface], number, {packet.word2, packet.word1});
+      packet_pending = 1;
+    end else if (operation == OP_INVALIDATE) begin
+      packet_pending = 1;
+      pending_invalidate = 1;
+      invalidate_send_edge = core_edge;
+      epoch += 1;
+      filled_line.delete();
+      window_lines.delete();
+    end
+  endfunction
+
+  function automatic void commit_packet();
+    if (trace) $display("trace %0d: packet back", core_edge);
+    if (!packet_pending) return;
+    for (int s = 0; s < 16; s++) begin
+      if (proposed[s].clear != applied[s].clear) clear_history[s].push_back(proposed[s].clear);
+    end
+    applied = proposed;
+    if (pending_invalidate) begin
+      // only tiles fetched since the send can be resident
+      epoch += 1;
+      filled_line.delete();
+      seen_line.delete();
+      for (int s = 0; s < 16; s++) seen_count[s] = 0;
+      foreach (window_lines[i]) begin
+        if (!seen_line.exists(window_lines[i])) begin
+          seen_line[window_lines[i]] = 1;
+          seen_count[window_lines[i][35:32]] += 1;
+        end
+      end
+      window_lines.delete();
+      meta_bound = invalidate_send_edge;
+      clear_history_reset();
+      if (ring_low_clk == 0 && ring_rst_n === 1'b1) stale = 0;
+    end
+    packet_pending = 0;
+    pending_invalidate = 0;
+  endfunction
+
+  function automatic void ring_reset_begins();
+    bit disturbed = expected.size() > 0;
+    foreach (expected[i]) begin
+      expectation e = expected[i];
+      e.unchecked = 1;
+      foreach (e.tiles[j]) begin
+        logic [31:0] tile_address = e.tiles[j];
+        if (tile_loose_refs.exists(tile_address)) tile_loose_refs[tile_address] += 1;
+        if (tile_limit.exists(tile_address)) tile_limit[tile_address] = 8;
+      end
+    end
+    if (disturbed) begin
+      stale = 1;
+      l2_loose = 1;
+      // waiting tiles may look up metadata at base zero
+      foreach (expected[i]) begin
+        expectation e = expected[i];
+        for (int j = 0; j < e.tiles.size(); j++) begin
+          logic [31:0] tile_address = e.tiles[j];
+          for (int m = 0; m < 16; m++) begin
+            descriptor_t d = applied[m];
+            logic [31:0] index = tile_address - d.base;
+            if (d.pitch != 0 && index < 32'h0040_0000) add_meta_ref(e, {19'd0, index[21:6]});
+          end
+        end
+      end
+    end
+    filled_line.delete();
+    epoch += 1;
+  endfunction
+
+  function automatic void ring_reset_zeroes();
+    for (int s = 0; s < 16; s++) begin
+      applied[s] = '0;
+      proposed[s] = '0;
+      clear_history[s].push_back(32'd0);
+    end
+    packet_pending = 0;
+    pending_invalidate = 0;
+  endfunction
+
+  function automatic void core_reset_flush();
+    foreach (expected[i]) release_refs(expected[i]);
+    expected.delete();
+    tile_refs.delete();
+    tile_loose_refs.delete();
+    tile_limit.delete();
+    tile_meta.delete();
+    meta_refs.delete();
+    group_mask.delete();
+    group_count.delete();
+    group_in_flight.delete();
+    group_last_request.delete();
+    group_first_request.delete();
+    tile_last_request.delete();
+    last_arrival.delete();
+    meta_last_request.delete();
+    l2_requests_since_reset = 0;
+    meta_epoch_edge = core_edge;
+    credits = L2_CREDITS;
+    beats.delete();
+    credit_due.delete();
+    epoch += 1;
+    filled_line.delete();
+    seen_line.delete();
+    for (int s = 0; s < 16; s++) seen_count[s] = 0;
+    window_lines.delete();
+    clear_history_reset();
+    if (ring_low_clk == 0 && ring_rst_n === 1'b1 && !pending_invalidate) begin
+      stale = 0;
+      l2_loose = 0;
+    end
+    chain_previous_valid = 0;
+    previous_rsp_valid = 0;
+  endfunction
+
+  // l2 requests
+
+  function automatic void l2_request(logic [34:0] address);
+    logic [31:0] tile_address = address[34:3];
+    int sector = int'(address[2:0]);
+    bit as_meta = meta_refs.exists(address);
+    bit as_data = tile_refs.exists(tile_address) && sector < tile_limit[tile_address];
+    beat_t beat;
+    longint ready;
+    l2_requests += 1;
+    if (trace) $display("trace %0d: l2 request %09h meta %0d data %0d credits %0d%s", core_edge, address, as_meta, as_data, credits,
+                        as_meta ? $sformatf(" codes %064h", memory.read(address)) : "");
+
+    if (credits <= 0) fail($sformatf("l2 request %09h issued with no credit left", address));
+    else credits -= 1;
+
+    if (!as_meta && !as_data)
+      fail($sformatf("l2 request %09h is neither the metadata nor a sector of a waiting tile", address));
+    if (as_meta) meta_last_request[address] = core_edge;
+    if (as_data) tile_last_request[tile_address] = core_edge;
+    l2_requests_since_reset += 1;
+
+    beat = '0;
+    beat.address = address;
+    beat.tile = tile_address;
+    if (as_data && !as_meta && !l2_loose && tile_loose_refs[tile_address] == 0) begin
+      if (!group_mask.exists(tile_address)) begin
+        longint bound = meta_epoch_edge > meta_bound ? meta_epoch_edge : meta_bound;
+        logic [34:0] meta = tile_meta[tile_address];
+        if (group_in_flight.exists(tile_address) && group_in_flight[tile_address] > 0)
+          fail($sformatf("tile %08h fetched again while its previous fill is still arriving (one tile in two ways)",
+                         tile_address));
+        if (!meta_last_request.exists(meta) || meta_last_request[meta] < bound)
+          fail($sformatf("sector %0d of tile %08h requested before its metadata sector %09h", sector,
+                         tile_address, meta));
+        group_mask[tile_address] = '0;
+        group_count[tile_address] = 0;
+        group_first_request[tile_address] = core_edge;
+        if (!group_opens.exists(tile_address)) group_opens[tile_address] = 0;
+        group_opens[tile_address] += 1;
+      end
+      if (group_mask[tile_address][sector])
+        fail($sformatf("sector %0d of tile %08h requested twice in one fill", sector, tile_address));
+      group_mask[tile_address][sector] = 1'b1;
+      group_count[tile_address] += 1;
+      if (!group_in_flight.exists(tile_address)) group_in_flight[tile_address] = 0;
+      group_in_flight[tile_address] += 1;
+      beat.grouped = 1;
+      if (group_count[tile_address] >= tile_limit[tile_address]) begin
+        beat.last_of_group = 1;
+        group_last_request[tile_address] = core_edge;
+        group_mask.delete(tile_address);
+        group_count.delete(tile_address);
+      end
+    end
+
+    ready = core_edge + stimulus.between(data_latency_low, data_latency_high);
+    if (ready <= last_beat_ready) ready = last_beat_ready + 1;
+    last_beat_ready = ready;
+    beat.ready = ready;
+    beats.push_back(beat);
+    credit_due.push_back(core_edge + stimulus.between(credit_latency_low, credit_latency_high));
+  endfunction
+
+  function automatic void l2_beat_taken();
+    beat_t beat = beats.pop_front();
+    if (beat.grouped && group_in_flight.exists(beat.tile)) begin
+      group_in_flight[beat.tile] -= 1;
+      if (beat.last_of_group) last_arrival[beat.tile] = core_edge;
+    end
+  endfunction
+
+  // responses
+
+  function automatic void response_taken();
+    expectation e;
+    longint load = rsp_load_edge;
+    responses += 1;
+    last_progress_edge = core_edge;
+    if (expected.size() == 0) begin
+      fail($sformatf("response tag %04h with no request outstanding", rsp_tag));
+      return;
+    end
+    e = expected.pop_front();
+    if (trace) $display("trace %0d: response tag %04h (surface %0d u %0d v %0d) loaded %0d", core_edge, rsp_tag, e.surface, e.u, e.v, load);
+    if (rsp_tag !== e.tag)
+      fail($sformatf("response tag %04h, expected %04h (surface %0d u %0d v %0d)", rsp_tag, e.tag, e.surface,
+                     e.u, e.v));
+    if (!e.unchecked) begin
+      bit old_match = e.fits(0, rsp_texel);
+      bit new_match = e.candidates > 1 && e.fits(1, rsp_texel);
+      texel_checks += 1;
+      if (!old_match && !new_match) begin
+        fail($sformatf("tag %04h surface %0d u %0d v %0d: texels %08h %08h %08h %08h, expected%s%s", e.tag,
+                       e.surface, e.u, e.v, rsp_texel[31:0], rsp_texel[63:32], rsp_texel[95:64],
+                       rsp_texel[127:96], e.describe(0),
+                       e.candidates > 1 ? {" or", e.describe(1)} : ""));
+      end else if (e.candidates > 1) begin
+        if (new_match && !old_match) window_switched[e.window] = 1;
+        if (old_match && !new_match && window_switched.exists(e.window))
+          fail($sformatf("tag %04h saw the old configuration after an earlier request saw the new one", e.tag));
+      end
+    end
+
+    // refetch after invalidate or reset
+    if (e.must_fetch) begin
+      must_fetch_checks += 1;
+      if (!meta_last_request.exists(e.decode_meta) || meta_last_request[e.decode_meta] < e.accepted)
+        fail($sformatf("metadata sector %09h of tile %08h not fetched again", e.decode_meta, e.decode_tile));
+      if (e.decode_code != CODE_CLEARED &&
+          (!tile_last_request.exists(e.decode_tile) || tile_last_request[e.decode_tile] < e.accepted))
+        fail($sformatf("tile %08h not fetched again", e.decode_tile));
+    end
+
+    if (e.epoch == epoch) foreach (e.lines[i]) filled_line[e.lines[i]] = 1;
+    release_refs(e);
+
+    // hit latency
+    if (e.measure_hit && last_ready_low_edge < e.accepted) begin
+      int latency = int'(load - e.accepted);
+      hit_latency_count += 1;
+      if (latency > hit_latency_max) hit_latency_max = latency;
+      if (latency != HIT_EDGES)
+        fail($sformatf("hit accepted at edge %0d with nothing older outstanding loaded its response %0d edges later, not %0d",
+                       e.accepted, latency, HIT_EDGES));
+    end
+
+    // all-hit phase
+    if (e.hit_phase) begin
+      if (!e.sure_hit) fail("a footprint of the all-hit phase was not a sure hit");
+      if (hit_phase_responses == 0) hit_phase_first = core_edge;
+      hit_phase_last = core_edge;
+      hit_phase_responses += 1;
+    end
+
+    // decode latency and the R1 order
+    if (e.decode_chain) begin
+      bit clean = last_ready_low_edge < e.accepted && last_transfer_edge <= load - 2;
+      bit compressed_fill = e.decode_code >= 1 && e.decode_code <= 7 && group_last_request.exists(e.decode_tile) &&
+                            group_last_request[e.decode_tile] > e.accepted;
+      if (compressed_fill && chain_previous_valid && chain_previous_clean) begin
+        longint issued = group_last_request[e.decode_tile];
+        r1_checks += 1;
+        if (issued < chain_previous_load - 3)
+          fail($sformatf("last sector of tile %08h requested at edge %0d, before the earlier fill wrote its last beat (response loaded at %0d)",
+                         e.decode_tile, issued, chain_previous_load));
+      end
+      if (e.measure_decode) begin
+        if (compressed_fill && last_arrival.exists(e.decode_tile) && last_arrival[e.decode_tile] > e.accepted &&
+            clean && last_ready_low_edge < last_arrival[e.decode_tile]) begin
+          int latency = int'(load - 3 - last_arrival[e.decode_tile]);
+          decode_latency_count += 1;
+          if (latency > decode_latency_max) decode_latency_max = latency;
+          if (latency > DECODE_LIMIT)
+            fail($sformatf("tile %08h: %0d edges from its last sector to its last bank write, limit %0d", e.decode_tile,
+                           latency, DECODE_LIMIT));
+        end else begin
+          decode_skipped += 1;
+          note($sformatf("decode latency of tile %08h not measured (fill seen %0d, clean %0d)", e.decode_tile,
+                         compressed_fill, clean));
+        end
+      end
+      chain_previous_valid = 1;
+      chain_previous_load = load;
+      chain_previous_clean = clean;
+    end else begin
+      chain_previous_valid = 0;
+    end
+    last_transfer_edge = core_edge;
+  endfunction
+
+  // core clock edge
+
+  function automatic void sample_core();
+    bit reset_sampled = rst_n === 1'b1;
+    bit in_reset;
+    bit releasing;
+    bit accept;
+    bit in_window;
+    core_edge += 1;
+
+    if (!reset_sampled) begin
+      core_low += 1;
+      core_high = 0;
+    end else begin
+      if (core_low > 0) last_hold = core_low;
+      core_low = 0;
+      core_high += 1;
+    end
+    if (core_low == 4) core_reset_acted = 1;
+    in_reset = core_low >= 4;
+    releasing = last_hold >= 4 && core_high >= 1 && core_high <= 3;
+
+    if (core_reset_acted && core_low != 1 && core_low != 2) begin
+      if ($isunknown(req_ready)) fail("req_ready unknown");
+      if ($isunknown(rsp_valid)) fail("rsp_valid unknown");
+      if ($isunknown(l2_req_valid)) fail("l2_req_valid unknown");
+    end
+    if (in_reset || releasing) begin
+      if (req_ready !== 1'b0) fail("req_ready high while the core is in reset");
+      if (rsp_valid !== 1'b0) fail("rsp_valid high while the core is in reset");
+      if (l2_req_valid !== 1'b0) fail("l2_req_valid high while the core is in reset");
+    end
+    if (last_hold >= 4 && core_high == 4) begin
+      if (!ring_busy && ring_queue.size() == 0 && !packet_pending) begin
+        release_checks += 1;
+        if (req_ready !== 1'b1) fail("req_ready not high at the fourth edge after the core reset ends");
+      end
+    end
+
+    // A packet can come back and the next one leave between two clk edges, so the return is
+    // taken first.
+    if (ring_back != seen_back) begin
+      seen_back = ring_back;
+      commit_packet();
+    end
+    if (ring_dropped != seen_dropped) begin
+      seen_dropped = ring_dropped;
+      packet_pending = 0;
+      pending_invalidate = 0;
+    end
+    if (ring_sent != seen_sent) begin
+      seen_sent = ring_sent;
+      begin_packet(ring_current);
+    end
+    if (ring_rst_n === 1'b0) ring_low_clk += 1;
+    else ring_low_clk = 0;
+    if (ring_low_clk == 1) ring_reset_begins();
+    if (ring_low_clk == 3) begin
+      ring_reset_zeroes();
+      ring_window_until = core_edge + 3;
+    end
+    in_window = (ring_low_clk >= 1 && ring_low_clk < 3) || core_edge <= ring_window_until;
+
+    // response port
+    if (core_reset_acted && !in_reset && core_low == 0 && core_high > 3) begin
+      if (previous_rsp_valid && !previous_rsp_ready) begin
+        if (rsp_valid !== 1'b1 || rsp_texel !== previous_rsp_texel || rsp_tag !== previous_rsp_tag)
+          fail("response changed while rsp_ready was low");
+      end
+    end
+    // nothing is judged before the first reset has acted
+    if (rsp_valid === 1'b1 && !in_reset && core_reset_acted) begin
+      if (!(previous_rsp_valid && !previous_rsp_ready)) rsp_load_edge = core_edge - 1;
+      if (rsp_ready === 1'b1) response_taken();
+    end
+    if (rsp_ready !== 1'b1) last_ready_low_edge = core_edge;
+    previous_rsp_valid = rsp_valid === 1'b1;
+    previous_rsp_ready = rsp_ready === 1'b1;
+    previous_rsp_texel = rsp_texel;
+    previous_rsp_tag = rsp_tag;
+
+    // request port
+    accept = req_valid === 1'b1 && req_ready === 1'b1 && core_reset_acted;
+    if (accept && !in_reset) begin
+      expectation e = build_expectation(current_request, req_tag, in_window);
+      if (in_window || stale) begin
+        stale = 1;
+        l2_loose = 1;
+      end
+      expected.push_back(e);
+      if (trace) begin
+        string tiles = "";
+        foreach (e.tiles[i]) tiles = {tiles, $sformatf(" %08h(%0d)", e.tiles[i], tile_limit[e.tiles[i]])};
+        $display("trace %0d: accept tag %04h surface %0d u %0d v %0d tiles%s", core_edge, req_tag, e.surface, e.u, e.v, tiles);
+      end
+      accepted_count += 1;
+      last_progress_edge = core_edge;
+      if (last_hold >= 4 && core_high == 4) accepted_at_release += 1;
+    end
+    if (req_valid === 1'b1 && req_ready !== 1'b1 && last_hold >= 4 && core_high == 4 && !ring_busy &&
+        ring_queue.size() == 0 && !packet_pending)
+      fail("request offered at the first accepting edge after reset was not taken");
+    accepted_now = accept && !in_reset;
+
+    // l2 port
+    if (driving_beat && l2_rsp_valid === 1'b1 && beats.size() > 0) l2_beat_taken();
+    if (driving_credit && l2_req_credit === 1'b1 && core_low == 0) begin
+      credits += 1;
+      if (credits > L2_CREDITS) fail("more credits returned than requests issued");
+    end
+    if (l2_req_valid === 1'b1 && core_low == 0 && core_high > 3) l2_request(l2_req_addr);
+    if (core_low >= 1) begin
+      beats.delete();
+      credit_due.delete();
+    end
+    if (core_low == 3) core_reset_flush();
+
+    // strict checks again after a ring reset
+    if (l2_loose && !stale && expected.size() == 0 && beats.size() == 0) begin
+      l2_loose = 0;
+      group_mask.delete();
+      group_count.delete();
+      group_in_flight.delete();
+    end
+
+    if (expected.size() == 0) last_progress_edge = core_edge;
+    if (core_edge - last_progress_edge > 20000) begin
+      fail($sformatf("no response for 20000 edges with %0d requests outstanding", expected.size()));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void drive_core();
+    // requests
+    if (accepted_now) presenting = 0;
+    if (!presenting && send_queue.size() > 0 && !hold_requests) begin
+      current_request = send_queue.pop_front();
+      idle_left = int'(current_request.gap);
+      presenting = 1;
+    end
+    if (presenting && idle_left > 0) idle_left -= 1;
+    req_valid = presenting && idle_left == 0;
+    if (req_valid) begin
+      req_surface = current_request.surface;
+      req_u = current_request.u;
+      req_v = current_request.v;
+      if (!(accepted_now == 0 && req_valid && req_tag_held)) req_tag = stimulus.next32();
+    end else begin
+      req_surface = stimulus.next32();
+      req_u = stimulus.next32();
+      req_v = stimulus.next32();
+      req_tag = stimulus.next32();
+    end
+    req_tag_held = req_valid;
+
+    // response consumer
+    case (rsp_mode)
+      READY_HIGH: rsp_ready = 1'b1;
+      READY_LOW: rsp_ready = 1'b0;
+      READY_RANDOM: rsp_ready = stimulus.chance(rsp_percent);
+      default: rsp_ready = (core_edge % rsp_period) < rsp_on;
+    endcase
+
+    // l2 far end
+    driving_beat = 0;
+    driving_credit = 0;
+    if (rst_n === 1'b1) begin
+      driving_beat = beats.size() > 0 && beats[0].ready <= core_edge + 1;
+      if (!credit_hold) begin
+        foreach (credit_due[i]) begin
+          if (!driving_credit && credit_due[i] <= core_edge + 1) begin
+            driving_credit = 1;
+            credit_due.delete(i);
+            break;
+          end
+        end
+      end
+    end
+    l2_rsp_valid = driving_beat;
+    l2_rsp_data = driving_beat ? memory.read(beats[0].address) : {stimulus.sector()};
+    l2_req_credit = driving_credit;
+  endfunction
+
+  initial begin
+    wait (test_ready);
+    forever begin
+      @(posedge clk);
+      sample_core();
+      #(core_skew_ns);
+      drive_core();
+    end
+  end
+
+  // ring clock edge
+
+  function automatic void controller_reset();
+    if (ring_busy) ring_dropped += 1;
+    ring_busy = 0;
+    ring_words_driven = 0;
+    ring_returned_count = 0;
+    ring_queue.delete();
+  endfunction
+
+  function automatic void sample_ring();
+    ring_edge += 1;
+    if (ring_rst_n !== 1'b1) begin
+      ring_low += 1;
+      ring_high = 0;
+    end else begin
+      ring_low = 0;
+      ring_high += 1;
+    end
+    if (ring_low == 3) ring_reset_acted = 1;
+    if (ring_low >= 1) controller_reset();
+    if (ring_low >= 4 && ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring node is in reset");
+    if (ring_low == 0 && ring_reset_acted) begin
+      if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+      if (ring_out_valid === 1'b1) begin
+        if (!ring_busy || ring_words_driven < 3 || ring_edge <= ring_last_word_edge) begin
+          fail($sformatf("ring word %04h forwarded with no packet of the controller to return", ring_out_data));
+        end else begin
+          ring_returned[ring_returned_count] = ring_out_data;
+          ring_returned_count += 1;
+          if (ring_returned_count == 3) begin
+            if (ring_returned[0] !== ring_current.word0 || ring_returned[1] !== ring_current.word1 ||
+                ring_returned[2] !== ring_current.word2)
+              fail($sformatf("ring packet %04h %04h %04h came back as %04h %04h %04h", ring_current.word0,
+                             ring_current.word1, ring_current.word2, ring_returned[0], ring_returned[1],
+                             ring_returned[2]));
+            ring_packets_checked += 1;
+            ring_busy = 0;
+            ring_returned_count = 0;
+            ring_back += 1;
+          end
+        end
+      end else if (ring_returned_count > 0) begin
+        fail("ring packet forwarded on edges that are not consecutive");
+        ring_returned_count = 0;
+      end
+      if (ring_busy && ring_edge - ring_start_edge > 1000) begin
+        fail($sformatf("ring packet %04h %04h %04h did not come back", ring_current.word0, ring_current.word1,
+                       ring_current.word2));
+        ring_busy = 0;
+        ring_back += 1;
+      end
+    end
+  endfunction
+
+  function automatic void drive_ring();
+    ring_in_valid = 1'b0;
+    ring_in_data = stimulus.next32();
+    if (ring_rst_n !== 1'b1) return;
+    if (ring_garbage_armed) begin
+      if (ring_high < 2) begin
+        // words the node must ignore
+        ring_in_valid = 1'b1;
+        ring_in_data = {4'(OP_WRITE), 4'(SURFACE_MAIN), 5'd0, 3'(REGISTER_BASE)} ^ 16'(ring_high);
+        return;
+      end
+      ring_garbage_armed = 0;
+    end
+    if (ring_busy && ring_words_driven < 3) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_words_driven == 1 ? ring_current.word1 : ring_current.word2;
+      ring_words_driven += 1;
+      ring_last_word_edge = ring_edge + 1;
+    end else if (!ring_busy && ring_queue.size() > 0 && ring_high >= 3) begin
+      ring_current = ring_queue.pop_front();
+      if (ring_high == 3) first_edge_packets += 1;
+      ring_busy = 1;
+      ring_words_driven = 1;
+      ring_returned_count = 0;
+      ring_start_edge = ring_edge;
+      ring_sent += 1;
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_current.word0;
+    end
+  endfunction
+
+  initial begin
+    wait (test_ready);
+    forever begin
+      @(posedge ring_clk);
+      sample_ring();
+      #(ring_skew_ns);
+      drive_ring();
+    end
+  end
+
+  // test procedures
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+    #(core_skew_ns / 2.0);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+    #(ring_skew_ns / 2.0);
+  endtask
+
+  function automatic request_t make_request(int surface, int u, int v, int gap, logic [7:0] flags);
+    request_t request;
+    request.surface = surface[3:0];
+    request.u = u[13:0];
+    request.v = v[13:0];
+    request.gap = gap[7:0];
+    request.flags = flags;
+    return request;
+  endfunction
+
+  function automatic void send(int surface, int u, int v, int gap = 0, logic [7:0] flags = 8'h00);
+    send_queue.push_back(make_request(surface, u, v, gap, flags));
+  endfunction
+
+  task automatic wait_sent(int limit = 100000);
+    int waited = 0;
+    while ((send_queue.size() > 0 || presenting) && waited < limit) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (waited >= limit) fail("requests not taken in time");
+  endtask
+
+  // until the given number of requests has been accepted since the mark
+  task automatic wait_accepted(longint mark, int count, int limit = 2000);
+    int waited = 0;
+    while (accepted_count - mark < count && waited < limit) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (waited >= limit) fail($sformatf("only %0d of %0d requests accepted", accepted_count - mark, count));
+  endtask
+
+  task automatic drain(int limit = 40000);
+    int waited = 0;
+    while ((send_queue.size() > 0 || presenting || expected.size() > 0 || beats.size() > 0 || ring_busy ||
+            ring_queue.size() > 0) && waited < limit) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("did not drain: %0d to send, %0d outstanding, %0d beats, ring busy %0d", send_queue.size(),
+                     expected.size(), beats.size(), ring_busy));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    cycles(2);
+  endtask
+
+  task automatic set_l2(int data_low, int data_high, int credit_low, int credit_high);
+    data_latency_low = data_low;
+    data_latency_high = data_high;
+    credit_latency_low = credit_low;
+    credit_latency_high = credit_high;
+  endtask
+
+  task automatic set_ready(int mode, int percent = 100, int on = 1, int period = 2);
+    rsp_mode = mode;
+    rsp_percent = percent;
+    rsp_on = on;
+    rsp_period = period;
+  endtask
+
+  function automatic packet_t write_packet(int surface, int number, logic [31:0] data, int operation = OP_WRITE);
+    packet_t packet;
+    packet.word0 = {4'(operation), 4'(surface), 5'd0, 3'(number)};
+    packet.word1 = data[15:0];
+    packet.word2 = data[31:16];
+    return packet;
+  endfunction
+
+  task automatic ring_wait(int limit = 200000);
+    int waited = 0;
+    while ((ring_queue.size() > 0 || ring_busy) && waited < limit) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (waited >= limit) fail("ring packets did not come back");
+  endtask
+
+  task automatic ring_write(int surface, int number, logic [31:0] data, bit wait_back = 1);
+    ring_queue.push_back(write_packet(surface, number, data));
+    if (wait_back) ring_wait();
+  endtask
+
+  task automatic ring_invalidate(bit wait_back = 1);
+    ring_queue.push_back(write_packet(0, 0, 32'd0, OP_INVALIDATE));
+    if (wait_back) ring_wait();
+  endtask
+
+  function automatic logic [31:0] size_word(descriptor_t d);
+    return {2'b00, d.height_m1, 2'b00, d.width_m1};
+  endfunction
+
+  // nonzero registers of one surface
+  task automatic program_surface(int surface, descriptor_t d, bit wait_back = 0);
+    if (d.base != 0) ring_write(surface, REGISTER_BASE, d.base, 0);
+    if (d.width_m1 != 0 || d.height_m1 != 0) ring_write(surface, REGISTER_SIZE, size_word(d), 0);
+    if (d.pitch != 0) ring_write(surface, REGISTER_PITCH, {20'd0, d.pitch}, 0);
+    if (d.meta != 0) ring_write(surface, REGISTER_META, d.meta, 0);
+    if (d.clear != 0) ring_write(surface, REGISTER_CLEAR, d.clear, 0);
+    if (wait_back) ring_wait();
+  endtask
+
+  task automatic configure(int surfaces[$]);
+    foreach (surfaces[i]) program_surface(surfaces[i], target[surfaces[i]]);
+    ring_wait();
+  endtask
+
+  // core reset between edges
+  task automatic core_reset(int hold);
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    while (core_low < hold) begin
+      @(posedge clk);
+      #(core_skew_ns / 2.0);
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // ring reset, released just after a ring edge
+  task automatic ring_reset(int hold, bit garbage);
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.45);
+    ring_rst_n = 1'b0;
+    while (ring_low < hold) begin
+      @(posedge ring_clk);
+      #(ring_skew_ns / 4.0);
+    end
+    ring_garbage_armed = garbage;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // memory image
+
+  function automatic void build_region(int surface, int layout_count, int first, int count, int malformed_percent);
+    for (int i = first; i < first + count; i++) begin
+      int code = builder.random_code();
+      bit malformed = code >= 1 && code <= 7 && random.chance(malformed_percent);
+      builder.set_code(target[surface].meta, i[21:0], code);
+      for (int l = 0; l < layout_count; l++) begin
+        descriptor_t d = l == 0 ? target[surface] : alternate[surface];
+        logic [31:0] tile_address = d.base + i;
+        if (code >= 1 && code <= 7) begin
+          channel_t channel[4];
+          builder.pick_channels(code, malformed, channel);
+          builder.compressed(tile_address, channel, code);
+        end else if (code != CODE_CLEARED) begin
+          builder.raw(tile_address);
+        end
+      end
+    end
+  endfunction
+
+  function automatic channel_t channel_of(int width, bit plane);
+    channel_t channel;
+    channel.a = random.next32();
+    channel.b = random.next32();
+    channel.c = random.next32();
+    channel.spare = random.next32();
+    channel.width = width[2:0];
+    channel.plane = plane;
+    return channel;
+  endfunction
+
+  function automatic void fills_tile(int index, int sectors, int w0, int w1, int w2, int w3, int modes);
+    channel_t channel[4];
+    channel[0] = channel_of(w0, modes[0]);
+    channel[1] = channel_of(w1, modes[1]);
+    channel[2] = channel_of(w2, modes[2]);
+    channel[3] = channel_of(w3, modes[3]);
+    builder.set_code(target[SURFACE_FILLS].meta, index[21:0], sectors);
+    builder.compressed(target[SURFACE_FILLS].base + index, channel, sectors);
+  endfunction
+
+  function automatic void fills_code(int index, int code, bit malformed = 0);
+    builder.tile(target[SURFACE_FILLS].meta, index[21:0], target[SURFACE_FILLS].base + index, code, malformed);
+  endfunction
+
+  function automatic void build_memory();
+    descriptor_t d;
+    logic [255:0] line;
+
+    for (int s = 0; s < 16; s++) begin
+      target[s] = '0;
+      alternate[s] = '0;
+    end
+    d = '0;
+    d.base = 32'h0001_0000;
+    d.width_m1 = 127;
+    d.height_m1 = 127;
+    d.pitch = 16;
+    d.meta = 32'h0004_0000;
+    d.clear = random.next32();
+    target[SURFACE_MAIN] = d;
+    d.base = 32'h0003_0000;
+    alternate[SURFACE_MAIN] = d;
+
+    d = '0;
+    d.base = 32'h0005_0000;
+    d.width_m1 = 60;
+    d.height_m1 = 36;
+    d.pitch = 9;
+    d.meta = 32'h0006_0000;
+    d.clear = random.next32();
+    target[SURFACE_ODD] = d;
+
+    d = '0;
+    d.base = 32'h0100_0000;
+    d.width_m1 = 14'h3FFF;
+    d.height_m1 = 14'h3FFF;
+    d.pitch = 12'hFFF;
+    d.meta = 32'h4000_0000;
+    d.clear = random.next32();
+    target[SURFACE_HUGE] = d;
+
+    d = '0;
+    d.base = 32'hFFFF_FF00;
+    d.width_m1 = 63;
+    d.height_m1 = 63;
+    d.pitch = 8;
+    d.meta = 32'hFFFF_FFF0;
+    d.clear = random.next32();
+    target[SURFACE_HIGH] = d;
+
+    d = '0;
+    d.base = 32'hFFFF_FFFE;
+    d.width_m1 = 31;
+    d.height_m1 = 7;
+    d.pitch = 4;
+    d.meta = 32'h0000_0000;
+    d.clear = random.next32();
+    target[SURFACE_WRAP] = d;
+
+    d = '0;
+    d.base = 32'h0007_0000;
+    d.width_m1 = 127;
+    d.height_m1 = 127;
+    d.pitch = 16;
+    d.meta = 32'h0008_0000;
+    d.clear = 32'h5AA5_0000 | (random.next32() & 32'hFFFF);
+    target[SURFACE_SETS] = d;
+
+    d = '0;
+    d.base = 32'h0009_0000;
+    d.width_m1 = 127;
+    d.height_m1 = 31;
+    d.pitch = 16;
+    d.meta = 32'h000A_0000;
+    d.clear = random.next32();
+    target[SURFACE_FILLS] = d;
+
+    // spread: one metadata sector per row, six rows in each metadata set
+    d = '0;
+    d.base = 32'h000C_0000;
+    d.width_m1 = 15;
+    d.height_m1 = 767;
+    d.pitch = 64;
+    d.meta = 32'h000E_0000;
+    d.clear = random.next32();
+    target[SURFACE_SPREAD] = d;
+    for (int ty = 0; ty < 96; ty++)
+      for (int tx = 0; tx < 2; tx++) begin
+        int index = 64 * ty + tx;
+        builder.tile(d.meta, index[21:0], d.base + index, builder.random_code(), 0);
+      end
+
+    // main surface, two layouts over one metadata table
+    build_region(SURFACE_MAIN, 2, 0, 384, 0);
+    build_region(SURFACE_ODD, 1, 0, 64, 10);
+    build_region(SURFACE_HIGH, 1, 0, 64, 0);
+
+    // The wrap surface reaches tiles FFFFFFFE, FFFFFFFF, 0 and 1 through metadata sector 0,
+    // which is also sector 0 of tile 0. Nibbles 0 and 2 are both raw, so tile 0 has one code
+    // through this surface and through the zero descriptor.
+    line = random.sector();
+    line[3:0] = 4'd8;
+    line[7:4] = 4'd3;
+    line[11:8] = 4'd8;
+    line[15:12] = 4'd0;
+    memory.write(35'd0, line);
+    for (int s = 1; s < 8; s++) memory.write(tile_sector(32'd0, s), random.sector());
+    builder.raw(32'hFFFF_FFFE);
+    begin
+      channel_t channel[4];
+      builder.pick_channels(3, 0, channel);
+      builder.compressed(32'hFFFF_FFFF, channel, 3);
+    end
+
+    // sets surface, one code per block of 4x4 tiles
+    for (int ty = 0; ty < 16; ty++) begin
+      for (int tx = 0; tx < 16; tx++) begin
+        int block_codes[16] = '{8, 2, 5, 0, 1, 7, 12, 3, 4, 0, 8, 6, 1, 2, 3, 8};
+        int index = ty * 16 + tx;
+        int code = block_codes[(ty / 4) * 4 + tx / 4];
+        builder.tile(target[SURFACE_SETS].meta, index[21:0], target[SURFACE_SETS].base + index, code, 0);
+      end
+    end
+
+    // fills surface
+    fills_tile(0, 1, 1, 1, 0, 0, 4'b1010);
+    fills_tile(1, 2, 2, 2, 1, 1, 4'b0101);
+    fills_tile(2, 3, 7, 1, 1, 1, 4'b1100);
+    fills_tile(3, 4, 3, 4, 4, 3, 4'b0011);
+    fills_tile(4, 5, 5, 5, 4, 4, 4'b0110);
+    fills_tile(5, 6, 6, 6, 5, 5, 4'b1001);
+    fills_tile(6, 7, 7, 7, 6, 6, 4'b1010);
+    fills_tile(7, 1, 0, 0, 0, 0, 4'b1111);
+    fills_tile(8, 2, 0, 3, 2, 0, 4'b0110);
+    fills_tile(9, 3, 2, 3, 4, 1, 4'b1001);
+    fills_tile(10, 4, 7, 0, 7, 0, 4'b0101);
+    fills_tile(11, 5, 0, 6, 6, 6, 4'b1110);
+    fills_tile(12, 6, 7, 7, 7, 0, 4'b0111);
+    fills_tile(13, 7, 5, 7, 7, 5, 4'b1011);
+    fills_tile(14, 4, 0, 1, 2, 3, 4'b1111);
+    fills_tile(15, 6, 4, 5, 6, 7, 4'b1111);
+    fills_tile(16, 4, 0, 1, 2, 3, 4'b0000);
+    fills_tile(17, 6, 4, 5, 6, 7, 4'b0000);
+    fills_tile(18, 7, 7, 7, 7, 5, 4'b0101);
+    fills_tile(19, 2, 6, 0, 0, 0, 4'b0000);
+    fills_tile(20, 2, 0, 0, 0, 6, 4'b1000);
+    fills_code(21, CODE_CLEARED);
+    fills_code(22, CODE_RAW);
+    for (int i = 0; i < 7; i++) fills_code(23 + i, 9 + i);
+    fills_tile(30, 1, 3, 0, 0, 0, 4'b0000);
+    fills_tile(31, 3, 7, 4, 0, 0, 4'b0011);
+    fills_tile(32, 7, 7, 7, 7, 6, 4'b1010);
+    fills_tile(33, 7, 7, 7, 7, 7, 4'b0101);
+    for (int i = 34; i < 38; i++) fills_code(i, 1);
+    for (int i = 38; i < 42; i++) fills_code(i, CODE_CLEARED);
+    for (int i = 42; i < 46; i++) fills_code(i, CODE_RAW);
+    for (int i = 46; i < 50; i++) fills_code(i, random.between(9, 15));
+    for (int i = 50; i < 64; i++) fills_code(i, 1 + (i - 50) % 7);
+  endfunction
+
+  // model self-test
+
+  logic [31:0] case_words[0:4095];
+
+  task automatic self_test();
+    int cursor = 0;
+    int cases = 0;
+    for (int i = 0; i < 4096; i++) case_words[i] = 32'h0;
+    $readmemh("tests/cases/compressed_tiles.hex", case_words);
+    while (case_words[cursor][31:16] === 16'hCA5E) begin
+      int sectors = int'(case_words[cursor][3:0]);
+      bit malformed = case_words[cursor][8];
+      sector_t data[MAX_SECTORS];
+      logic [31:0] texel[64];
+      bit well_formed;
+      for (int s = 0; s < MAX_SECTORS; s++)
+        for (int w = 0; w < 8; w++) data[s][32*w +: 32] = case_words[cursor + 1 + 8*s + w];
+      texel_model::decode_compressed(data, sectors, texel, well_formed);
+      if (well_formed == malformed) fail($sformatf("known-answer case %0d: well-formed flag %0d", cases + 1, well_formed));
+      if (!malformed) begin
+        for (int i = 0; i < 64; i++) begin
+          if (texel[i] !== case_words[cursor + 57 + i])
+            fail($sformatf("known-answer case %0d texel %0d: model %08h, expected %08h", cases + 1, i, texel[i],
+                           case_words[cursor + 57 + i]));
+        end
+      end
+      cases += 1;
+      cursor += 121;
+    end
+    if (cases < 7) fail($sformatf("only %0d known-answer cases read", cases));
+
+    for (int t = 0; t < 40; t++) begin
+      channel_t channel[4];
+      int residual[4][64];
+      logic [255:0] data[MAX_SECTORS];
+      logic [31:0] texel[64];
+      bit well_formed;
+      int sectors = 1 + t % 7;
+      builder.pick_channels(sectors, t % 10 == 9, channel);
+      for (int c = 0; c < 4; c++)
+        for (int i = 0; i < 64; i++)
+          residual[c][i] = random.between(tile_encoder::residual_low(channel[c].width),
+                                          tile_encoder::residual_high(channel[c].width));
+      tile_encoder::build(channel, residual, sectors, data);
+      texel_model::decode_compressed(data, sectors, texel, well_formed);
+      if (well_formed != (t % 10 != 9)) fail($sformatf("round trip %0d: well-formed flag %0d", t, well_formed));
+      if (well_formed) begin
+        for (int i = 0; i < 64; i++) begin
+          if (texel[i] !== tile_encoder::intended(channel, residual, i % 8, i / 8))
+            fail($sformatf("round trip %0d texel %0d: decoded %08h, encoded %08h", t, i, texel[i],
+                           tile_encoder::intended(channel, residual, i % 8, i / 8)));
+        end
+      end
+    end
+    $display("model self-test: %0d known-answer tiles and 40 round trips", cases);
+  endtask
+
+  // stimulus procedures
+
+  function automatic void send_inside(int surface, int tx, int ty, int gap = 0, logic [7:0] flags = 8'h00);
+    send(surface, 8 * tx + stimulus.between(0, 6), 8 * ty + stimulus.between(0, 6), gap, flags);
+  endfunction
+
+  function automatic void send_random(int surface, int gap_limit = 0);
+    descriptor_t d = target[surface];
+    int u;
+    int v;
+    int pick = stimulus.below(100);
+    if (pick < 8) begin
+      u = int'(d.width_m1) - stimulus.between(-2, 1);
+      v = stimulus.between(0, int'(d.height_m1));
+    end else if (pick < 16) begin
+      u = stimulus.between(0, int'(d.width_m1));
+      v = int'(d.height_m1) - stimulus.between(-2, 1);
+    end else if (pick < 30) begin
+      u = 8 * stimulus.between(0, int'(d.width_m1) / 8) + 7;
+      v = 8 * stimulus.between(0, int'(d.height_m1) / 8) + 7;
+    end else begin
+      u = stimulus.between(0, int'(d.width_m1));
+      v = stimulus.between(0, int'(d.height_m1));
+    end
+    if (u < 0) u = 0;
+    if (v < 0) v = 0;
+    if (u > 16383) u = 16383;
+    if (v > 16383) v = 16383;
+    send(surface, u, v, stimulus.between(0, gap_limit));
+  endfunction
+
+  // walk with locality
+  function automatic void send_walk(int surface, int gap_limit = 0);
+    descriptor_t d = target[surface];
+    if (stimulus.chance(6)) begin
+      walk_u[surface] = stimulus.between(0, int'(d.width_m1));
+      walk_v[surface] = stimulus.between(0, int'(d.height_m1));
+    end else begin
+      walk_u[surface] += stimulus.between(-3, 4);
+      walk_v[surface] += stimulus.between(-2, 2);
+      if (walk_u[surface] < 0 || walk_u[surface] > int'(d.width_m1)) walk_u[surface] = 0;
+      if (walk_v[surface] < 0 || walk_v[surface] > int'(d.height_m1)) walk_v[surface] = 0;
+    end
+    send(surface, walk_u[surface], walk_v[surface], stimulus.chance(70) ? 0 : stimulus.between(0, gap_limit));
+  endfunction
+
+  // tiles (4..7, 8..11) of the main surface, one per set
+  function automatic void send_window(int gap = 0, logic [7:0] flags = 8'h00);
+    send(SURFACE_MAIN, stimulus.between(32, 62), stimulus.between(64, 94), gap, flags);
+  endfunction
+
+  task automatic warm_window();
+    for (int ty = 8; ty < 12; ty++)
+      for (int tx = 4; tx < 8; tx++) send(SURFACE_MAIN, 8 * tx + 2, 8 * ty + 2);
+    drain();
+  endtask
+
+  task automatic isolated_hits(int count);
+    for (int i = 0; i < count; i++) begin
+      send_window();
+      drain();
+    end
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int surfaces[$] = '{SURFACE_MAIN, SURFACE_ODD, SURFACE_SETS};
+    configure(surfaces);
+    set_l2(20, 20, 8, 8);
+    set_ready(READY_HIGH);
+    warm_window();
+    isolated_hits(4);
+
+    // all-hit phase
+    for (int i = 0; i < 2000; i++) send_window(0, FLAG_HIT_PHASE);
+    drain();
+    if (hit_phase_responses != 2000) fail($sformatf("all-hit phase gave %0d responses", hit_phase_responses));
+    else if (hit_phase_last - hit_phase_first + 1 != hit_phase_responses)
+      fail($sformatf("all-hit phase: %0d responses over %0d edges, not one per edge", hit_phase_responses,
+                     hit_phase_last - hit_phase_first + 1));
+    $display("FIGURE hit_texels_per_kcycle %0d",
+             (4000 * hit_phase_responses) / (hit_phase_last - hit_phase_first + 1));
+
+    // mixed traffic
+    set_l2(4, 40, 2, 30);
+    set_ready(READY_RANDOM, 85);
+    for (int i = 0; i < 1600; i++) begin
+      int pick = stimulus.below(10);
+      send_walk(pick < 6 ? SURFACE_MAIN : pick < 8 ? SURFACE_ODD : SURFACE_SETS, 2);
+    end
+    drain();
+  endtask
+
+  // single-tile fills back to back. A tile followed by a cleared or raw fill is not measured,
+  // because that fill's beats can take the banks ahead of its read.
+  task automatic decode_chain(int tiles[$], bit measured[$], bit warm);
+    ring_invalidate();
+    drain();
+    if (warm) begin
+      // metadata of the surface
+      send(SURFACE_FILLS, 8 * 1 + 3, 8 * 3 + 3);
+      drain();
+    end
+    foreach (tiles[i]) begin
+      logic [7:0] flags = FLAG_DECODE_CHAIN | (measured[i] ? FLAG_MEASURE_DECODE : 8'h00) |
+                          (i == 0 && !warm ? FLAG_MUST_FETCH : 8'h00);
+      send(SURFACE_FILLS, 8 * (tiles[i] % 16) + 3, 8 * (tiles[i] / 16) + 3, 0, flags);
+    end
+    drain();
+  endtask
+
+  task automatic chain(string tiles, string measured, bit warm = 0);
+    int tile_list[$];
+    bit measured_list[$];
+    int value = 0;
+    bit in_number = 0;
+    for (int i = 0; i <= tiles.len(); i++) begin
+      if (i < tiles.len() && tiles[i] >= "0" && tiles[i] <= "9") begin
+        value = value * 10 + (tiles[i] - "0");
+        in_number = 1;
+      end else if (in_number) begin
+        tile_list.push_back(value);
+        value = 0;
+        in_number = 0;
+      end
+    end
+    for (int i = 0; i < measured.len(); i++) if (measured[i] == "0" || measured[i] == "1") measured_list.push_back(measured[i] == "1");
+    if (tile_list.size() != measured_list.size()) fail("bench: chain lists differ in length");
+    decode_chain(tile_list, measured_list, warm);
+  endtask
+
+  task automatic test_fills();
+    int surfaces[$] = '{SURFACE_FILLS};
+    int order[$];
+    configure(surfaces);
+    set_ready(READY_HIGH);
+    set_l2(1, 1, 1, 1);
+
+    // finding R1
+    chain("22 21 0 1 2 3 4 5 6", "001111111");
+    chain("6 5 4 3 2 1 0 23", "11111100");
+    chain("7 8 9 10 11 12 13", "1111111");
+    chain("1 0 34 35 36 37", "111111");
+    chain("38 42 50 51 39 43 52 53 40 44 54 55 41 45 56 57", "0010001000100011");
+    chain("14 15 16 17 18 19 20 58 59 60 61 62 63", "1111111111111");
+
+    // R1 counterexample, decode behind a cleared fill
+    chain("38 0 7", "011", 1);
+    chain("39 1 8", "011", 1);
+    chain("40 2 9", "011", 1);
+    chain("41 3 10", "011", 1);
+    chain("21 4 11", "011", 1);
+    chain("38 5 12", "011", 1);
+    chain("39 6 13", "011", 1);
+    chain("42 50 51", "011", 1);
+    chain("43 56 57", "011", 1);
+    if (decode_latency_count == 0) fail("no decode latency measured");
+
+    // sequencer order behind a held-back sector
+    chain("21 34 22", "000", 1);
+    begin
+      logic [31:0] tile_y = target[SURFACE_FILLS].base + 34;
+      logic [31:0] tile_z = target[SURFACE_FILLS].base + 22;
+      if (!group_last_request.exists(tile_y) || !group_first_request.exists(tile_z))
+        fail("sequencer order case: a fill was not seen");
+      else if (group_last_request[tile_y] > group_first_request[tile_z])
+        fail($sformatf("raw tile %08h requested at edge %0d, ahead of the held-back sector of %08h at edge %0d",
+                       tile_z, group_first_request[tile_z], tile_y, group_last_request[tile_y]));
+    end
+
+    // every texel of every tile kind
+    ring_invalidate();
+    set_l2(1, 12, 1, 16);
+    set_ready(READY_RANDOM, 85);
+    for (int i = 0; i < 64; i++) order.push_back(i);
+    for (int i = 63; i > 0; i--) begin
+      int j = stimulus.below(i + 1);
+      int kept = order[i];
+      order[i] = order[j];
+      order[j] = kept;
+    end
+    foreach (order[i]) begin
+      int tx = order[i] % 16;
+      int ty = order[i] / 16;
+      for (int j = 0; j < 4; j++)
+        for (int k = 0; k < 4; k++) send(SURFACE_FILLS, 8 * tx + 2 * k, 8 * ty + 2 * j, stimulus.chance(80) ? 0 : 1);
+    end
+    drain();
+  endtask
+
+  task automatic test_footprints();
+    int surfaces[$] = '{SURFACE_MAIN, SURFACE_ODD, SURFACE_HUGE, SURFACE_HIGH, SURFACE_WRAP};
+    configure(surfaces);
+    set_l2(2, 25, 1, 20);
+    set_ready(READY_RANDOM, 90);
+
+    // two and four tiles
+    for (int i = 0; i < 60; i++) begin
+      int tx = stimulus.between(0, 14);
+      int ty = stimulus.between(0, 14);
+      send(SURFACE_MAIN, 8 * tx + 7, 8 * ty + stimulus.between(0, 6));
+      send(SURFACE_MAIN, 8 * tx + stimulus.between(0, 6), 8 * ty + 7);
+      send(SURFACE_MAIN, 8 * tx + 7, 8 * ty + 7);
+    end
+
+    // edges and clamping
+    begin
+      int us[$] = '{0, 1, 55, 56, 59, 60, 61, 62, 63, 100, 8191, 16382, 16383};
+      int vs[$] = '{0, 7, 31, 32, 35, 36, 37, 38, 200, 16383};
+      foreach (us[i]) foreach (vs[j]) if (stimulus.chance(60)) send(SURFACE_ODD, us[i], vs[j]);
+      for (int i = 0; i < 40; i++) send(SURFACE_MAIN, 127 + stimulus.between(-1, 3), stimulus.between(0, 130));
+      for (int i = 0; i < 40; i++) send(SURFACE_MAIN, stimulus.between(0, 130), 127 + stimulus.between(-1, 300));
+      send(SURFACE_MAIN, 16383, 16383);
+      send(SURFACE_MAIN, 127, 127);
+      send(SURFACE_MAIN, 126, 126);
+    end
+
+    // tile index wrap
+    for (int i = 0; i < 80; i++) begin
+      int pick = stimulus.below(4);
+      int u = stimulus.between(0, 16383);
+      int v = pick == 0 ? stimulus.between(16376, 16383) : pick == 1 ? stimulus.between(8192, 8250) :
+              stimulus.between(0, 16383);
+      if (pick == 2) u = stimulus.between(16376, 16383);
+      send(SURFACE_HUGE, u, v);
+    end
+
+    // high tile addresses and the wrap to tile 0
+    for (int i = 0; i < 60; i++) send_random(SURFACE_HIGH);
+    for (int i = 0; i < 60; i++) send(SURFACE_WRAP, stimulus.between(0, 40), stimulus.between(0, 9));
+
+    // unconfigured surfaces
+    for (int i = 0; i < 30; i++) begin
+      int unconfigured[$] = '{0, 9, 10, 13, 15};
+      send(unconfigured[stimulus.below(5)], stimulus.between(0, 16383), stimulus.between(0, 16383));
+    end
+
+    // reserved codes and malformed tiles
+    for (int i = 0; i < 400; i++) send_random(stimulus.chance(50) ? SURFACE_ODD : SURFACE_MAIN, 1);
+    drain();
+  endtask
+
+  task automatic test_backpressure();
+    int surfaces[$] = '{SURFACE_MAIN, SURFACE_SETS};
+    longint accepted_before;
+    configure(surfaces);
+    set_l2(3, 20, 1, 10);
+    set_ready(READY_HIGH);
+    warm_window();
+
+    // FIFO full
+    set_ready(READY_LOW);
+    accepted_before = accepted_count;
+    for (int i = 0; i < 220; i++) send_window();
+    cycles(600);
+    if (accepted_count - accepted_before > FIFO_DEPTH + 32)
+      fail($sformatf("%0d footprints accepted with the consumer stopped", accepted_count - accepted_before));
+    if (accepted_count - accepted_before < FIFO_DEPTH)
+      fail($sformatf("only %0d footprints accepted before req_ready fell", accepted_count - accepted_before));
+    set_ready(READY_HIGH);
+    drain();
+
+    // consumer patterns
+    begin
+      int modes[$] = '{READY_PERIODIC, READY_PERIODIC, READY_PERIODIC, READY_RANDOM, READY_RANDOM};
+      int ons[$] = '{1, 1, 3, 1, 1};
+      int periods[$] = '{2, 3, 4, 1, 1};
+      int percents[$] = '{100, 100, 100, 30, 70};
+      foreach (modes[m]) begin
+        set_ready(modes[m], percents[m], ons[m], periods[m]);
+        for (int i = 0; i < 150; i++) begin
+          if (stimulus.chance(60)) send_window(stimulus.chance(80) ? 0 : 2);
+          else send_walk(stimulus.chance(50) ? SURFACE_MAIN : SURFACE_SETS, 2);
+        end
+        drain();
+      end
+    end
+
+    // finding R2, head waiting on rsp_ready with its set pinned
+    ring_invalidate();
+    set_ready(READY_HIGH);
+    set_l2(1, 1, 1, 1);
+    send_inside(SURFACE_SETS, 0, 0);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 0, 4);
+    send_inside(SURFACE_SETS, 1, 1);
+    drain();
+    set_ready(READY_LOW);
+    accepted_before = accepted_count;
+    for (int i = 0; i < 12; i++) send_inside(SURFACE_SETS, 1, 1);
+    send_inside(SURFACE_SETS, 0, 0);
+    send_inside(SURFACE_SETS, 13, 1);
+    send_inside(SURFACE_SETS, 10, 10);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 0, 4);
+    send_inside(SURFACE_SETS, 12, 0);
+    for (int i = 0; i < 4; i++) send_inside(SURFACE_SETS, 1, 1);
+    wait_accepted(accepted_before, 19);
+    cycles(80);
+    set_ready(READY_HIGH);
+    drain();
+    set_ready(READY_LOW);
+    for (int i = 0; i < 3; i++) send_inside(SURFACE_SETS, 1, 1);
+    send_inside(SURFACE_SETS, 12, 0);
+    send_inside(SURFACE_SETS, 2, 6);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 0, 4);
+    send_inside(SURFACE_SETS, 0, 0);
+    cycles(60);
+    set_ready(READY_RANDOM, 20);
+    cycles(100);
+    set_ready(READY_HIGH);
+    drain();
+
+    // finding R2, head read behind write beats
+    ring_invalidate();
+    set_l2(1, 1, 1, 1);
+    send_inside(SURFACE_SETS, 1, 1);
+    send_inside(SURFACE_SETS, 5, 9);
+    drain();
+    set_l2(40, 40, 1, 1);
+    send_inside(SURFACE_SETS, 12, 0);
+    send_inside(SURFACE_SETS, 4, 8);
+    send_inside(SURFACE_SETS, 0, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 4, 8);
+    send_inside(SURFACE_SETS, 4, 8);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 12, 0);
+    drain();
+
+    // R3 counterexample, footprint arriving as the FIFO empties
+    set_l2(30, 30, 1, 1);
+    for (int i = 0; i < 4; i++) send_inside(SURFACE_MAIN, 9, 3);
+    drain();
+    for (int i = 0; i < 4; i++) send_inside(SURFACE_MAIN, 10, 3, i == 2 ? 1 : 0);
+    drain();
+
+    // finding R3, drain with gaps of 0 to 3
+    set_l2(3, 20, 1, 10);
+    warm_window();
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int burst = 1; burst < 6; burst++) begin
+        for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+          for (int i = 0; i < burst; i++) send_window(i == 0 ? gap : 0);
+        end
+      end
+      set_ready(gap % 2 == 0 ? READY_HIGH : READY_PERIODIC, 100, 3, 4);
+      drain();
+    end
+    set_ready(READY_HIGH);
+  endtask
+
+  task automatic test_l2();
+    int surfaces[$] = '{SURFACE_MAIN, SURFACE_ODD, SURFACE_FILLS};
+    configure(surfaces);
+
+    // random latency and credits
+    set_l2(1, 60, 1, 80);
+    set_ready(READY_RANDOM, 90);
+    for (int i = 0; i < 500; i++) begin
+      int pick = stimulus.below(3);
+      send_walk(pick == 0 ? SURFACE_MAIN : pick == 1 ? SURFACE_ODD : SURFACE_FILLS, 3);
+    end
+    drain();
+
+    // credit starvation
+    credit_hold = 1;
+    set_l2(2, 10, 1, 3);
+    for (int i = 0; i < 80; i++) send_walk(stimulus.chance(50) ? SURFACE_ODD : SURFACE_FILLS);
+    cycles(400);
+    credit_hold = 0;
+    drain();
+
+    // finding R6, core reset with sectors outstanding
+    for (int round = 0; round < 3; round++) begin
+      set_l2(70, 90, 70, 90);
+      set_ready(READY_RANDOM, 70);
+      for (int i = 0; i < 40; i++) send_inside(SURFACE_FILLS, stimulus.between(0, 15), stimulus.between(0, 3));
+      while (beats.size() < 4) cycles(1);
+      cycles(stimulus.between(0, 20));
+      hold_requests = 1;
+      fork
+        core_reset(4 + round * 3);
+      join_none
+      while (core_low < 3) cycles(1);
+      cycles(1);
+      send_queue.delete();
+      presenting = 0;
+      set_l2(round == 2 ? 3 : 1, round == 2 ? 3 : 1, 1, 1);
+      send_inside(SURFACE_MAIN, 2 + round, 9);
+      hold_requests = 0;
+      while (rst_n !== 1'b1) cycles(1);
+      set_ready(READY_HIGH);
+      if (round == 1) begin
+        // eight credits after reset
+        credit_hold = 1;
+        for (int i = 0; i < 6; i++) send_inside(SURFACE_FILLS, 6 + i, 1);
+        cycles(200);
+        if (l2_requests_since_reset != L2_CREDITS)
+          fail($sformatf("%0d l2 requests after reset with no credit returned, not %0d", l2_requests_since_reset,
+                         L2_CREDITS));
+        credit_hold = 0;
+      end
+      for (int i = 0; i < 20; i++) send_walk(SURFACE_ODD);
+      drain();
+    end
+    if (accepted_at_release < 3) fail($sformatf("only %0d requests taken at the first accepting edge", accepted_at_release));
+
+    set_l2(1, 30, 1, 40);
+    set_ready(READY_RANDOM, 80);
+    for (int i = 0; i < 300; i++) send_walk(stimulus.chance(50) ? SURFACE_MAIN : SURFACE_FILLS, 2);
+    drain();
+  endtask
+
+  // background footprints for the ring tests
+  task automatic traffic();
+    while (traffic_on) begin
+      if (send_queue.size() < 4) begin
+        if (stimulus.chance(60)) send_walk(SURFACE_MAIN, 4);
+        else send_walk(SURFACE_ODD, 4);
+      end
+      cycles(1);
+    end
+  endtask
+
+  // A surface in a region of its own above tile address 2000_0000, where the memory holds only
+  // cleared and raw tiles, and with a pitch no narrower than the surface, so that no tile index
+  // aliases.
+  function automatic descriptor_t random_descriptor(int surface);
+    descriptor_t d;
+    int tiles_wide;
+    int rows;
+    d.width_m1 = stimulus.chance(20) ? 14'h3FFF : stimulus.between(0, stimulus.chance(50) ? 63 : 4095);
+    tiles_wide = int'(d.width_m1) / 8 + 1;
+    d.pitch = stimulus.between(tiles_wide, 4095);
+    rows = 4194304 / int'(d.pitch);
+    if (rows > 2048) rows = 2048;
+    d.height_m1 = stimulus.between(0, 8 * rows - 1);
+    d.base = 32'h2000_0000 + 32'(surface) * 32'h0100_0000 + (stimulus.next32() & 32'h007F_FFFF);
+    d.meta = 32'h3000_0000 + 32'(surface) * 32'h0100_0000 + (stimulus.next32() & 32'h00FF_FFFF);
+    d.clear = stimulus.next32();
+    return d;
+  endfunction
+
+  // every register of every surface, then traffic on all of them
+  task automatic all_surfaces(int rounds, int count);
+    for (int round = 0; round < rounds; round++) begin
+      drain();
+      for (int s = 0; s < 16; s++) begin
+        target[s] = random_descriptor(s);
+        ring_write(s, REGISTER_BASE, target[s].base, 0);
+        ring_write(s, REGISTER_SIZE, size_word(target[s]), 0);
+        ring_write(s, REGISTER_PITCH, {20'd0, target[s].pitch}, 0);
+        ring_write(s, REGISTER_META, target[s].meta, 0);
+        ring_write(s, REGISTER_CLEAR, target[s].clear, 0);
+      end
+      ring_invalidate(0);
+      ring_wait();
+      for (int i = 0; i < count; i++) send_random(stimulus.below(16), 1);
+      drain();
+    end
+  endtask
+
+  task automatic reprogram(int surfaces[$]);
+    foreach (surfaces[i]) program_surface(surfaces[i], target[surfaces[i]]);
+    ring_invalidate(0);
+    ring_wait();
+  endtask
+
+  task automatic test_ring();
+    int surfaces[$] = '{SURFACE_MAIN, SURFACE_ODD, SURFACE_SETS};
+    descriptor_t d;
+    configure(surfaces);
+    set_l2(2, 20, 1, 15);
+    set_ready(READY_RANDOM, 85);
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+
+    // writes and invalidate in traffic
+    cycles(100);
+    ring_write(SURFACE_MAIN, REGISTER_BASE, alternate[SURFACE_MAIN].base);
+    cycles(60);
+    ring_write(SURFACE_ODD, REGISTER_CLEAR, random.next32());
+    cycles(60);
+    ring_write(SURFACE_MAIN, REGISTER_PITCH, 32'hFFFF_F018);
+    cycles(60);
+    ring_write(SURFACE_ODD, REGISTER_SIZE, {2'b11, 14'd20, 2'b11, 14'd40});
+    cycles(60);
+    ring_queue.push_back(write_packet(SURFACE_MAIN, REGISTER_BASE, 32'h1234_5678, 0));
+    ring_queue.push_back(write_packet(SURFACE_MAIN, REGISTER_BASE, 32'h1234_5678, 7));
+    ring_write(SURFACE_ODD, 6, 32'hDEAD_BEEF);
+    ring_write(SURFACE_ODD, 5, 32'hDEAD_BEEF);
+    ring_wait();
+    cycles(60);
+    ring_invalidate();
+    cycles(100);
+    ring_write(SURFACE_MAIN, REGISTER_CLEAR, random.next32());
+    ring_invalidate();
+    cycles(60);
+    ring_write(SURFACE_MAIN, REGISTER_BASE, target[SURFACE_MAIN].base);
+    ring_write(SURFACE_MAIN, REGISTER_PITCH, {20'd0, target[SURFACE_MAIN].pitch});
+    ring_write(SURFACE_ODD, REGISTER_SIZE, size_word(target[SURFACE_ODD]));
+    cycles(200);
+
+    // finding R7, packets during a core reset
+    fork
+      core_reset(600);
+    join_none
+    while (core_low < 4) cycles(1);
+    ring_write(SURFACE_MAIN, REGISTER_BASE, alternate[SURFACE_MAIN].base, 0);
+    ring_write(SURFACE_ODD, REGISTER_CLEAR, random.next32(), 0);
+    ring_invalidate(0);
+    ring_wait();
+    if (rst_n !== 1'b0) fail("core reset ended before the ring packets came back");
+    while (rst_n !== 1'b1) cycles(1);
+    cycles(400);
+
+    // finding R8, ring reset in mid-packet
+    traffic_on = 0;
+    drain();
+    send(0, 5, 5);
+    drain();
+    ring_write(SURFACE_SETS, REGISTER_CLEAR, 32'h0BAD_0BAD, 0);
+    while (ring_words_driven < 2) ring_cycles(1);
+    ring_reset(5, 1);
+    ring_invalidate(0);
+    ring_wait();
+    // invalidate at the first allowed edge, so tile 0 is fetched again
+    send(SURFACE_MAIN, 40, 40, 0, FLAG_MUST_FETCH);
+    send(SURFACE_SETS, 0, 0);
+    drain();
+    reprogram(surfaces);
+
+    // ring reset in traffic
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+    cycles(150);
+    ring_reset(4, 0);
+    cycles(300);
+    reprogram(surfaces);
+    cycles(300);
+    traffic_on = 0;
+    drain();
+    for (int i = 0; i < 100; i++) send_walk(SURFACE_MAIN, 1);
+    drain();
+    if (first_edge_packets < 1) fail("no packet was sent at the first allowed ring edge");
+
+    // all registers of all sixteen surfaces, twice
+    set_ready(READY_RANDOM, 90);
+    all_surfaces(2, 300);
+  endtask
+
+  task automatic test_resets();
+    int surfaces[$] = '{SURFACE_MAIN, SURFACE_ODD};
+    configure(surfaces);
+
+    // core reset in traffic
+    for (int round = 0; round < 3; round++) begin
+      int holds[3] = '{4, 6, 11};
+      set_l2(8, 30, 4, 30);
+      set_ready(round == 1 ? READY_LOW : READY_RANDOM, 60);
+      for (int i = 0; i < 60; i++) send_walk(stimulus.chance(50) ? SURFACE_MAIN : SURFACE_ODD, 2);
+      cycles(stimulus.between(40, 120));
+      fork
+        core_reset(holds[round]);
+      join_none
+      while (core_low < 4) cycles(1);
+      send_walk(SURFACE_MAIN);
+      while (rst_n !== 1'b1) cycles(1);
+      set_ready(READY_HIGH);
+      drain();
+    end
+    if (accepted_at_release < 3) fail($sformatf("only %0d requests taken at the first accepting edge", accepted_at_release));
+
+    // ring reset in traffic
+    for (int round = 0; round < 2; round++) begin
+      set_ready(READY_RANDOM, 80);
+      for (int i = 0; i < 80; i++) send_walk(stimulus.chance(50) ? SURFACE_MAIN : SURFACE_ODD, 1);
+      cycles(stimulus.between(20, 60));
+      ring_reset(4 + round, round);
+      drain();
+      reprogram(surfaces);
+      for (int i = 0; i < 40; i++) send_walk(SURFACE_MAIN, 1);
+      drain();
+    end
+
+    // quiet ring reset, zero descriptors and the first allowed packet edge
+    set_ready(READY_HIGH);
+    fork
+      ring_reset(6, 0);
+    join_none
+    while (ring_low < 6) cycles(1);
+    send(SURFACE_MAIN, 33, 71);
+    drain();
+    hold_requests = 1;
+    send(SURFACE_ODD, 7, 7);
+    while (ring_rst_n !== 1'b1) cycles(1);
+    hold_requests = 0;
+    ring_queue.push_back(write_packet(SURFACE_ODD, REGISTER_CLEAR, 32'h600D_F00D));
+    ring_wait();
+    drain();
+    if (first_edge_packets < 1) fail("no packet was sent at the first allowed ring edge");
+    reprogram(surfaces);
+    for (int i = 0; i < 60; i++) send_walk(SURFACE_ODD, 1);
+    drain();
+  endtask
+
+  task automatic test_sets();
+    int surfaces[$] = '{SURFACE_SETS, SURFACE_MAIN, SURFACE_SPREAD};
+    longint accepted_before;
+    configure(surfaces);
+    set_l2(2, 12, 1, 8);
+    set_ready(READY_HIGH);
+
+    // finding R4, first request after each reset and after an invalidate
+    send_inside(SURFACE_SETS, 3, 3);
+    send_inside(SURFACE_SETS, 6, 5);
+    drain();
+    hold_requests = 1;
+    send_inside(SURFACE_SETS, 3, 3, 0, FLAG_MUST_FETCH);
+    fork
+      core_reset(5);
+    join_none
+    while (core_low < 4) cycles(1);
+    hold_requests = 0;
+    drain();
+    ring_invalidate();
+    send_inside(SURFACE_SETS, 6, 5, 0, FLAG_MUST_FETCH);
+    drain();
+    ring_reset(4, 0);
+    send(SURFACE_SETS, 9, 9);
+    drain();
+    reprogram(surfaces);
+    send_inside(SURFACE_SETS, 7, 7);
+    drain();
+
+    // every way of set 0 pinned
+    ring_invalidate();
+    send_inside(SURFACE_SETS, 1, 1);
+    drain();
+    set_ready(READY_LOW);
+    for (int i = 0; i < 8; i++) send_inside(SURFACE_SETS, 1, 1);
+    send_inside(SURFACE_SETS, 0, 0);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 12, 0);
+    cycles(60);
+    accepted_before = accepted_count;
+    send_inside(SURFACE_SETS, 0, 4);
+    for (int i = 0; i < 40; i++) send_inside(SURFACE_SETS, 1, 1);
+    cycles(300);
+    if (accepted_count - accepted_before > 16)
+      fail($sformatf("%0d footprints accepted behind a footprint that has no free way", accepted_count - accepted_before));
+    set_ready(READY_HIGH);
+    drain();
+
+    // R5 counterexample, one fill for three footprints
+    ring_invalidate();
+    set_l2(20, 20, 1, 1);
+    for (int round = 0; round < 3; round++) begin
+      int tx = 2 + 4 * round;
+      logic [31:0] tile_address = target[SURFACE_SETS].base + 16 * 5 + tx;
+      int opens_before = group_opens.exists(tile_address) ? group_opens[tile_address] : 0;
+      for (int i = 0; i < 3; i++) send_inside(SURFACE_SETS, tx, 5);
+      drain();
+      if (!group_opens.exists(tile_address) || group_opens[tile_address] != opens_before + 1)
+        fail($sformatf("tile %08h: %0d fills for three footprints on it", tile_address,
+                       group_opens.exists(tile_address) ? group_opens[tile_address] - opens_before : 0));
+    end
+
+    // finding R5, new tile every other footprint
+    ring_invalidate();
+    set_l2(25, 35, 5, 10);
+    for (int u = 0; u < 124; u += 4) send(SURFACE_SETS, u, 42);
+    for (int k = 0; k < 12; k++) begin
+      int tx = stimulus.between(0, 15);
+      int ty = stimulus.between(0, 15);
+      send_inside(SURFACE_SETS, tx, ty);
+      send_inside(SURFACE_SETS, (tx + 5) % 16, (ty + 3) % 16);
+      send_inside(SURFACE_SETS, tx, ty);
+      send_inside(SURFACE_SETS, (tx + 5) % 16, (ty + 3) % 16);
+    end
+    for (int u = 4; u < 120; u += 8) begin
+      send(SURFACE_SETS, u, 90);
+      send(SURFACE_SETS, u + 4, 98);
+      send(SURFACE_SETS, u + 4, 90);
+    end
+    drain();
+
+    // every way of every metadata set filled, then hit
+    ring_invalidate();
+    set_l2(1, 6, 1, 6);
+    set_ready(READY_HIGH);
+    for (int pass = 0; pass < 3; pass++)
+      for (int k = 0; k < 16; k++)
+        for (int j = 0; j < 4; j++) send_inside(SURFACE_SPREAD, pass % 2, k + 16 * j);
+    drain();
+
+    // metadata sets churn: six metadata sectors in each of the sixteen metadata sets
+    for (int pass = 0; pass < 2; pass++)
+      for (int j = 0; j < 6; j++)
+        for (int k = 0; k < 16; k++) send_inside(SURFACE_SPREAD, pass, k + 16 * j);
+    for (int i = 0; i < 200; i++) send_inside(SURFACE_SPREAD, stimulus.below(2), stimulus.below(96));
+    drain();
+
+    // deep references: one line held by a hundred waiting footprints while a fifth tile of its
+    // set waits for a way
+    send_inside(SURFACE_SETS, 0, 0);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 12, 0);
+    send_inside(SURFACE_SETS, 1, 1);
+    drain();
+    set_ready(READY_LOW);
+    accepted_before = accepted_count;
+    for (int i = 0; i < 8; i++) send_inside(SURFACE_SETS, 1, 1);
+    for (int i = 0; i < 100; i++) send_inside(SURFACE_SETS, 0, 0);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 12, 0);
+    send_inside(SURFACE_SETS, 0, 4);
+    for (int i = 0; i < 4; i++) send_inside(SURFACE_SETS, 1, 1);
+    wait_accepted(accepted_before, 112);
+    cycles(150);
+    set_ready(READY_PERIODIC, 100, 1, 3);
+    drain();
+    set_ready(READY_HIGH);
+
+    // every line of every set pinned, two of each four with deep reference counts
+    set_l2(1, 4, 1, 4);
+    for (int set = 0; set < 16; set++) begin
+      int a = set % 4;
+      int b = set / 4;
+      int xs[4] = '{a, a + 4, a + 8, a};
+      int ys[4] = '{b, b, b, b + 4};
+      for (int round = 0; round < 2; round++) begin
+        longint mark;
+        for (int t = 0; t < 4; t++) send_inside(SURFACE_SETS, xs[t], ys[t]);
+        send_inside(SURFACE_SETS, (a + 1) % 16, b);
+        drain();
+        set_ready(READY_LOW);
+        mark = accepted_count;
+        for (int i = 0; i < 8; i++) send_inside(SURFACE_SETS, (a + 1) % 16, b);
+        for (int t = 0; t < 4; t++)
+          for (int i = 0; i < (t / 2 == round ? 40 : 5); i++) send_inside(SURFACE_SETS, xs[t], ys[t]);
+        if (round == 0) send_inside(SURFACE_SETS, a + 12, b);
+        else send_inside(SURFACE_SETS, a + 4, b + 4);
+        for (int i = 0; i < 6; i++) send_inside(SURFACE_SETS, (a + 1) % 16, b);
+        wait_accepted(mark, 99);
+        cycles(80);
+        set_ready(READY_PERIODIC, 100, 2, 3);
+        drain();
+      end
+    end
+    set_ready(READY_HIGH);
+
+    // a way with no reference is allocatable at once: with three lines of a set held, a new
+    // tile takes the fourth and nothing behind it stalls
+    for (int set = 0; set < 16; set++) begin
+      int a = set % 4;
+      int b = set / 4;
+      int xs[4] = '{a, a + 4, a + 8, a};
+      int ys[4] = '{b, b, b, b + 4};
+      for (int free_tile = 0; free_tile < 4; free_tile++) begin
+        longint mark;
+        for (int t = 0; t < 4; t++) send_inside(SURFACE_SETS, xs[t], ys[t]);
+        send_inside(SURFACE_SETS, (a + 1) % 16, b);
+        drain();
+        set_ready(READY_LOW);
+        mark = accepted_count;
+        for (int i = 0; i < 8; i++) send_inside(SURFACE_SETS, (a + 1) % 16, b);
+        for (int t = 0; t < 4; t++)
+          if (t != free_tile) for (int i = 0; i < 3; i++) send_inside(SURFACE_SETS, xs[t], ys[t]);
+        send_inside(SURFACE_SETS, a + 4, b + 4);
+        for (int i = 0; i < 20; i++) send_inside(SURFACE_SETS, (a + 1) % 16, b);
+        wait_accepted(mark, 38, 200);
+        set_ready(READY_HIGH);
+        drain();
+      end
+    end
+
+    // replacement churn
+    set_l2(1, 15, 1, 10);
+    set_ready(READY_RANDOM, 70);
+    for (int i = 0; i < 300; i++) begin
+      int tiles_x[6] = '{1, 5, 9, 13, 1, 5};
+      int tiles_y[6] = '{2, 2, 2, 2, 6, 6};
+      int pick = stimulus.below(6);
+      send_inside(SURFACE_SETS, tiles_x[pick], tiles_y[pick], stimulus.chance(80) ? 0 : 3);
+    end
+    drain();
+    set_ready(READY_HIGH);
+  endtask
+
+  task automatic test_random();
+    int surfaces[$] = '{SURFACE_MAIN, SURFACE_ODD, SURFACE_HUGE, SURFACE_HIGH, SURFACE_WRAP, SURFACE_SETS,
+                        SURFACE_FILLS, SURFACE_SPREAD};
+    for (int s = 9; s < 16; s++) begin
+      target[s] = random_descriptor(s);
+      surfaces.push_back(s);
+    end
+    configure(surfaces);
+    for (int phase = 0; phase < 6; phase++) begin
+      set_l2(stimulus.between(1, 5), stimulus.between(5, 50), stimulus.between(1, 5), stimulus.between(5, 60));
+      set_ready(READY_RANDOM, stimulus.between(40, 100));
+      for (int i = 0; i < 350; i++) begin
+        int pick = stimulus.below(20);
+        if (pick < 7) send_walk(SURFACE_MAIN, 2);
+        else if (pick < 10) send_walk(SURFACE_SETS, 2);
+        else if (pick < 13) send_walk(SURFACE_FILLS, 2);
+        else if (pick < 15) send_random(SURFACE_ODD, 2);
+        else if (pick < 16) send_random(SURFACE_HUGE, 2);
+        else if (pick < 17) send_random(SURFACE_HIGH, 2);
+        else if (pick < 18) send_random(stimulus.chance(50) ? SURFACE_WRAP : SURFACE_SPREAD, 2);
+        else if (stimulus.chance(10)) send(0, stimulus.between(0, 99), stimulus.between(0, 99));
+        else send_random(stimulus.between(9, 15), 2);
+      end
+      cycles(stimulus.between(100, 300));
+      case (stimulus.below(4))
+        0: ring_invalidate();
+        1: ring_write(SURFACE_MAIN, REGISTER_BASE, stimulus.chance(50) ? alternate[SURFACE_MAIN].base :
+                      target[SURFACE_MAIN].base);
+        2: ring_write(SURFACE_ODD, REGISTER_CLEAR, stimulus.next32());
+        default: ring_write(SURFACE_MAIN, REGISTER_PITCH, stimulus.chance(50) ? 32'd24 : 32'd16);
+      endcase
+      if (seed % 2 == 0 && phase == 2) begin
+        cycles(stimulus.between(50, 200));
+        core_reset(stimulus.between(4, 9));
+      end
+      if (seed % 2 == 0 && phase == 4) begin
+        cycles(stimulus.between(50, 200));
+        ring_reset(stimulus.between(4, 7), 0);
+        drain();
+        reprogram(surfaces);
+      end
+      drain();
+    end
+  endtask
+
+
+  initial begin
+    logic [63:0] seed_word;
+    errors = 0;
+    notes = 0;
+    test_ready = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    trace = $test$plusargs("trace");
+    ring_period_ns = 5.0;
+    clock_high_ps = int'(period_ns * 500.0);
+    clock_low_ps = int'(period_ns * 1000.0) - clock_high_ps;
+    core_skew_ns = period_ns * 0.15;
+    ring_skew_ns = 0.6;
+    timeout_ns = 400000;
+
+    // inputs and resets at time zero
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0000;
+    req_valid = 1'b0;
+    req_surface = '0;
+    req_u = '0;
+    req_v = '0;
+    req_tag = '0;
+    rsp_ready = 1'b0;
+    l2_req_credit = 1'b0;
+    l2_rsp_valid = 1'b0;
+    l2_rsp_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+
+    // bench state
+    seed_word = 64'(seed) * 64'h9E3779B97F4A7C15 + 64'(test_name.len());
+    for (int i = 0; i < test_name.len(); i++) seed_word = seed_word * 31 + 64'(test_name[i]);
+    random = new(64'(seed) + 64'h1000);
+    stimulus = new(seed_word);
+    memory = new(64'h5EED_0000_0000_0000 ^ 64'(seed));
+    model = new(memory);
+    builder = new(memory, random);
+    for (int s = 0; s < 16; s++) begin
+      applied[s] = '0;
+      proposed[s] = '0;
+      walk_u[s] = 0;
+      walk_v[s] = 0;
+      seen_count[s] = 0;
+    end
+    clear_history_reset();
+    packet_pending = 0;
+    pending_invalidate = 0;
+    pending_window = 0;
+    window_counter = 0;
+    ring_busy = 0;
+    ring_words_driven = 0;
+    ring_last_word_edge = 0;
+    ring_start_edge = 0;
+    ring_returned_count = 0;
+    ring_sent = 0;
+    ring_back = 0;
+    ring_dropped = 0;
+    seen_sent = 0;
+    seen_back = 0;
+    seen_dropped = 0;
+    ring_garbage_armed = 0;
+    ring_edge = 0;
+    ring_low = 0;
+    ring_high = 0;
+    ring_reset_acted = 0;
+    ring_packets_checked = 0;
+    presenting = 0;
+    idle_left = 0;
+    hold_requests = 0;
+    accepted_count = 0;
+    accepted_now = 0;
+    req_tag_held = 0;
+    rsp_mode = READY_HIGH;
+    rsp_percent = 100;
+    rsp_on = 1;
+    rsp_period = 2;
+    previous_rsp_valid = 0;
+    previous_rsp_ready = 0;
+    previous_rsp_texel = '0;
+    previous_rsp_tag = '0;
+    rsp_load_edge = 0;
+    last_transfer_edge = 0;
+    last_ready_low_edge = 0;
+    last_progress_edge = 0;
+    responses = 0;
+    core_edge = 0;
+    core_low = 0;
+    core_high = 0;
+    last_hold = 0;
+    core_reset_acted = 0;
+    release_checks = 0;
+    ring_low_clk = 0;
+    ring_window_until = -1;
+    stale = 0;
+    l2_loose = 0;
+    credits = L2_CREDITS;
+    last_beat_ready = 0;
+    driving_beat = 0;
+    driving_credit = 0;
+    credit_hold = 0;
+    l2_requests = 0;
+    l2_requests_since_reset = 0;
+    meta_epoch_edge = 0;
+    meta_bound = 0;
+    invalidate_send_edge = 0;
+    epoch = 0;
+    hit_latency_max = -1;
+    hit_latency_count = 0;
+    decode_latency_max = -1;
+    decode_latency_count = 0;
+    decode_skipped = 0;
+    r1_checks = 0;
+    hit_phase_first = 0;
+    hit_phase_last = 0;
+    hit_phase_responses = 0;
+    chain_previous_valid = 0;
+    chain_previous_load = 0;
+    chain_previous_clean = 0;
+    accepted_at_release = 0;
+    first_edge_packets = 0;
+    must_fetch_checks = 0;
+    texel_checks = 0;
+    traffic_on = 0;
+    set_l2(1, 1, 1, 1);
+
+    self_test();
+    build_memory();
+    test_ready = 1;
+
+    // release both resets
+    repeat (6) @(posedge clk);
+    wait (ring_low >= 5);
+    @(posedge ring_clk);
+    #(ring_skew_ns / 4.0);
+    ring_rst_n = 1'b1;
+    cycles(3);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    cycles(8);
+
+    case (test_name)
+      "workload": test_workload();
+      "fills": test_fills();
+      "footprints": test_footprints();
+      "backpressure": test_backpressure();
+      "l2": test_l2();
+      "ring": test_ring();
+      "resets": test_resets();
+      "sets": test_sets();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    drain();
+
+    // fills left incomplete
+    foreach (group_count[tile_address])
+      fail($sformatf("fill of tile %08h stopped after %0d sectors", tile_address, group_count[tile_address]));
+    if (ring_packets_checked == 0) fail("no ring packet came back");
+
+    $display("run %s seed %0d: %0d requests, %0d responses (%0d with texels compared), %0d l2 requests, %0d ring packets, %0d edges",
+             test_name, seed, accepted_count, responses, texel_checks, l2_requests, ring_packets_checked, core_edge);
+    $display("checked: %0d reset releases, %0d R1 orderings, %0d decode latencies (%0d not measured), %0d hit latencies, %0d refetches",
+             release_checks, r1_checks, decode_latency_count, decode_skipped, hit_latency_count, must_fetch_checks);
+    if (hit_latency_count > 0) $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    if (decode_latency_count > 0) $display("FIGURE decode_latency_cycles %0d", decode_latency_max);
+    $display("FIGURE decode_beats %0d", BEATS);
+    if (test_name == "workload" && hit_latency_count == 0) fail("no hit latency measured");
+    if (errors > 0) $display("BENCH FAIL (%0d errors)", errors);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
