@@ -13,8 +13,18 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 1    aa242d6    16     placement    +68.1   0       not judged not run   --    56,228 57.6% (outline from synthesis alone)
 2    08cc1c2    16     placement    +45.5   0       not judged not run   --    56,515 9,735 (52.7%)
 3    08cc1c2    8      placement    +48.8   0       not judged not run   --    52,118 9,081 (53.0%)
+4    36308c3    8      detailed     --      --      --         0         31    --     stopped: no access to the metadata
+                       route                                                         macro's pins, then M4 spacing at the
+                                                                                     notch pins
+5    36308c3    8      placement    +40.0   0       not judged not run   --    52,226 9,036 (52.9%), scan stitched
+6    36308c3    8      clock tree   +2.9    0       +15.0      not run   --    --     insertion 203 to 237 ps, skew 34 ps
+7    36308c3    8      global route +10.3   0       +15.0      0         --    --     after repair
+8    36308c3    8      routed, ECO  +9.0    0       +10.8      0         0     59,028 9,733 (55.1%), 6,517 hold buffers
+9    36308c3    8      sign-off     +19.6   0       +10.3      0         0     59,092 FAIL: gatesim, sdc, record
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
 
 - *First placement and sizing* (runs 1 to 3): ``first_placement.rst``
+- *First layout* (runs 4 to 8): ``first_layout.rst``
+- *First sign-off run* (run 9): ``first_signoff.rst``
