@@ -166,9 +166,9 @@ FORCE:
 model:
 	$(MAKE) -C protocol model
 
-# specification lock, design description, testbench and mutants
+# specification lock, design description, testbench, coverage and mutants
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # constraints and taps on the placed layout
 early: $(FLOW)/place/$(TOP).def

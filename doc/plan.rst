@@ -447,3 +447,13 @@ blocked, because shorter rows get no well taps. The clock enters at the notch's
 east face near the inner corner. The SRAM clock pins are sinks of the register
 tree, each with its own driver. The power grid uses the M1 and M2 rails and
 straps up to M7, with the block's supply pins on M7 straps.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 08cc1c2 (the units of aa242d6 with
+``DECODE_TEXELS`` 8 and one clock gate per descriptor register). The first
+sign-off run on its routed layout asked for no RTL change, and the testbench
+reaches 99.7% of its lines and 99.3% of its branches, which CI checks on every
+landing. A later RTL change needs a reason from a report, a review or a failing
+test.
