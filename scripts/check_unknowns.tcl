@@ -1,9 +1,7 @@
 source scripts/items.tcl
 
+# scan_out carries test data only, and follows chain-end registers without reset in functional mode
 set outputs {req_ready rsp_valid l2_req_valid ring_out_valid}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend outputs "scan_out\[$chain\]"
-}
 
 # each argument is ITEM=FOLDER, the folder of one run with its exit status and log
 foreach argument $argv {

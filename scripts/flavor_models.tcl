@@ -10,6 +10,8 @@ foreach path $model_files {
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*module\s+(\w+)\s*\(([^)]*)\)} $line -> name ports]} {
       set models($name) [list [lmap port [split $ports ,] { string trim $port }] {}]
+    } elseif {[regexp {^\s*module\s+(\w+)\s*;} $line -> cell]} {
+      set models($cell) [list {} {}]
     } elseif {$name ne "" && [regexp {^\s*(input|output|inout)\s+([^;]+);} $line -> direction names]} {
       lset models($name) 1 end+1 "  $direction [string trim $names];"
     } elseif {[regexp {^\s*endmodule} $line]} {

@@ -1,0 +1,73 @@
+# Boomslang-TXC texel cache
+
+`texel_cache` is the texel L1 cache of one shader core, built as a flat ASAP7
+hard macro at 1.1 GHz and arrayed 96 times on the GPU. It takes one bilinear
+footprint per clock from the address unit, returns the four RGBA8 texels of
+each footprint in request order on a 144-bit valid/ready response, and fills
+missing 8x8 tiles from L2 over a credit-based 256-bit port, decompressing
+delta- and plane-coded tiles on the way in. Eight 256x64 banks hold the
+tiles, a 128x64 two-port FIFO keeps hits in order behind misses, and a 64x256
+macro caches the tile metadata.
+
+![placed layout](doc/layout.png)
+
+## Targets and results
+
+Figures come from the routed layout built at commit 36308c3 (RTL as of
+aa242d6 with `DECODE_TEXELS` 8) and the sign-off run recorded in
+`runs/signoff.csv`, except where the source column says otherwise. Timing and
+power that touch the SRAMs rest on their typical-only views, so they are
+estimates.
+
+| Target (the specification's) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock | 909 ps at SS with OCV | setup slack +19.6 ps | sign-off slack, func and shift, SS/TT/FF |
+| Hold, SS and FF | 10 ps uncertainty | hold slack +10.3 ps (FF) | sign-off slack |
+| Ring clock | 5 ns, asynchronous | met | sign-off slack, crossings |
+| Port budgets | request 320 ps, response 365 ps, L2 500 ps, ring 2.5 ns | met | sign-off sdc and slack |
+| Clock insertion | at most 350 ps | 202 ps mean, 226 ps worst sink | sign-off clocks; `make check-clock` |
+| Clock skew | within 80 ps | 36 ps | sign-off clocks; `make check-clock` |
+| SLVT share | at most 32% of cells | 3.0% | `make check-slvt` |
+| Utilization over the L | 53% | 52.9% placed, 55.1% routed | `make check-floorplan`, ECO figures |
+| Routing layers | M1 to M7 | M2 to M7 used | sign-off routing |
+| Static IR drop | 2% per rail | 1.27% | sign-off ir |
+| Liberty arcs against the routed block | within 5 ps | -4.4, -2.4, -1.4 ps (SS, TT, FF) | `make check-views` |
+| North and south pins | same x, within one track | met | `make check-floorplan` |
+| Hit throughput | 4000 texels per kcycle | 4000 | testbench, workload run |
+| Hit latency | at most 14 cycles | 10 | testbench, all runs |
+| Decode latency | 7 cycles + 1 per beat | 5 + 8 beats | testbench |
+| Size | about 50,000 placed cells | 52,226 placed, 59,092 routed | flow figures, sign-off |
+| DRC and LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
+
+## Status
+
+STATUS
+
+## Building
+
+Every result rebuilds from this checkout and the installed tools with one
+command each:
+
+| Command | What it does |
+|---|---|
+| `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
+| `make layout` | the same, then scan stitching, clock trees, routing, ECO and GDS |
+| `make bench` | sign-off lock, design, testbench and mutant checks |
+| `make ci` | what CI runs on every landing (`.ci/run`) |
+| `make checks` | the project's own checks (unknown outputs after reset, scan shift, SLVT share) |
+| `make model` | the two protocol models (needs the Debian package `rumur`), outside CI |
+| `make signoff` | the whole sign-off run on the routed layout |
+
+The project needs the installed sign-off command `signoff`; only its verdict
+SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence
+checking run on the tools listed, with versions and the step each runs, in
+[tools/README.rst](tools/README.rst). `build/` is a working folder and is
+never committed.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking
+- [doc/interface.rst](doc/interface.rst): what is seen at the ports and registers
+- [doc/design_review.rst](doc/design_review.rst): review findings and what covers each
+- [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models and their results
+- [runs/README.rst](runs/README.rst): the table of layout runs and their records
