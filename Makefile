@@ -77,7 +77,7 @@ $(FLOW)/gds/$(TOP).gds: $(FLOW)/gds.sum
 	@mkdir -p $(@D)
 	$(call stream,flow/gds.py,$(FLOW)/eco/$(TOP).def,$@,$(FLOW)/gds.log)
 
-$(FLOW)/layout.png: $(FLOW)/place/$(TOP).def flow/picture.tcl
+$(FLOW)/layout.png: $(FLOW)/eco/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ $(OPENROAD) flow/picture.tcl > $(FLOW)/picture.log 2>&1
 
 # hand-off views, one session a corner

@@ -6,5 +6,5 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(FLOW_DEF)
 
-# placement view: cells, macros and pins, without the supply grid
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
+# cells, macros and pins, without wires
+save_image -width 600 -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
