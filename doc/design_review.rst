@@ -61,3 +61,11 @@ R12  medium   SRAM clock pins hung on existing leaves      SRAM clock pins are s
 R13  low      M5 and M7 run vertically, and the hit path   Plan corrected: only M6 crosses a bank east  this document and the
               stage list was 11 to 12 cycles               to west; the hit path is 10 cycles           specification
 ==== ======== ============================================ ============================================ ==============================
+
+On the routed layout of the first full pass every covering test and run
+passed: the testbench runs named above, both protocol models with each fix
+removed in turn failing as expected, the scan shift simulation through all 16
+chains of the routed netlist (R9), shift-mode hold at FF (+10.3 ps) in the
+sign-off run (R9), the tap rule in the early and the full sign-off runs (R11),
+and clock slew, skew (36 ps) and insertion with the ten SRAM clock pins among
+the sinks (R12).

@@ -9,7 +9,12 @@ delta- and plane-coded tiles on the way in. Eight 256x64 banks hold the
 tiles, a 128x64 two-port FIFO keeps hits in order behind misses, and a 64x256
 macro caches the tile metadata.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
+
+The picture (`doc/layout.png`, written by `make picture` from the final
+layout and copied here) shows the L outline with the notch at the northwest,
+the two bank columns east of it, the FIFO macro beside column A and the
+metadata macro in the northeast corner.
 
 ## Targets and results
 
@@ -38,10 +43,42 @@ estimates.
 | Decode latency | 7 cycles + 1 per beat | 5 + 8 beats | testbench |
 | Size | about 50,000 placed cells | 52,226 placed, 59,092 routed | flow figures, sign-off |
 | DRC and LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
+| Power | not bounded | 89.7 mW at TT on the workload | sign-off power |
 
 ## Status
 
-STATUS
+The specification, the protocol models, the RTL at full size (frozen, see the
+specification's *RTL freeze*), the testbench, the constraints in both modes
+and the whole flow from synthesis to GDS, ECO stage and hand-off views are in
+place. CI runs the lock, design, testbench, coverage and mutant checks, the
+flow through placement with equivalence, the early sign-off run and the
+project's own checks, each with its bad-input test.
+
+SIGNOFF_STATUS
+
+Open items stand in `signoff/pending`. Weaknesses found so far, none of which
+fails a check:
+
+- Three control mutants and one other survive: a clock inversion on one
+  descriptor register's clock gate, a pseudo-LRU update on an unused slot, and
+  two load conditions of the metadata cache's address and way registers.
+  None of them was seen to change a port, and no better test has caught them
+  yet.
+- In functional mode `scan_out` follows chain-end registers without reset, so
+  it can be unknown after reset; the next copy's `scan_in` reaches only scan
+  inputs. The unknown-output check watches the four functional control
+  outputs only.
+- Equivalence checking runs with scan held off, and with the pulse rule off
+  because there are two clocks, so glitches and crossings are left to the
+  crossing check and the testbench. Sign-off's RTL comparison rests 61 of
+  42,466 points of the address generator's pitch multiply on random cycles.
+- The R1 rule (a compressed tile's last sector waits for every earlier fill's
+  last write) serializes compressed misses, at about one L2 round trip plus
+  decode each. The requirements bound only latency, so this costs miss
+  throughput that no target measures.
+- The SRAM views are typical only, and the SRAMs are empty cells in the GDS.
+  The LEF is a rectangle, so the notch is the integrator's to keep clear.
+- The testbench does not check the order of sectors within one fill.
 
 ## Building
 
@@ -69,5 +106,6 @@ never committed.
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): what is seen at the ports and registers
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each
+- [doc/integration.rst](doc/integration.rst): hand-off views, outline, clocks, scan and power for the core's owner
 - [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models and their results
 - [runs/README.rst](runs/README.rst): the table of layout runs and their records
