@@ -21,6 +21,7 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 7    36308c3    8      global route +10.3   0       +15.0      0         --    --     after repair
 8    36308c3    8      routed, ECO  +9.0    0       +10.8      0         0     59,028 9,733 (55.1%), 6,517 hold buffers
 9    36308c3    8      sign-off     +19.6   0       +10.3      0         0     59,092 FAIL: gatesim, sdc, record
+10   dd74ace    8      sign-off     +19.6   0       +10.3      0         0     59,092 SIGNOFF PASS
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -28,3 +29,7 @@ Records:
 - *First placement and sizing* (runs 1 to 3): ``first_placement.rst``
 - *First layout* (runs 4 to 8): ``first_layout.rst``
 - *First sign-off run* (run 9): ``first_signoff.rst``
+- *Sign-off pass* (run 10): ``signoff_pass.rst``
+
+``signoff.csv`` holds the figures that run 10 recorded (``signoff run
+--record``); later runs are held within 2% of them.

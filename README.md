@@ -18,9 +18,10 @@ metadata macro in the northeast corner.
 
 ## Targets and results
 
-Figures come from the routed layout built at commit 36308c3 (RTL as of
-aa242d6 with `DECODE_TEXELS` 8) and the sign-off run recorded in
-`runs/signoff.csv`, except where the source column says otherwise. Timing and
+Figures come from the routed layout built by the flow of commit 36308c3 (RTL
+frozen at 08cc1c2, `DECODE_TEXELS` 8) and the sign-off run of commit dd74ace
+recorded in `runs/signoff.csv`, except where the source column says
+otherwise. Timing and
 power that touch the SRAMs rest on their typical-only views, so they are
 estimates.
 
@@ -54,7 +55,15 @@ place. CI runs the lock, design, testbench, coverage and mutant checks, the
 flow through placement with equivalence, the early sign-off run and the
 project's own checks, each with its bad-input test.
 
-SIGNOFF_STATUS
+**SIGNOFF PASS.** The whole sign-off run (run 10 in `runs/`) passed every
+check that applies on the routed layout at commit dd74ace, and the project's
+own checks passed on the same layout. The signed-off views are the ones that
+`make handoff` writes. Timing, power and IR drop that touch the SRAMs rest on
+their typical-only views, and the SRAMs have no layout in the GDS, so those
+figures are estimates until the memory compiler's views replace them.
+`make signoff` has not yet been run end to end from a clean checkout as one
+command. Its layout part rebuilt the same layout byte for byte from a clean
+clone, and the sign-off run was made separately.
 
 Open items stand in `signoff/pending`. Weaknesses found so far, none of which
 fails a check:
