@@ -42,8 +42,17 @@ handoff``, 391 s on 8 threads) into the same DEF, netlist, SPEF, LEF and
 Liberty byte for byte. Its GDS differed only in the 1,536 bytes of structure
 time stamps.
 
-Not run: the whole ``make signoff`` as one command from a clean checkout. Its
-layout part and the sign-off run were run separately, as above. The DRC deck
+``make signoff`` then ran in that clean clone at commit 6a7f023. It found the
+layout up to date, gave SIGNOFF PASS with 29 checks passed, the record check
+among them with all 20 figures within 2% of ``signoff.csv``, and every own check
+passed. It took 2,950 s on 8 threads.
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS texel_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The DRC deck
 read 72 of the die's 360 windows, as the sign-off command samples them. The
 SRAM views are typical only, so the timing, power and IR figures that touch
 them are estimates.
