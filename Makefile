@@ -158,6 +158,7 @@ check-floorplan-catches:
 	@grep '^FAIL' $(FLOW)/bad_floorplan.log
 	@for item in outline keep-outs pins macros; do \
 	  grep -q "^FAIL $$item" $(FLOW)/bad_floorplan.log || { echo "the floorplan check missed $$item"; exit 1; }; done
+	@grep -q "^FAIL macros:.*turned a quarter" $(FLOW)/bad_floorplan.log || { echo "the floorplan check missed a turned macro"; exit 1; }
 
 FORCE:
 

@@ -278,6 +278,10 @@ set faults {}
 set banks {}
 foreach inst $macros {
   set master [[$inst getMaster] getName]
+  # Fins and gates run one way across the die, so a macro may be mirrored or turned half round, never a quarter.
+  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+    lappend faults "[$inst getName] is turned a quarter ([$inst getOrient])"
+  }
   if {$master eq $bank_macro} {
     lappend banks [list [lindex [box_of $inst] 0] $inst]
   } elseif {$master eq $metadata_macro && [facing $inst] ne "west"} {
