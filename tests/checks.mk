@@ -15,10 +15,10 @@ CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/veril
 GATE_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = $(wildcard sim/macros/*.v)
 
-.PHONY: checks checks-catches xcheck xcheck-catches scan-shift scan-shift-catches check-slvt check-slvt-catches
+.PHONY: checks checks-catches xcheck xcheck-catches scan-shift scan-shift-catches check-slvt check-slvt-catches monitor monitor-catches
 
-checks: xcheck scan-shift check-slvt
-checks-catches: xcheck-catches scan-shift-catches check-slvt-catches
+checks: xcheck scan-shift check-slvt monitor
+checks-catches: xcheck-catches scan-shift-catches check-slvt-catches monitor-catches
 
 # $(call rtl_run,folder,rtl files,bench)
 define rtl_run
@@ -93,3 +93,42 @@ check-slvt-catches:
 	  tail -2 $(CHECKS)/slvt_case.log; echo "the SLVT check passed a layout over the limit"; exit 1; fi
 	@grep '^FAIL slvt_case: 4 of 10 cells are SLVT' $(CHECKS)/slvt_case.log || \
 	  { tail -5 $(CHECKS)/slvt_case.log; echo "the SLVT check missed the share"; exit 1; }
+
+# repair-stage rules, watched inside the design through every bench run
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD := +period_ns=0.909
+
+# $(call monitor_run,folder,rtl files,runs,extra plusargs)
+define monitor_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(2) $(MACRO_MODELS) $(BENCH_FILES) tests/review_monitor.sv > $(1)/files.f
+	@for run in $(3); do \
+	  log=$(1)/$$(echo $$run | tr -d + | tr -c 'a-z0-9=,\n' _).log; \
+	  $(call simulate,$(1)/files.f,texel_cache_tb,$$log,$(GATE_MODEL),$$(echo $$run | tr , ' ') $(BENCH_PERIOD) $(4)); \
+	  echo $$? > $$log.status; \
+	done
+endef
+
+monitor:
+	$(call monitor_run,$(CHECKS)/monitor,$(RTL_FILES),$(BENCH_RUNS))
+	@failed=0; for status in $(CHECKS)/monitor/*.status; do log=$${status%.status}; \
+	  if [ "$$(cat $$status)" = 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^monitor: .*, 0 failures$$' $$log; then \
+	    echo "PASS monitor $$(basename $$log .log): $$(grep '^monitor: ' $$log)"; \
+	  else echo "FAIL monitor $$(basename $$log .log): $$(grep -m 3 'monitor: \|BENCH\|rror' $$log | tr '\n' ' ')"; failed=1; fi; done; \
+	  [ "$$(ls $(CHECKS)/monitor/*.status | wc -l)" = "$(words $(BENCH_RUNS))" ] || { echo "FAIL monitor: runs missing"; failed=1; }; \
+	  exit $$failed
+
+# The monitor must fail when the fill rule asks for one edge more than the design gives, and on a tag array whose
+# victim choice ignores the reference counts.
+MONITOR_BAD := $(CHECKS)/monitor_bad
+monitor-catches:
+	$(call monitor_run,$(MONITOR_BAD)/gap,$(RTL_FILES),+test=fills,+fill_gap=15)
+	@grep -q 'monitor: line .* first written 14 edges after its allocation, under 15' $(MONITOR_BAD)/gap/*.log || \
+	  { echo "the monitor missed a fill under its gap"; exit 1; }
+	@rm -rf $(MONITOR_BAD)/rtl && mkdir -p $(MONITOR_BAD) && cp -r rtl $(MONITOR_BAD)/
+	@patch -s -p1 -d $(MONITOR_BAD) < tests/cases/victim_ignores_count.patch
+	$(call monitor_run,$(MONITOR_BAD)/victim,$(patsubst rtl/%,$(MONITOR_BAD)/rtl/%,$(RTL_FILES)),+test=backpressure)
+	@grep -q 'monitor: line .* allocated with [1-9][0-9]* references' $(MONITOR_BAD)/victim/*.log || \
+	  { echo "the monitor missed a victim with references"; exit 1; }
+	@grep -h -m 1 'monitor: line' $(MONITOR_BAD)/gap/*.log $(MONITOR_BAD)/victim/*.log
