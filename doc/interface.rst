@@ -108,7 +108,8 @@ pending. From a few ``clk`` edges after the packet arrives until it is applied
 ``req_ready`` is low. A request accepted before ``req_ready`` falls sees the
 old state, and every later request the new state. An invalidate makes every
 cached tile and metadata sector invalid, so later requests fetch from memory
-again.
+again. An applied write does the same, so a changed clear color or descriptor
+is seen by every later request, on cached and uncached tiles alike.
 
 Unwritten surfaces read as all-zero descriptors: a 1x1 surface at tile
 address 0, pitch 0, metadata base 0 and clear color 0. Their requests are
@@ -132,11 +133,17 @@ Event                            Outcome
                                  it low the ring node is in reset and drops its
                                  packet; from the third ``clk`` edge that
                                  samples it low every descriptor is zero, and
-                                 stays so until written again. Core traffic
-                                 continues: each request accepted still gets
-                                 exactly one response, in order, with
-                                 unspecified texels if it was in flight when
-                                 the descriptors changed.
+                                 stays so until written again, and from the
+                                 fourth ``req_ready`` is low. Each request
+                                 accepted before still gets exactly one
+                                 response, in order, with unspecified texels if
+                                 it was in flight when the descriptors changed.
+``ring_rst_n`` rises             ``req_ready`` stays low until the first edge
+                                 after the synchronized reset at which no
+                                 request is in the cache and no fill is
+                                 pending. Every cached tile and metadata
+                                 sector is made invalid at that edge, and
+                                 ``req_ready`` rises at the next one.
 ``ring_rst_n`` rises before      ring words sampled at ring edges 1 to 2 are
 ring edge 1                      ignored; a packet may start at ring edge 4
 ================================ ==============================================
@@ -170,7 +177,10 @@ Every way of a set referenced or pending     ``req_ready`` falls until a
                                              is lost or repeated
 L2 credits exhausted                         requests wait for a credit
 Ring write or invalidate during traffic      applied between requests, as in
-                                             "Ring and registers"
+                                             "Ring and registers"; every
+                                             cached tile is refetched after it
+Cleared tile cached, clear color rewritten   the next footprint reads the new
+                                             color from every tile it touches
 Coordinates beyond the surface               clamped to the last row or column
 Reserved metadata code (9 to 15)             tile filled as raw
 Malformed compressed tile                    filled normally, texels

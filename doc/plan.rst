@@ -33,9 +33,13 @@ because ``config_registers`` is reset only by the ring reset and applies and
 acknowledges ring packets while the core is in reset. A ring reset alone clears
 the descriptor table and drops the packet held in the ring node. Requests in
 flight across a ring reset still get exactly one response each, in order, with
-unspecified texels. Tiles filled under the cleared descriptors stay cached, so
-after a ring reset the controller reprograms the descriptors and then sends an
-invalidate.
+unspecified texels. A fill in flight across it can run under the zeroed
+descriptors and leave a line valid under its correct tile address with wrong
+texels (a cleared tile filled with color 0, for example). The ring reset
+therefore leaves a flush pending in ``config_registers``: ``req_ready`` is held
+low from the synchronized ring reset until the reset has ended and the cache is
+idle, and then every tag line and metadata entry is made invalid before the
+next request is accepted.
 
 ========= ======================================= ===================
 Mode      Clocks                                  ``scan_en``
@@ -140,7 +144,11 @@ between the request register and the response register, the FIFO empty and no
 fill pending. From the moment a packet is seen it holds ``req_ready`` low, waits
 for idle, applies the packet and acknowledges. Every request therefore sees
 either the old or the new state. While the core is in reset the cache counts as
-idle. An invalidate makes every tag line and every metadata entry invalid.
+idle. An invalidate makes every tag line and every metadata entry invalid, and
+so does every applied write. A cached line holds texels decoded under the
+descriptor and clear color of its fill, so without this a footprint across a
+cached cleared tile and an uncached one would return the old clear color from
+the first and the new one from the second.
 
 Address generation
 ------------------
@@ -152,7 +160,12 @@ H-1), y1 = min(v+1, H-1). Texel k of the response is (x0,y0), (x1,y0), (x0,y1),
 3) at (x[2:0], y[2:0]) inside it. The tile index is ty x PITCH + tx (22 bits,
 modulo 2^22) and the tile address is BASE + tile index (32 bits, modulo 2^32).
 A footprint touches one, two or four distinct tiles. Clamping can make two
-texels equal; they are then read from the same bank word.
+texels equal; they are then read from the same bank word. Both coordinates of a
+pair are clamped, and u + 1 and v + 1 are formed with a carry bit, so a
+footprint at or beyond the last column or row (u = 16383 included) reads that
+column or row twice and stays in one tile in that direction. This holds for a
+request that waited with ``req_ready`` low while a write narrowed its surface,
+because the descriptor is read only after acceptance.
 
 The line set of a tile is {ty[1:0], tx[1:0]}, so the distinct tiles of one
 footprint fall into different sets. The tag is the full 32-bit tile address.
@@ -218,6 +231,37 @@ footprint per clock, because the FIFO is written and read every cycle and a
 footprint reads exactly four banks, or fewer where clamping repeats a texel.
 The FIFO has no bypass, because a bypass taken while the last entry is still
 leaving the read port reorders or loses a footprint.
+
+Repair stages
+~~~~~~~~~~~~~
+
+The routed design uses none of the four spare stages. Where one is needed, it
+goes between tag compare and resolve (``COMPARE_STAGES`` of ``tag_array``),
+where the forwarding above covers it. Victim choice, the tag write and the
+references that hits and allocations take stay together in the resolve stage.
+A footprint ahead has therefore written every reference it takes, hits
+included, before a footprint behind it chooses a victim, and a line with a
+reference in flight is never chosen. A stage between victim choice and the tag
+write would break this: the references taken by hits would then have to be
+forwarded to every younger victim choice, with such a line counted as not
+allocatable.
+
+A younger fill cannot delay a hit's bank read. A fill's first write beat
+reaches the banks at least 14 edges after the allocation that started it (miss
+queue entry, metadata lookup with the macro read, four decoder stages and the
+bank write register). A hit resolved one edge earlier reads
+the banks four edges after its resolve. Stages added between resolve and the
+bank read keep the hit ahead as long as there are fewer than 11, so the four
+spare stages fit. A change that shortens the fill path below that must give
+bank reads priority over cleared and raw write beats, with write priority kept
+for compressed beats only, because only those carry the decode latency limit.
+
+Both rules are watched inside the design by a monitor bound into the
+testbench (``make monitor``): on every allocation of every bench run the
+victim has no reference and is not pending, and every fill's first write beat
+comes at least 14 edges after its allocation. The smallest gap it reports is
+14 edges, in the runs ``fills``, ``footprints``, ``backpressure``, ``resets``
+and ``sets``.
 
 A FIFO entry is 64 bits: texel k in bits 12k + 11 to 12k as {line, y[2:0],
 x[2:0]}, and the 16-bit request tag in bits 63:48. The head waits until
@@ -456,4 +500,6 @@ The RTL is frozen as it stands at commit 08cc1c2 (the units of aa242d6 with
 sign-off run on its routed layout asked for no RTL change, and the testbench
 reaches 99.7% of its lines and 99.3% of its branches, which CI checks on every
 landing. A later RTL change needs a reason from a report, a review or a failing
-test.
+test. One has been made since: finding R14 of the design review (a cached
+cleared tile kept its old clear color) made ``config_registers`` clear the tags
+on every applied write and after a ring reset.

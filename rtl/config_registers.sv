@@ -30,6 +30,8 @@ module config_registers
 );
 
   logic request_sync;
+  logic idle;
+  logic flush;
   logic apply;
   logic write;
 
@@ -42,21 +44,29 @@ module config_registers
 
   // apply once the cache is idle
   // The core reset counts as idle, so that a copy in reset never stalls the ring.
-  assign cfg_drain = request_sync && !acknowledge;
-  assign apply = cfg_drain && ((hit_idle && fill_idle) || core_reset);
+  assign idle = (hit_idle && fill_idle) || core_reset;
+  assign cfg_drain = (request_sync && !acknowledge) || flush;
+  assign apply = request_sync && !acknowledge && idle;
   assign write = apply && packet_op != RING_OP_INVALIDATE;
 
+  // Every applied packet clears the tags, because a cached tile may hold texels decoded under the old descriptor or
+  // clear color. A ring reset leaves a flush pending, so that fills in flight across it, made under zeroed
+  // descriptors, are dropped before the next request.
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
       cfg_invalidate <= 1'b0;
+      flush <= 1'b1;
     end else begin
       if (apply) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
-      cfg_invalidate <= apply && packet_op == RING_OP_INVALIDATE;
+      cfg_invalidate <= apply || (flush && idle);
+      if (idle) begin
+        flush <= 1'b0;
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module texel_cache_tb;
   import texel_cache_tb_pkg::*;
 
   localparam int HIT_EDGES = 10;
+  localparam int HIT_LIMIT = 14;
   localparam int BEATS = 64 / DECODE_TEXELS;
   localparam int DECODE_LIMIT = 7 + BEATS;
 
@@ -26,6 +27,8 @@ module texel_cache_tb;
   localparam logic [7:0] FLAG_HIT_PHASE = 8'h02;
   localparam logic [7:0] FLAG_DECODE_CHAIN = 8'h04;
   localparam logic [7:0] FLAG_MUST_FETCH = 8'h08;
+  localparam logic [7:0] FLAG_NEW_STATE = 8'h10;
+  localparam logic [7:0] FLAG_PROBE = 8'h20;
 
   // response modes
   localparam int READY_HIGH = 0;
@@ -116,6 +119,8 @@ module texel_cache_tb;
   string test_name;
   int seed;
   real period_ns;
+  int added_stages;
+  int hit_edges;
   real ring_period_ns;
   int clock_high_ps;
   int clock_low_ps;
@@ -130,6 +135,7 @@ module texel_cache_tb;
   memory_builder builder;
 
   int errors;
+  int error_limit;
   int notes;
   bit trace;
 
@@ -143,7 +149,6 @@ module texel_cache_tb;
   int pending_window;
   int window_counter;
   bit window_switched[int];
-  logic [31:0] clear_history[16][$];
 
   // ring controller
   packet_t ring_queue[$];
@@ -171,6 +176,7 @@ module texel_cache_tb;
   request_t send_queue[$];
   request_t current_request;
   bit presenting;
+  int request_waits;
   int idle_left;
   bit hold_requests;
   longint accepted_count;
@@ -200,7 +206,16 @@ module texel_cache_tb;
   bit core_reset_acted;
   int release_checks;
   int ring_low_clk;
+  int ring_high_clk;
   longint ring_window_until;
+  longint ring_release_edge;
+  bit flush_pending;
+  bit flush_exact;
+  bit ring_ready_failed;
+  longint flush_edge;
+  int flush_checks;
+  int flush_timed;
+  longint last_response_edge;
   bit stale;
   bit l2_loose;
 
@@ -222,7 +237,7 @@ module texel_cache_tb;
   int tile_refs[logic [31:0]];
   int tile_loose_refs[logic [31:0]];
   int tile_limit[logic [31:0]];
-  logic [34:0] tile_meta[logic [31:0]];
+  logic [34:0] tile_meta[logic [31:0]][$];
   int meta_refs[logic [34:0]];
 
   // fills seen on the l2 port
@@ -269,6 +284,12 @@ module texel_cache_tb;
   bit accepted_now;
   bit req_tag_held;
   bit test_ready = 1'b0;
+  logic [15:0] probe_tags[$];
+  longint probe_accepted[$];
+  longint probe_loaded[$];
+  bit probe_measured[$];
+  logic [127:0] probe_texels[$];
+  int probe_waits[$];
   bit traffic_on;
   int walk_u[16];
   int walk_v[16];
@@ -276,7 +297,7 @@ module texel_cache_tb;
   function automatic void fail(string text);
     errors += 1;
     $display("error: %0.1f ns edge %0d: %s", $realtime, core_edge, text);
-    if (errors >= 30) begin
+    if (errors >= error_limit) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
       $finish;
@@ -326,13 +347,6 @@ module texel_cache_tb;
     return tile_address == 32'd0 || tile_address[31:22] == 10'h004;
   endfunction
 
-  function automatic void clear_history_reset();
-    for (int s = 0; s < 16; s++) begin
-      clear_history[s].delete();
-      clear_history[s].push_back(applied[s].clear);
-    end
-  endfunction
-
   function automatic void add_tile_ref(expectation e, logic [31:0] tile_address, int limit, bit loose,
                                        logic [34:0] meta);
     e.tiles.push_back(tile_address);
@@ -340,11 +354,18 @@ module texel_cache_tb;
       tile_refs[tile_address] = 0;
       tile_loose_refs[tile_address] = 0;
       tile_limit[tile_address] = 0;
+      tile_meta[tile_address].delete();
     end
     tile_refs[tile_address] += 1;
     if (loose) tile_loose_refs[tile_address] += 1;
     if (limit > tile_limit[tile_address]) tile_limit[tile_address] = limit;
-    tile_meta[tile_address] = meta;
+    foreach (tile_meta[tile_address][i]) if (tile_meta[tile_address][i] == meta) return;
+    tile_meta[tile_address].push_back(meta);
+  endfunction
+
+  // A pitch narrower than the surface puts one tile address in several sets, so it is filled once per set.
+  function automatic bit aliases(descriptor_t d);
+    return d.height_m1 > 7 && int'(d.pitch) < int'(d.width_m1) / 8 + 1;
   endfunction
 
   function automatic void add_meta_ref(expectation e, logic [34:0] address);
@@ -393,9 +414,17 @@ module texel_cache_tb;
     e.measure_decode = (request.flags & FLAG_MEASURE_DECODE) != 0;
     e.decode_chain = (request.flags & FLAG_DECODE_CHAIN) != 0;
     e.must_fetch = (request.flags & FLAG_MUST_FETCH) != 0;
+    e.probe = (request.flags & FLAG_PROBE) != 0;
+    e.waited = request_waits;
     candidate[0] = applied[surface];
     candidate[1] = proposed[surface];
     e.candidates = (packet_pending && proposed[surface] != applied[surface]) ? 2 : 1;
+
+    // A request that waited out the drain of a pending packet is accepted after it was applied.
+    if ((request.flags & FLAG_NEW_STATE) != 0 && packet_pending) begin
+      candidate[0] = proposed[surface];
+      e.candidates = 1;
+    end
     for (int c = 0; c < e.candidates; c++) begin
       footprint_t place = place_footprint(candidate[c], e.u, e.v);
       logic [31:0] seen_tiles[$];
@@ -407,17 +436,13 @@ module texel_cache_tb;
         model.texel_value(candidate[c], place[k], value, cleared, specified);
         e.options[c][k] = 0;
         e.any[c][k] = !specified;
-        if (specified && cleared) begin
-          for (int j = 0; j < clear_history[surface].size(); j++) e.add_option(c, k, clear_history[surface][j]);
-          e.add_option(c, k, candidate[c].clear);
-        end else if (specified) begin
-          e.add_option(c, k, value);
-        end
+        if (specified) e.add_option(c, k, value);
         repeated = 0;
         foreach (seen_tiles[j]) if (seen_tiles[j] == place[k].tile_address) repeated = 1;
         if (!repeated) begin
           int code = model.metadata_code(candidate[c], place[k].tile_index);
-          bit loose = is_loose_tile(place[k].tile_address) || l2_loose || in_window;
+          bit loose = is_loose_tile(place[k].tile_address) || l2_loose || in_window || aliases(candidate[c]) ||
+                      (e.candidates > 1 && candidate[0].meta != candidate[1].meta);
           logic [34:0] meta = metadata_sector(candidate[c], place[k].tile_index);
           seen_tiles.push_back(place[k].tile_address);
           add_tile_ref(e, place[k].tile_address, loose ? 8 : sector_count(code), loose, meta);
@@ -427,6 +452,9 @@ module texel_cache_tb;
             e.decode_tile = place[k].tile_address;
             e.decode_code = code;
             e.decode_meta = meta;
+            e.fetch_tiles.push_back(place[k].tile_address);
+            e.fetch_codes.push_back(code);
+            e.fetch_metas.push_back(meta);
           end
           if (e.candidates == 1 && !is_loose_tile(place[k].tile_address))
             e.lines.push_back({place[k].set, place[k].tile_address});
@@ -468,10 +496,10 @@ module texel_cache_tb;
     pending_window = window_counter;
     if (trace) $display("trace %0d: packet %04h %04h %04h sent", core_edge, packet.word0, packet.word1, packet.word2);
     proposed = applied;
-    if (operation == OP_WRITE) begin
-      proposed[surface] = write_register(applied[surface], number, {packet.word2, packet.word1});
-      packet_pending = 1;
-    end else if (operation == OP_INVALIDATE) begin
+    if (operation == OP_WRITE) proposed[surface] = write_register(applied[surface], number, {packet.word2, packet.word1});
+
+    // an applied write invalidates like an invalidate packet
+    if (operation == OP_WRITE || operation == OP_INVALIDATE) begin
       packet_pending = 1;
       pending_invalidate = 1;
       invalidate_send_edge = core_edge;
@@ -484,9 +512,6 @@ module texel_cache_tb;
   function automatic void commit_packet();
     if (trace) $display("trace %0d: packet back", core_edge);
     if (!packet_pending) return;
-    for (int s = 0; s < 16; s++) begin
-      if (proposed[s].clear != applied[s].clear) clear_history[s].push_back(proposed[s].clear);
-    end
     applied = proposed;
     if (pending_invalidate) begin
       // only tiles fetched since the send can be resident
@@ -501,8 +526,7 @@ module texel_cache_tb;
         end
       end
       window_lines.delete();
-      meta_bound = invalidate_send_edge;
-      clear_history_reset();
+      if (invalidate_send_edge > meta_bound) meta_bound = invalidate_send_edge;
       if (ring_low_clk == 0 && ring_rst_n === 1'b1) stale = 0;
     end
     packet_pending = 0;
@@ -511,14 +535,22 @@ module texel_cache_tb;
 
   function automatic void ring_reset_begins();
     bit disturbed = expected.size() > 0;
+    flush_pending = 1;
+    flush_exact = 1;
+    ring_ready_failed = 0;
     foreach (expected[i]) begin
       expectation e = expected[i];
+      int tiles = e.tiles.size();
       e.unchecked = 1;
-      foreach (e.tiles[j]) begin
+      for (int j = 0; j < tiles; j++) begin
         logic [31:0] tile_address = e.tiles[j];
         if (tile_loose_refs.exists(tile_address)) tile_loose_refs[tile_address] += 1;
         if (tile_limit.exists(tile_address)) tile_limit[tile_address] = 8;
       end
+
+      // A footprint still in the request register reads its descriptor after they are zeroed.
+      add_tile_ref(e, 32'd0, 8, 1, 35'd0);
+      add_meta_ref(e, 35'd0);
     end
     if (disturbed) begin
       stale = 1;
@@ -544,10 +576,25 @@ module texel_cache_tb;
     for (int s = 0; s < 16; s++) begin
       applied[s] = '0;
       proposed[s] = '0;
-      clear_history[s].push_back(32'd0);
     end
     packet_pending = 0;
     pending_invalidate = 0;
+  endfunction
+
+  // req_ready rises after a ring reset only once the tags are flushed
+  function automatic void ring_flush_done();
+    flush_pending = 0;
+    flush_edge = core_edge;
+    flush_checks += 1;
+    if (flush_exact) flush_timed += 1;
+    if (trace) $display("trace %0d: flush after the ring reset", core_edge);
+    stale = 0;
+    epoch += 1;
+    filled_line.delete();
+    seen_line.delete();
+    for (int s = 0; s < 16; s++) seen_count[s] = 0;
+    window_lines.delete();
+    if (core_edge > meta_bound) meta_bound = core_edge;
   endfunction
 
   function automatic void core_reset_flush();
@@ -576,7 +623,6 @@ module texel_cache_tb;
     seen_line.delete();
     for (int s = 0; s < 16; s++) seen_count[s] = 0;
     window_lines.delete();
-    clear_history_reset();
     if (ring_low_clk == 0 && ring_rst_n === 1'b1 && !pending_invalidate) begin
       stale = 0;
       l2_loose = 0;
@@ -610,16 +656,27 @@ module texel_cache_tb;
     beat = '0;
     beat.address = address;
     beat.tile = tile_address;
+
+    // A fill that turns loose halfway, because footprints that may read the tile elsewhere arrived, is no longer
+    // followed.
+    if (as_data && group_mask.exists(tile_address) && (l2_loose || tile_loose_refs[tile_address] > 0)) begin
+      group_mask.delete(tile_address);
+      group_count.delete(tile_address);
+    end
     if (as_data && !as_meta && !l2_loose && tile_loose_refs[tile_address] == 0) begin
       if (!group_mask.exists(tile_address)) begin
         longint bound = meta_epoch_edge > meta_bound ? meta_epoch_edge : meta_bound;
-        logic [34:0] meta = tile_meta[tile_address];
+        bit meta_seen = 0;
+        foreach (tile_meta[tile_address][i]) begin
+          logic [34:0] meta = tile_meta[tile_address][i];
+          if (meta_last_request.exists(meta) && meta_last_request[meta] >= bound) meta_seen = 1;
+        end
         if (group_in_flight.exists(tile_address) && group_in_flight[tile_address] > 0)
           fail($sformatf("tile %08h fetched again while its previous fill is still arriving (one tile in two ways)",
                          tile_address));
-        if (!meta_last_request.exists(meta) || meta_last_request[meta] < bound)
+        if (!meta_seen)
           fail($sformatf("sector %0d of tile %08h requested before its metadata sector %09h", sector,
-                         tile_address, meta));
+                         tile_address, tile_meta[tile_address][0]));
         group_mask[tile_address] = '0;
         group_count[tile_address] = 0;
         group_first_request[tile_address] = core_edge;
@@ -664,6 +721,7 @@ module texel_cache_tb;
     longint load = rsp_load_edge;
     responses += 1;
     last_progress_edge = core_edge;
+    last_response_edge = core_edge;
     if (expected.size() == 0) begin
       fail($sformatf("response tag %04h with no request outstanding", rsp_tag));
       return;
@@ -689,14 +747,27 @@ module texel_cache_tb;
       end
     end
 
-    // refetch after invalidate or reset
+    // refetch after a write, an invalidate or a reset, of every tile of the footprint
     if (e.must_fetch) begin
       must_fetch_checks += 1;
-      if (!meta_last_request.exists(e.decode_meta) || meta_last_request[e.decode_meta] < e.accepted)
-        fail($sformatf("metadata sector %09h of tile %08h not fetched again", e.decode_meta, e.decode_tile));
-      if (e.decode_code != CODE_CLEARED &&
-          (!tile_last_request.exists(e.decode_tile) || tile_last_request[e.decode_tile] < e.accepted))
-        fail($sformatf("tile %08h not fetched again", e.decode_tile));
+      foreach (e.fetch_tiles[i]) begin
+        logic [31:0] tile_address = e.fetch_tiles[i];
+        logic [34:0] meta = e.fetch_metas[i];
+        if (!meta_last_request.exists(meta) || meta_last_request[meta] < e.accepted)
+          fail($sformatf("metadata sector %09h of tile %08h not fetched again", meta, tile_address));
+        if (e.fetch_codes[i] != CODE_CLEARED &&
+            (!tile_last_request.exists(tile_address) || tile_last_request[tile_address] < e.accepted))
+          fail($sformatf("tile %08h not fetched again", tile_address));
+      end
+    end
+
+    if (e.probe) begin
+      probe_tags.push_back(e.tag);
+      probe_accepted.push_back(e.accepted);
+      probe_loaded.push_back(load);
+      probe_measured.push_back(e.measure_hit && last_ready_low_edge < e.accepted);
+      probe_texels.push_back(rsp_texel);
+      probe_waits.push_back(e.waited);
     end
 
     if (e.epoch == epoch) foreach (e.lines[i]) filled_line[e.lines[i]] = 1;
@@ -707,9 +778,9 @@ module texel_cache_tb;
       int latency = int'(load - e.accepted);
       hit_latency_count += 1;
       if (latency > hit_latency_max) hit_latency_max = latency;
-      if (latency != HIT_EDGES)
+      if (latency != hit_edges)
         fail($sformatf("hit accepted at edge %0d with nothing older outstanding loaded its response %0d edges later, not %0d",
-                       e.accepted, latency, HIT_EDGES));
+                       e.accepted, latency, hit_edges));
     end
 
     // all-hit phase
@@ -789,7 +860,7 @@ module texel_cache_tb;
       if (l2_req_valid !== 1'b0) fail("l2_req_valid high while the core is in reset");
     end
     if (last_hold >= 4 && core_high == 4) begin
-      if (!ring_busy && ring_queue.size() == 0 && !packet_pending) begin
+      if (!ring_busy && ring_queue.size() == 0 && !packet_pending && !(flush_pending && ring_high_clk < 5)) begin
         release_checks += 1;
         if (req_ready !== 1'b1) fail("req_ready not high at the fourth edge after the core reset ends");
       end
@@ -810,8 +881,14 @@ module texel_cache_tb;
       seen_sent = ring_sent;
       begin_packet(ring_current);
     end
-    if (ring_rst_n === 1'b0) ring_low_clk += 1;
-    else ring_low_clk = 0;
+    if (ring_rst_n === 1'b0) begin
+      ring_low_clk += 1;
+      ring_high_clk = 0;
+    end else begin
+      ring_low_clk = 0;
+      ring_high_clk += 1;
+    end
+    if (ring_high_clk == 1) ring_release_edge = core_edge;
     if (ring_low_clk == 1) ring_reset_begins();
     if (ring_low_clk == 3) begin
       ring_reset_zeroes();
@@ -837,7 +914,32 @@ module texel_cache_tb;
     previous_rsp_texel = rsp_texel;
     previous_rsp_tag = rsp_tag;
 
+    // req_ready after a ring reset
+    // Low from the fourth edge that samples ring_rst_n low. After the release it rises one edge after the first
+    // edge at which the synchronized reset is over and the cache is idle, which is four edges after the
+    // release or four after the last response, whichever is later.
+    if (core_reset_acted && ring_low_clk >= 5 && req_ready !== 1'b0 && !ring_ready_failed) begin
+      fail($sformatf("req_ready not low at the %0dth edge that samples ring_rst_n low", ring_low_clk));
+      ring_ready_failed = 1;
+    end
+    if (flush_pending && ring_low_clk == 0 && core_reset_acted) begin
+      longint earliest = ring_release_edge + 4;
+      if (last_response_edge + 4 > earliest) earliest = last_response_edge + 4;
+      if (core_low > 0 || core_high <= 4 || packet_pending || ring_busy || ring_queue.size() > 0) flush_exact = 0;
+      if (req_ready === 1'b1) begin
+        if (expected.size() > 0 || core_edge < earliest)
+          fail($sformatf("req_ready high after the ring reset with %0d requests outstanding, %0d edges after the release and %0d after the last response",
+                         expected.size(), core_edge - ring_release_edge, core_edge - last_response_edge));
+        ring_flush_done();
+      end else if (flush_exact && expected.size() == 0 && core_edge >= earliest) begin
+        fail($sformatf("req_ready still low %0d edges after the ring reset ended and %0d after the last response",
+                       core_edge - ring_release_edge, core_edge - last_response_edge));
+        flush_exact = 0;
+      end
+    end
+
     // request port
+    if (req_valid === 1'b1 && req_ready !== 1'b1 && presenting) request_waits += 1;
     accept = req_valid === 1'b1 && req_ready === 1'b1 && core_reset_acted;
     if (accept && !in_reset) begin
       expectation e = build_expectation(current_request, req_tag, in_window);
@@ -856,7 +958,7 @@ module texel_cache_tb;
       if (last_hold >= 4 && core_high == 4) accepted_at_release += 1;
     end
     if (req_valid === 1'b1 && req_ready !== 1'b1 && last_hold >= 4 && core_high == 4 && !ring_busy &&
-        ring_queue.size() == 0 && !packet_pending)
+        ring_queue.size() == 0 && !packet_pending && !(flush_pending && ring_high_clk < 5))
       fail("request offered at the first accepting edge after reset was not taken");
     accepted_now = accept && !in_reset;
 
@@ -896,6 +998,7 @@ module texel_cache_tb;
       current_request = send_queue.pop_front();
       idle_left = int'(current_request.gap);
       presenting = 1;
+      request_waits = 0;
     end
     if (presenting && idle_left > 0) idle_left -= 1;
     req_valid = presenting && idle_left == 0;
@@ -1330,6 +1433,8 @@ module texel_cache_tb;
     // main surface, two layouts over one metadata table
     build_region(SURFACE_MAIN, 2, 0, 384, 0);
     build_region(SURFACE_ODD, 1, 0, 64, 10);
+    builder.set_code(target[SURFACE_ODD].meta, 22'd22, CODE_CLEARED);
+    builder.set_code(target[SURFACE_ODD].meta, 22'd23, CODE_CLEARED);
     build_region(SURFACE_HIGH, 1, 0, 64, 0);
 
     // The wrap surface reaches tiles FFFFFFFE, FFFFFFFF, 0 and 1 through metadata sector 0,
@@ -1516,6 +1621,229 @@ module texel_cache_tb;
     end
   endtask
 
+  // directed cases
+
+  function automatic void probe_clear();
+    probe_tags.delete();
+    probe_accepted.delete();
+    probe_loaded.delete();
+    probe_measured.delete();
+    probe_texels.delete();
+    probe_waits.delete();
+  endfunction
+
+  function automatic string texel_text(logic [127:0] texels);
+    return $sformatf("%08h %08h %08h %08h", texels[31:0], texels[63:32], texels[95:64], texels[127:96]);
+  endfunction
+
+  function automatic bit probes_seen(int count, string label);
+    if (probe_tags.size() == count) return 1;
+    fail($sformatf("%s: %0d of %0d probe responses seen", label, probe_tags.size(), count));
+    return 0;
+  endfunction
+
+  // Finding R14, first part: tile 22 of the odd surface is cached in red, tile 23 beside it is not, and a write
+  // turns the clear color blue with the cache idle. Tiles 22 and 23 are both cleared.
+  task automatic clear_color_write();
+    logic [31:0] red = 32'hFF00_00FF;
+    logic [31:0] blue = 32'hFFFF_0000;
+    bit uniform = 1;
+    drain();
+    set_ready(READY_HIGH);
+    set_l2(4, 12, 1, 8);
+    ring_invalidate();
+    ring_write(SURFACE_ODD, REGISTER_CLEAR, red);
+    probe_clear();
+    send(SURFACE_ODD, 8 * 4 + 2, 8 * 2 + 3, 0, FLAG_PROBE);
+    drain();
+    ring_write(SURFACE_ODD, REGISTER_CLEAR, blue);
+    send(SURFACE_ODD, 8 * 4 + 7, 8 * 2 + 3, 0, FLAG_PROBE | FLAG_MUST_FETCH);
+    drain();
+    if (probes_seen(2, "finding R14 clear color write")) begin
+      for (int k = 0; k < 4; k++) if (probe_texels[1][32*k +: 32] !== blue) uniform = 0;
+      $display("note: finding R14 clear color write: tile 22 read %s before the write, tiles 22 and 23 read %s after it",
+               texel_text(probe_texels[0]), texel_text(probe_texels[1]));
+      if (!uniform) fail($sformatf("finding R14: footprint across tiles 22 and 23 after the write is not all %08h", blue));
+    end
+
+    // tiles with sectors are fetched again after a write to another surface
+    send_inside(SURFACE_SETS, 0, 0);
+    send_inside(SURFACE_SETS, 4, 0);
+    drain();
+    ring_write(12, REGISTER_CLEAR, 32'h0F0F_F0F0);
+    send_inside(SURFACE_SETS, 0, 0, 0, FLAG_MUST_FETCH);
+    send_inside(SURFACE_SETS, 4, 0, 0, FLAG_MUST_FETCH);
+    drain();
+    ring_write(SURFACE_ODD, REGISTER_CLEAR, target[SURFACE_ODD].clear);
+  endtask
+
+  // Finding R14, second part: a ring reset while a cleared tile waits for its metadata, so that the clear fill can
+  // run under a zeroed color. A request is presented from the first cycle after the release, and the tile is read
+  // again once the descriptors are written back without an invalidate.
+  task automatic clear_fill_across_ring_reset(int surfaces[$]);
+    longint release_edge;
+    drain();
+    set_ready(READY_HIGH);
+    set_l2(20, 20, 1, 1);
+    ring_invalidate();
+    probe_clear();
+    send(SURFACE_ODD, 8 * 4 + 2, 8 * 2 + 3, 0, FLAG_PROBE);
+    while (beats.size() == 0) cycles(1);
+    ring_reset(4, 0);
+    send(SURFACE_ODD, 8 * 4 + 2, 8 * 2 + 3, 0, FLAG_PROBE);
+    while (ring_high_clk == 0) cycles(1);
+    release_edge = ring_release_edge;
+    drain();
+    if (flush_pending) fail("finding R14: req_ready did not rise after the ring reset");
+    foreach (surfaces[i]) program_surface(surfaces[i], target[surfaces[i]]);
+    ring_wait();
+    send(SURFACE_ODD, 8 * 4 + 2, 8 * 2 + 3, 0, FLAG_PROBE);
+    drain();
+    if (probes_seen(3, "finding R14 ring reset")) begin
+      $display("note: finding R14 ring reset: footprint in flight returned %s", texel_text(probe_texels[0]));
+      $display("note: finding R14 ring reset: request presented at the release (edge %0d) accepted at edge %0d, req_ready rose at edge %0d, texels %s",
+               release_edge, probe_accepted[1], flush_edge, texel_text(probe_texels[1]));
+      $display("note: finding R14 ring reset: after the descriptors were written back, tile 22 read %s, clear color %08h",
+               texel_text(probe_texels[2]), target[SURFACE_ODD].clear);
+      if (probe_accepted[1] < release_edge + 4)
+        fail($sformatf("finding R14: request accepted at edge %0d, %0d edges after the ring reset ended",
+                       probe_accepted[1], probe_accepted[1] - release_edge));
+    end
+    set_l2(2, 20, 1, 15);
+  endtask
+
+  // Finding R16: a request at u 32 waits with req_ready low while a write narrows the high surface from 64 to 8
+  // texels, then the edges of every surface.
+  task automatic clamp_while_waiting();
+    logic [31:0] narrow = {2'b00, target[SURFACE_HIGH].height_m1, 2'b00, 14'd7};
+    int waited = 0;
+    drain();
+    set_ready(READY_HIGH);
+    set_l2(60, 60, 1, 1);
+    ring_invalidate();
+
+    // a miss in flight keeps the write waiting
+    send_inside(SURFACE_MAIN, 3, 3);
+    wait_sent();
+    ring_write(SURFACE_HIGH, REGISTER_SIZE, narrow, 0);
+    while (!(packet_pending && req_ready === 1'b0) && waited < 2000) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (waited >= 2000) fail("finding R16: req_ready did not fall for the write");
+    probe_clear();
+    send(SURFACE_HIGH, 32, 20, 0, FLAG_NEW_STATE | FLAG_PROBE);
+    wait_sent();
+    drain();
+    set_l2(2, 25, 1, 20);
+    if (probes_seen(1, "finding R16")) begin
+      logic [127:0] texels = probe_texels[0];
+      $display("note: finding R16: u 32 v 20 on the narrowed surface accepted at edge %0d after %0d edges with req_ready low, texels %s",
+               probe_accepted[0], probe_waits[0], texel_text(texels));
+      if (probe_waits[0] == 0) fail("finding R16: the request did not wait with req_ready low");
+      if (texels[31:0] !== texels[63:32] || texels[95:64] !== texels[127:96])
+        fail("finding R16: texels 0 and 1 or 2 and 3 differ, so x was not clamped to 7");
+    end
+
+    // last columns and rows
+    begin
+      int narrow_us[$] = '{5, 6, 7, 8, 32, 16383};
+      int high_vs[$] = '{0, 61, 62, 63, 64, 16383};
+      foreach (narrow_us[i]) foreach (high_vs[j]) send(SURFACE_HIGH, narrow_us[i], high_vs[j]);
+    end
+    ring_write(SURFACE_HIGH, REGISTER_SIZE, size_word(target[SURFACE_HIGH]));
+    begin
+      int high_us[$] = '{0, 61, 62, 63, 64, 16383};
+      int huge_values[$] = '{0, 1, 16381, 16382, 16383};
+      int odd_us[$] = '{0, 58, 59, 60, 61, 16383};
+      int odd_vs[$] = '{0, 34, 35, 36, 37, 16383};
+      foreach (high_us[i]) foreach (high_us[j]) send(SURFACE_HIGH, high_us[i], high_us[j]);
+      foreach (huge_values[i]) foreach (huge_values[j]) send(SURFACE_HUGE, huge_values[i], huge_values[j]);
+      foreach (odd_us[i]) foreach (odd_vs[j]) send(SURFACE_ODD, odd_us[i], odd_vs[j]);
+    end
+    drain();
+  endtask
+
+  // Finding R17: footprint A hits line L of set 0 with no reference on it, and footprint B, one cycle behind it,
+  // misses in set 0 while its other three ways are held by footprints waiting behind a held head. B must wait for a
+  // release and A must read L.
+  task automatic hit_reference_forwarding();
+    logic [31:0] tile_b = target[SURFACE_SETS].base + 16 * 4 + 4;
+    longint fetched_before;
+    longint held_mark;
+    longint release_edge;
+    longint behind;
+    ring_invalidate();
+    set_ready(READY_HIGH);
+    set_l2(1, 1, 1, 1);
+    send_inside(SURFACE_SETS, 0, 0);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 0, 4);
+    send_inside(SURFACE_SETS, 1, 1);
+    drain();
+    fetched_before = tile_last_request.exists(tile_b) ? tile_last_request[tile_b] : -1;
+
+    // three ways held, then A and B back to back
+    set_ready(READY_LOW);
+    probe_clear();
+    for (int i = 0; i < 12; i++) send_inside(SURFACE_SETS, 1, 1);
+    send_inside(SURFACE_SETS, 4, 0);
+    send_inside(SURFACE_SETS, 8, 0);
+    send_inside(SURFACE_SETS, 0, 4);
+    send_inside(SURFACE_SETS, 0, 0, 0, FLAG_PROBE);
+    send_inside(SURFACE_SETS, 4, 4, 0, FLAG_PROBE);
+    held_mark = accepted_count + 17;
+    for (int i = 0; i < 12; i++) send_inside(SURFACE_SETS, 1, 1);
+    wait_accepted(accepted_count, 17);
+    cycles(100);
+    behind = accepted_count - held_mark;
+    if (behind > 8) fail($sformatf("finding R17: %0d footprints accepted behind B while every way of its set is held", behind));
+    if (tile_last_request.exists(tile_b) && tile_last_request[tile_b] != fetched_before)
+      fail($sformatf("finding R17: tile %08h of B requested at edge %0d with every way of its set held", tile_b,
+                     tile_last_request[tile_b]));
+    release_edge = core_edge;
+    set_ready(READY_HIGH);
+    drain();
+    if (probes_seen(2, "finding R17")) begin
+      $display("note: finding R17: A accepted at edge %0d, B at edge %0d, %0d footprints accepted behind B while held, B's tile %08h requested at edge %0d after rsp_ready rose at edge %0d",
+               probe_accepted[0], probe_accepted[1], behind, tile_b,
+               tile_last_request.exists(tile_b) ? tile_last_request[tile_b] : -1, release_edge);
+      $display("note: finding R17: A read %s, B read %s", texel_text(probe_texels[0]), texel_text(probe_texels[1]));
+      if (probe_accepted[1] != probe_accepted[0] + 1)
+        fail($sformatf("finding R17: B accepted %0d edges after A, not one", probe_accepted[1] - probe_accepted[0]));
+    end
+  endtask
+
+  // Finding R18: hit H with nothing older outstanding, then footprint M on four cleared tiles whose metadata sector
+  // is cached, so that M's clear fills write the banks around H's read. M follows H by one to seven edges.
+  task automatic hit_beside_clear_fill();
+    int gaps[$] = '{0, 2, 3, 4, 5, 6, 7};
+    foreach (gaps[i]) begin
+      longint requests_before;
+      ring_invalidate();
+      set_ready(READY_HIGH);
+      set_l2(1, 1, 1, 1);
+      send_inside(SURFACE_SETS, 1, 1);
+      drain();
+      probe_clear();
+      requests_before = l2_requests;
+      send_inside(SURFACE_SETS, 1, 1, 0, FLAG_PROBE);
+      send(SURFACE_SETS, 8 * 12 + 7, 8 * 0 + 7, gaps[i], FLAG_PROBE);
+      drain();
+      if (l2_requests != requests_before)
+        fail($sformatf("finding R18: %0d l2 requests for footprints that need none", l2_requests - requests_before));
+      if (probes_seen(2, "finding R18")) begin
+        int latency = int'(probe_loaded[0] - probe_accepted[0]);
+        int offset = int'(probe_accepted[1] - probe_accepted[0]);
+        if (offset == 1) $display("note: finding R18 hit latency %0d", latency);
+        else $display("note: finding R18 hit latency %0d with the miss accepted %0d edges after the hit", latency, offset);
+        if (!probe_measured[0]) fail("finding R18: the hit was not counted in the hit latency figure");
+        if (latency > HIT_LIMIT) fail($sformatf("finding R18: hit latency %0d over the limit of %0d", latency, HIT_LIMIT));
+      end
+    end
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -1585,7 +1913,7 @@ module texel_cache_tb;
   endtask
 
   task automatic test_fills();
-    int surfaces[$] = '{SURFACE_FILLS};
+    int surfaces[$] = '{SURFACE_FILLS, SURFACE_SETS};
     int order[$];
     configure(surfaces);
     set_ready(READY_HIGH);
@@ -1641,6 +1969,9 @@ module texel_cache_tb;
         for (int k = 0; k < 4; k++) send(SURFACE_FILLS, 8 * tx + 2 * k, 8 * ty + 2 * j, stimulus.chance(80) ? 0 : 1);
     end
     drain();
+
+    // finding R18
+    hit_beside_clear_fill();
   endtask
 
   task automatic test_footprints();
@@ -1693,6 +2024,9 @@ module texel_cache_tb;
     // reserved codes and malformed tiles
     for (int i = 0; i < 400; i++) send_random(stimulus.chance(50) ? SURFACE_ODD : SURFACE_MAIN, 1);
     drain();
+
+    // finding R16
+    clamp_while_waiting();
   endtask
 
   task automatic test_backpressure();
@@ -1992,6 +2326,10 @@ module texel_cache_tb;
     drain();
     reprogram(surfaces);
 
+    // finding R14
+    clear_color_write();
+    clear_fill_across_ring_reset(surfaces);
+
     // ring reset in traffic
     traffic_on = 1;
     fork
@@ -2242,6 +2580,9 @@ module texel_cache_tb;
       end
     end
 
+    // finding R17
+    hit_reference_forwarding();
+
     // replacement churn
     set_l2(1, 15, 1, 10);
     set_ready(READY_RANDOM, 70);
@@ -2309,6 +2650,10 @@ module texel_cache_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 30;
+    // repair stages added between tag compare and resolve, each one edge on the hit path
+    if (!$value$plusargs("added_stages=%d", added_stages)) added_stages = 0;
+    hit_edges = HIT_EDGES + added_stages;
     trace = $test$plusargs("trace");
     ring_period_ns = 5.0;
     clock_high_ps = int'(period_ns * 500.0);
@@ -2349,7 +2694,6 @@ module texel_cache_tb;
       walk_v[s] = 0;
       seen_count[s] = 0;
     end
-    clear_history_reset();
     packet_pending = 0;
     pending_invalidate = 0;
     pending_window = 0;
@@ -2397,7 +2741,17 @@ module texel_cache_tb;
     core_reset_acted = 0;
     release_checks = 0;
     ring_low_clk = 0;
+    ring_high_clk = 0;
     ring_window_until = -1;
+    ring_release_edge = 0;
+    flush_pending = 0;
+    flush_exact = 0;
+    ring_ready_failed = 0;
+    flush_edge = 0;
+    flush_checks = 0;
+    flush_timed = 0;
+    last_response_edge = 0;
+    request_waits = 0;
     stale = 0;
     l2_loose = 0;
     credits = L2_CREDITS;
@@ -2466,8 +2820,9 @@ module texel_cache_tb;
 
     $display("run %s seed %0d: %0d requests, %0d responses (%0d with texels compared), %0d l2 requests, %0d ring packets, %0d edges",
              test_name, seed, accepted_count, responses, texel_checks, l2_requests, ring_packets_checked, core_edge);
-    $display("checked: %0d reset releases, %0d R1 orderings, %0d decode latencies (%0d not measured), %0d hit latencies, %0d refetches",
-             release_checks, r1_checks, decode_latency_count, decode_skipped, hit_latency_count, must_fetch_checks);
+    $display("checked: %0d reset releases, %0d R1 orderings, %0d decode latencies (%0d not measured), %0d hit latencies, %0d refetches, %0d flushes after a ring reset (%0d timed exactly)",
+             release_checks, r1_checks, decode_latency_count, decode_skipped, hit_latency_count, must_fetch_checks,
+             flush_checks, flush_timed);
     if (hit_latency_count > 0) $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     if (decode_latency_count > 0) $display("FIGURE decode_latency_cycles %0d", decode_latency_max);
     $display("FIGURE decode_beats %0d", BEATS);
