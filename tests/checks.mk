@@ -17,7 +17,7 @@ MACRO_MODELS = $(wildcard sim/macros/*.v)
 
 .PHONY: checks checks-catches xcheck xcheck-catches scan-shift scan-shift-catches check-slvt check-slvt-catches monitor monitor-catches
 
-checks: xcheck scan-shift check-slvt monitor
+checks: xcheck scan-shift check-slvt monitor bench-depth
 checks-catches: xcheck-catches scan-shift-catches check-slvt-catches monitor-catches
 
 # $(call rtl_run,folder,rtl files,bench)
