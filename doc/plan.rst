@@ -196,6 +196,15 @@ tree per set, updated at resolve for hits and allocations) when it can be
 allocated, and otherwise the way the tree reaches among those that can. A hit
 on a pending line takes its reference at once and waits at the head.
 
+The tree has a root bit that chooses between ways 0 and 1 and ways 2 and 3,
+and one bit for each pair. A hit or allocation of way w turns the root toward
+the other pair and the bit of w's pair toward its other way. The victim search
+follows the bits, except that it turns aside at a bit whose side holds no
+allocatable way. Every bit is 0 after reset and points to the lower pair or
+way, and an invalidate leaves them as they are. The first four allocations of
+a set after reset therefore take ways 0, 2, 1 and 3. A set's tree changes only
+when a footprint with a tile in that set resolves.
+
 The tag stage also stalls when the miss queue cannot take the footprint's
 misses. ``miss_ready`` high in cycle t means that the misses shown on
 ``miss_valid`` in cycles t and t + 1 together fit, up to four, so the tag stage
