@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, in three
-passes: ordinary operation; limits, errors and mode changes; budgets. Each
+passes: ordinary operation; limits, errors and mode changes; budgets. A second
+review of the plan, after the first full layout, found R14 to R18. Each
 finding below was shown with a concrete failing case. The plan now carries the
 fix, and the last column names the testbench run, protocol model or flow run
 that covers it.
@@ -60,6 +61,34 @@ R12  medium   SRAM clock pins hung on existing leaves      SRAM clock pins are s
               37 ps                                        the registers on their paths                 macro pins included
 R13  low      M5 and M7 run vertically, and the hit path   Plan corrected: only M6 crosses a bank east  this document and the
               stage list was 11 to 12 cycles               to west; the hit path is 10 cycles           specification
+R14  high     Surface 2 clears to red; cleared tile T is   Every applied write invalidates every line   bench run ring (both cases,
+              cached and T+1 is not. A write turns the     and metadata entry. A ring reset holds       req_ready through the reset
+              color blue, and the next footprint across    req_ready low until it has ended and the     and the flush); every run
+              both returns red from T and blue from T+1. A cache is idle, then invalidates the same way checks the current clear color
+              ring reset during a clear fill writes color                                               and refetch after a write
+              0 into a line that stays valid under its
+              tile address, and requests after
+              reprogramming hit it
+R15  high     The metadata macro turned a quarter to face  The macro stands upright with its pins west  floorplan check in CI (macros
+              south has its fins and gates across those of (already so, for pin access); the floorplan  item) and its bad floorplan
+              the die, which the process cannot make;      check fails any quarter turn                 case
+              placement, DRC and LVS of the abstract still
+              pass
+R16  medium   A request at u 32 waits while a write        Both texels of a pair are clamped, u+1 with  bench run footprints (the
+              narrows the surface from 64 to 8 texels;     a carry bit (already so); the result beyond  waiting request, u and v at
+              with only u+1 clamped, x0 is 32 in tile 4    the surface is specified                     16383, W-1 and W-2)
+              and x1 is 7 in tile 0, in one set, and two
+              fills are queued for one line
+R17  medium   With a stage between victim choice and the   Victim choice, tag write and references stay bench run sets (A and B back
+              tag write, footprint A's hit on line L is    in the resolve stage, and repair stages go   to back with three ways held);
+              not yet counted when B, one cycle behind,    only ahead of it (already so); rule in the   make bench-depth with a second
+              evicts L; A then reads B's tile              specification                                compare stage; monitor: no
+                                                                                                        victim holds a reference
+R18  medium   With two repair stages ahead of the bank     None needed: a fill's first write comes at   bench run fills (M one to
+              read, hit H is followed by M on four cleared least 14 edges after its allocation, so      seven edges behind H: latency
+              tiles; M's 16 clear beats take the banks     fewer than 11 added stages keep H ahead;     10; 11 in make bench-depth);
+              first and H answers near edge 27, against 14 rule in the specification for a shorter fill monitor: every fill gap at
+                                                           path                                         least 14
 ==== ======== ============================================ ============================================ ==============================
 
 On the routed layout of the first full pass every covering test and run
@@ -69,3 +98,10 @@ chains of the routed netlist (R9), shift-mode hold at FF (+10.3 ps) in the
 sign-off run (R9), the tap rule in the early and the full sign-off runs (R11),
 and clock slew, skew (36 ps) and insertion with the ten SRAM clock pins among
 the sinks (R12).
+
+For the second review each case was run on the design as it stood. R14 failed
+there: the ring, resets, sets, footprints and both random runs failed on the
+RTL before the fix, and all ten pass after it. R16, R17 and R18 passed on the
+design as it stood and it was left alone, with the rules written into the
+specification. R15 was already met by the placed layout, which the floorplan
+check now holds to.

@@ -22,6 +22,8 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 8    36308c3    8      routed, ECO  +9.0    0       +10.8      0         0     59,028 9,733 (55.1%), 6,517 hold buffers
 9    36308c3    8      sign-off     +19.6   0       +10.3      0         0     59,092 FAIL: gatesim, sdc, record
 10   dd74ace    8      sign-off     +19.6   0       +10.3      0         0     59,092 SIGNOFF PASS
+11   0051fb0    8      sign-off     +24.6   0       +8.0       0         0     60,604 SIGNOFF PASS, tags cleared on
+                                                                                     writes and ring resets (R14)
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -30,6 +32,7 @@ Records:
 - *First layout* (runs 4 to 8): ``first_layout.rst``
 - *First sign-off run* (run 9): ``first_signoff.rst``
 - *Sign-off pass* (run 10): ``signoff_pass.rst``
+- *Second review of the plan* (run 11): ``second_review.rst``
 
-``signoff.csv`` holds the figures that run 10 recorded (``signoff run
+``signoff.csv`` holds the figures that run 11 recorded (``signoff run
 --record``); later runs are held within 2% of them.
