@@ -293,6 +293,7 @@ module texel_cache_tb;
   bit traffic_on;
   int walk_u[16];
   int walk_v[16];
+  replacement_model replacement;
 
   function automatic void fail(string text);
     errors += 1;
@@ -1844,6 +1845,183 @@ module texel_cache_tb;
     end
   endtask
 
+  // directed replacement-order case
+
+  // Footprints of the sets surface go through the model and are sent back to back, and the step ends when they are
+  // answered. A step on resident tiles alone must make no l2 request, and every missed tile with sectors must be
+  // fetched.
+  task automatic replacement_step(string label, int us[$], int vs[$]);
+    longint requests_before = l2_requests;
+    longint mark = core_edge;
+    logic [31:0] missed[$];
+    bit resident = 1;
+    foreach (us[f]) begin
+      footprint_t place = place_footprint(target[SURFACE_SETS], us[f], vs[f]);
+      logic [31:0] seen[$];
+      for (int k = 0; k < 4; k++) begin
+        int set = int'(place[k].set);
+        logic [31:0] tile_address = place[k].tile_address;
+        bit repeated = 0;
+        foreach (seen[i]) if (seen[i] == tile_address) repeated = 1;
+        if (!repeated) begin
+          seen.push_back(tile_address);
+          if (replacement.way_of(set, tile_address) < 0) begin
+            resident = 0;
+            if (model.metadata_code(target[SURFACE_SETS], place[k].tile_index) != CODE_CLEARED)
+              missed.push_back(tile_address);
+          end
+          void'(replacement.reference(set, tile_address));
+        end
+      end
+      send(SURFACE_SETS, us[f], vs[f]);
+    end
+    drain();
+    if (resident && l2_requests != requests_before)
+      fail($sformatf("replacement order, %s: %0d l2 requests for tiles that the model holds resident", label,
+                     l2_requests - requests_before));
+    foreach (missed[i])
+      if (!tile_last_request.exists(missed[i]) || tile_last_request[missed[i]] < mark)
+        fail($sformatf("replacement order, %s: tile %08h answered without an l2 request, but the model has no way holding it",
+                       label, missed[i]));
+  endtask
+
+  task automatic replacement_tile(string label, int tx, int ty);
+    int u = 8 * tx + stimulus.between(0, 6);
+    int v = 8 * ty + stimulus.between(0, 6);
+    replacement_step(label, '{u}, '{v});
+  endtask
+
+  function automatic bit touches_sets(int u, int v, int sets[$]);
+    footprint_t place = place_footprint(target[SURFACE_SETS], u, v);
+    for (int k = 0; k < 4; k++) foreach (sets[i]) if (int'(place[k].set) == sets[i]) return 1;
+    return 0;
+  endfunction
+
+  // A footprint on the other tiles of a 2x2 tile group around a tile of the test set, and straight behind it one
+  // away from that group. One of the two covers two tiles. The second is not left for an idle gap, because a fault
+  // that turns a tree for a footprint outside its set can turn it again on every idle cycle behind that footprint,
+  // and four turns bring the tree back.
+  task automatic replacement_aside(string label, int set, int tested[$]);
+    int tx = set % 4;
+    int ty = set / 4;
+    int group_x = (tx & 2) + 4 * stimulus.below(4);
+    int group_y = (ty & 2) + 4 * stimulus.below(4);
+    int group_sets[$];
+    int avoided[$] = tested;
+    bit near_pair = stimulus.chance(50);
+    int near_u;
+    int near_v;
+    int far_u;
+    int far_v;
+
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 2; i++) group_sets.push_back(4 * ((ty & 2) + j) + (tx & 2) + i);
+    foreach (group_sets[i]) avoided.push_back(group_sets[i]);
+
+    // beside the test tile
+    if (!near_pair) begin
+      int position = (2 * (ty % 2) + tx % 2 + stimulus.between(1, 3)) % 4;
+      near_u = 8 * (group_x + position % 2) + stimulus.between(0, 6);
+      near_v = 8 * (group_y + position / 2) + stimulus.between(0, 6);
+    end else if (stimulus.chance(50)) begin
+      near_u = 8 * group_x + 7;
+      near_v = 8 * (group_y + 1 - ty % 2) + stimulus.between(0, 6);
+    end else begin
+      near_u = 8 * (group_x + 1 - tx % 2) + stimulus.between(0, 6);
+      near_v = 8 * group_y + 7;
+    end
+    if (touches_sets(near_u, near_v, tested))
+      fail($sformatf("bench: footprint u %0d v %0d beside set %0d falls in a set under test", near_u, near_v, set));
+
+    // away from the group
+    do begin
+      int far_x = stimulus.between(0, 14);
+      int far_y = stimulus.between(0, 14);
+      far_u = 8 * far_x + stimulus.between(0, 6);
+      far_v = 8 * far_y + stimulus.between(0, 6);
+      if (!near_pair) begin
+        if (stimulus.chance(50)) far_u = 8 * far_x + 7;
+        else far_v = 8 * far_y + 7;
+      end
+    end while (touches_sets(far_u, far_v, avoided));
+
+    replacement_step({label, ", footprints in other sets"}, '{near_u, far_u}, '{near_v, far_v});
+  endtask
+
+  // Tiles A to D of one set are allocated and some of them hit, with footprints in other sets between the steps.
+  // A fifth tile E must then evict the way that the model's tree points to. The survivors are read back first,
+  // because a refetch of the victim evicts another way.
+  task automatic replacement_case(int set, int hits[$], int tested[$]);
+    string names = "ABCDE";
+    string label = $sformatf("set %0d", set);
+    int tx = set % 4;
+    int ty = set / 4;
+    int tile_x[5];
+    int tile_y[5];
+    logic [31:0] tiles[5];
+    int ways[4];
+    int victim;
+    int victim_way;
+    string hit_text = "";
+    string tree;
+    int errors_before = errors;
+    string outcome = "was predicted to evict";
+
+    // one tile from each of five blocks with sectors
+    tile_x = '{tx, tx + 4, tx + 8, tx, tx + 4};
+    tile_y = '{ty, ty, ty, ty + 4, ty + 4};
+    for (int t = 0; t < 5; t++) tiles[t] = target[SURFACE_SETS].base + 16 * tile_y[t] + tile_x[t];
+
+    // allocations
+    for (int t = 0; t < 4; t++) begin
+      replacement_tile({label, ", allocation of ", names.substr(t, t)}, tile_x[t], tile_y[t]);
+      replacement_aside(label, set, tested);
+    end
+    for (int t = 0; t < 4; t++) ways[t] = replacement.way_of(set, tiles[t]);
+
+    // hits
+    foreach (hits[i]) begin
+      int t = hits[i];
+      hit_text = {hit_text, i == 0 ? "" : " ", names.substr(t, t)};
+      replacement_tile({label, ", hit on ", names.substr(t, t)}, tile_x[t], tile_y[t]);
+      replacement_aside(label, set, tested);
+    end
+
+    // miss E
+    tree = replacement.tree_text(set);
+    victim_way = replacement.victim(set, 4'b1111);
+    victim = 0;
+    for (int t = 0; t < 4; t++) if (ways[t] == victim_way) victim = t;
+    replacement_tile({label, ", miss E"}, tile_x[4], tile_y[4]);
+
+    // survivors, then the victim
+    for (int t = 0; t < 4; t++)
+      if (t != victim)
+        replacement_tile($sformatf("%s, %s after E, which the tree (%s) sends to %s", label, names.substr(t, t), tree,
+                                   names.substr(victim, victim)), tile_x[t], tile_y[t]);
+    replacement_tile({label, ", victim ", names.substr(victim, victim), " after E"}, tile_x[victim], tile_y[victim]);
+
+    if (errors == errors_before) outcome = "evicts";
+    $display("note: replacement order, set %0d quadrant %0d: A to D in ways %0d %0d %0d %0d, hits %s, tree %s, E %s %s (way %0d)",
+             set, ((ty % 2) << 1) | (tx % 2), ways[0], ways[1], ways[2], ways[3], hit_text, tree, outcome,
+             names.substr(victim, victim), victim_way);
+  endtask
+
+  // After a core reset every tree is 0. Each set has its own hit order, and the victims are B, C, D and A. The sets
+  // under test lie in different 2x2 groups of sets.
+  task automatic replacement_order();
+    int tested[$] = '{0, 9, 6, 15};
+    drain();
+    set_ready(READY_HIGH);
+    set_l2(1, 4, 1, 4);
+    core_reset(5);
+    replacement = new();
+    replacement_case(0, '{0}, tested);
+    replacement_case(9, '{0, 1}, tested);
+    replacement_case(6, '{1, 0}, tested);
+    replacement_case(15, '{0, 2, 1}, tested);
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -2594,6 +2772,9 @@ module texel_cache_tb;
     end
     drain();
     set_ready(READY_HIGH);
+
+    // directed replacement-order case
+    replacement_order();
   endtask
 
   task automatic test_random();

@@ -137,6 +137,65 @@ package texel_cache_tb_pkg;
     endfunction
   endclass
 
+  // Tags and pseudo-LRU trees of the 16 sets, for footprints that are each answered before the next is sent, so
+  // that no line holds a reference when a victim is chosen.
+  class replacement_model;
+    logic [31:0] tag[16][4];
+    bit present[16][4];
+    bit root[16];
+    bit pair[16][2];
+
+    function new();
+      clear();
+    endfunction
+
+    // state after a core reset
+    function void clear();
+      for (int set = 0; set < 16; set++) begin
+        root[set] = 0;
+        pair[set][0] = 0;
+        pair[set][1] = 0;
+        for (int way = 0; way < 4; way++) present[set][way] = 0;
+      end
+    endfunction
+
+    function void touch(int set, int way);
+      root[set] = way < 2;
+      pair[set][way / 2] = way % 2 == 0;
+    endfunction
+
+    function int victim(int set, bit [3:0] allocatable);
+      int side = int'(root[set]);
+      int way;
+      if (allocatable[2 * side +: 2] == 2'b00) side = 1 - side;
+      way = 2 * side + int'(pair[set][side]);
+      if (!allocatable[way]) way = way ^ 1;
+      return way;
+    endfunction
+
+    function int way_of(int set, logic [31:0] tile_address);
+      for (int way = 0; way < 4; way++)
+        if (present[set][way] && tag[set][way] == tile_address) return way;
+      return -1;
+    endfunction
+
+    // hit or allocation of one tile of a footprint
+    function int reference(int set, logic [31:0] tile_address);
+      int way = way_of(set, tile_address);
+      if (way < 0) begin
+        way = victim(set, 4'b1111);
+        tag[set][way] = tile_address;
+        present[set][way] = 1;
+      end
+      touch(set, way);
+      return way;
+    endfunction
+
+    function string tree_text(int set);
+      return $sformatf("root %0d pairs %0d%0d", root[set], pair[set][0], pair[set][1]);
+    endfunction
+  endclass
+
   // accepted request
   class expectation;
     logic [15:0] tag;
