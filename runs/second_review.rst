@@ -59,3 +59,11 @@ The Liberty arcs came within 0.3 ps of the 5 ps limit at SS. The own checks
 passed on the same layout: unknown outputs after reset, all 16 scan chains,
 SLVT 3.5%, the monitor and the bench with a second compare stage, clock
 insertion and skew, the Liberty arcs at SS, TT and FF, and the floorplan.
+
+``make signoff`` then ran in a clean clone at commit 63a6b99, which adds the
+testbench's check of the pseudo-LRU replacement order. It rebuilt the layout
+into the same DEF, netlist, SPEF, LEF and Liberty byte for byte, and gave
+SIGNOFF PASS with 29 checks passed, the record check among them with all 20
+figures within 2% of ``signoff.csv``. Mutants were caught at 29 of 30 and 18
+of 20 in control logic, against 17 of 20 in run 11. Every own check passed.
+The whole command took 3,832 s on 8 threads.

@@ -60,6 +60,12 @@ own checks passed on the same layout. The signed-off views are the ones that
 `make handoff` writes. Timing, power and IR drop that touch the SRAMs rest on
 their typical-only views, and the SRAMs have no layout in the GDS, so those
 figures are estimates until the memory compiler's views replace them.
+`make signoff` then ran from a clean clone at commit 63a6b99, with the
+pseudo-LRU test in the testbench. It rebuilt the same layout byte for byte
+(the GDS apart from its time stamps), gave SIGNOFF PASS with 29 checks passed
+(the record check within 2% of `runs/signoff.csv`, 18 of 20 control mutants
+caught), and every own check passed, in 3,832 s on 8 threads including the
+layout.
 
 The second review of the plan (R14 to R18 in the design review) is closed.
 R14 was a fault of the design: a cached cleared tile kept its old clear color
