@@ -77,3 +77,9 @@ max = 14
 figure = "decode_latency_over_beats"
 value = "bench_max_decode_latency_cycles - bench_decode_beats"
 max = 7
+
+# outline at 53% utilization over the L, for the frozen RTL (145.80 x 233.28 um box), within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 33330
+max = 34690
