@@ -119,27 +119,6 @@ output_ns = [-3.5, 3.5]
 name = "scan_en"
 input_ns = [0.0, 0.227]
 
-# functional mode keeps the scan hop budgets, chain 15 on ring_clk
-[[timing.port]]
-name = "scan_in[15]"
-modes = ["func"]
-input_ns = [1.75, 3.25]
-
-[[timing.port]]
-name = "scan_out[15]"
-modes = ["func"]
-output_ns = [-1.75, 1.75]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.319, 0.590]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [-0.318, 0.318]
-
 # crossings
 [[crossing]]
 scheme = "reset"
