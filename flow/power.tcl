@@ -22,11 +22,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # macro grids
-# SRAM supply pins are M4 bars along the macro, so upright macros meet the M5 straps and the turned one meets M6.
+# SRAM supply pins are M4 bars along the macro, which the M5 straps cross. The floorplan turns no macro a quarter.
 define_pdn_grid -name upright_macros -macro -default -orient {R0 R180 MX MY} -halo $macro_halo -voltage_domains CORE
 add_pdn_connect -grid upright_macros -layers {M4 M5}
-define_pdn_grid -name turned_macros -macro -default -orient {R90 R270 MXR90 MYR90} -halo $macro_halo -voltage_domains CORE
-add_pdn_connect -grid turned_macros -layers {M4 M6}
 
 pdngen
 check_supplies
