@@ -78,8 +78,8 @@ $(FLOW)/gds/$(TOP).gds: $(FLOW)/gds.sum
 	@mkdir -p $(@D)
 	$(call stream,flow/gds.py,$(FLOW)/eco/$(TOP).def,$@,$(FLOW)/gds.log)
 
-$(FLOW)/layout.png: $(FLOW)/eco/$(TOP).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ $(OPENROAD) flow/picture.tcl > $(FLOW)/picture.log 2>&1
+$(FLOW)/layout.png: $(FLOW)/eco/$(TOP).def flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py $< $@ > $(FLOW)/picture.log 2>&1 || { tail -30 $(FLOW)/picture.log; exit 1; }
 
 # hand-off views, one session a corner
 # The views are written from the constraints without their driving cells, which would add the
