@@ -13,9 +13,11 @@ cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds"
 # The fake SRAMs have an abstract and no layout, so they stay empty cells in the stream.
 empty_allowed = re.compile(r"fake.*")
 
-# macros of the layout, each with its abstract from the platform
 with open(def_path) as text:
-    masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", text.read().split("END COMPONENTS")[0], re.M))
+    def_text = text.read()
+
+# macros of the layout, each with its abstract from the platform
+masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", def_text.split("END COMPONENTS")[0], re.M))
 macro_lefs = sorted(
     path for path in (os.path.join(platform, "lef", f"{name}.lef") for name in masters) if os.path.exists(path)
 )
@@ -27,6 +29,12 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = [tech_lef] + cell_lefs + macro_lefs
 lefdef.read_lef_with_def = False
+layer_map = lefdef.layer_map
+boundary_index = layer_map.logical(db.LayerInfo("BOUNDARY"))
+if boundary_index < 0:
+    sys.exit("the kit's layer map has no BOUNDARY layer")
+boundary = layer_map.mapping(boundary_index)
+boundary_layer = (boundary.layer, boundary.datatype)
 options.lefdef_config = lefdef
 
 layout = db.Layout()
@@ -65,6 +73,33 @@ for name in sorted(placed - drawn):
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.prune_cell(index, -1)
+
+# outline
+# The reader draws the die area as a box, so the L is drawn again on the kit's boundary layer: the die area
+# less every hard placement blockage that reaches its edge, which is the notch.
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+
+
+def polygon(coordinates):
+    points = [db.DPoint(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", coordinates)]
+    shape = db.DPolygon(db.DBox(*points)) if len(points) == 2 else db.DPolygon(points)
+    return shape.to_itype(layout.dbu)
+
+
+die = db.Region(polygon(re.search(r"^DIEAREA(.*?);", def_text, re.M).group(1)))
+blockages = db.Region()
+section = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", def_text, re.M | re.S)
+for entry in re.findall(r"-\s+PLACEMENT\b([^;]*);", section.group(0) if section else ""):
+    if re.search(r"\+\s*(SOFT|PARTIAL)", entry):
+        continue
+    for coordinates in re.findall(r"\b(?:RECT|POLYGON)((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", entry):
+        blockages.insert(polygon(coordinates))
+outline = die - blockages.interacting(die.edges())
+if outline.count() != 1 or next(outline.each()).holes():
+    sys.exit(f"the outline from {def_path} is not one polygon without holes: {outline}")
+outline_polygon = next(outline.each())
+top.shapes(layout.layer(*boundary_layer)).insert(outline_polygon)
+print(f"outline on {boundary_layer[0]}/{boundary_layer[1]}: {outline_polygon.to_dtype(layout.dbu)}")
 
 os.makedirs(os.path.dirname(gds_path), exist_ok=True)
 layout.write(gds_path)
