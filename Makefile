@@ -46,7 +46,7 @@ $(eval $(call content_sum,synth,$(DESIGN) $(RTL_FILES) tools/synth.tcl flow/sett
 $(eval $(call content_sum,floorplan,$(FLOW)/synth/$(TOP).v flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON),CELL_AREA=$(CELL_AREA)))
 $(eval $(call content_sum,power,$(FLOW)/floorplan/$(TOP).def flow/power.tcl $(LAYOUT_COMMON)))
 $(eval $(call content_sum,place,$(FLOW)/power/$(TOP).def flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)))
-$(eval $(call content_sum,cts,$(FLOW)/place/$(TOP).def flow/cts.tcl $(LAYOUT_COMMON)))
+$(eval $(call content_sum,cts,$(FLOW)/place/$(TOP).def flow/cts.tcl flow/scan_reorder.tcl $(LAYOUT_COMMON)))
 $(eval $(call content_sum,route,$(FLOW)/cts/$(TOP).def flow/route.tcl $(LAYOUT_COMMON)))
 $(eval $(call content_sum,eco,$(FLOW)/route/$(TOP).def flow/eco.tcl $(LAYOUT_COMMON)))
 $(eval $(call content_sum,gds,$(FLOW)/eco/$(TOP).def flow/gds.py))
@@ -99,12 +99,12 @@ $(FLOW)/views/$(TOP)_%.lib: $(FLOW)/views.sum
 $(FLOW)/views/$(TOP).lef: $(FLOW)/views/$(TOP)_SS.lib
 
 check-views: $(VIEW_LIBS)
-	$(call tcl_script,scripts/compare_views.tcl,$(foreach corner,$(VIEW_CORNERS),$(corner)=$(FLOW)/views/$(TOP)_$(corner).lib))
+	FLOW_BUILD=$(FLOW) $(call tcl_script,scripts/compare_views.tcl,$(foreach corner,$(VIEW_CORNERS),$(corner)=$(FLOW)/views/$(TOP)_$(corner).lib))
 
 # The comparison must fail on a model with one arc shifted by 20 ps, and name that port.
 check-views-catches: $(FLOW)/views/$(TOP)_SS.lib
 	$(call tcl_script,tests/cases/shift_arc.tcl,$< $(FLOW)/views/shifted_SS.lib req_valid 20)
-	@if $(call tcl_script,scripts/compare_views.tcl,SS=$(FLOW)/views/shifted_SS.lib) > $(FLOW)/views/shifted.log 2>&1; then \
+	@if FLOW_BUILD=$(FLOW) $(call tcl_script,scripts/compare_views.tcl,SS=$(FLOW)/views/shifted_SS.lib) > $(FLOW)/views/shifted.log 2>&1; then \
 	  echo "the view comparison passed a shifted arc"; exit 1; fi
 	@grep -q '^FAIL SS' $(FLOW)/views/shifted.log && grep -q 'req_valid' $(FLOW)/views/shifted.log || \
 	  { cat $(FLOW)/views/shifted.log; echo "the view comparison missed the shifted arc"; exit 1; }

@@ -57,7 +57,7 @@ proc check_supplies {} {
   }
 }
 
-# proc: ports that meet logic with no buffer or inverter between, clocks aside
+# proc: ports that meet logic with no buffer, delay cell or inverter between, clocks aside
 proc unbuffered_ports {} {
   set found {}
   foreach bterm [$::block getBTerms] {
@@ -66,7 +66,7 @@ proc unbuffered_ports {} {
     if {[sta::is_clock [sta::find_pin [$bterm getName]]]} continue
     set direction [$bterm getIoType]
     foreach iterm [$net getITerms] {
-      set repeater [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+      set repeater [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
       if {!$repeater && (($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal]))} {
         lappend found [$bterm getName]
         break

@@ -107,6 +107,10 @@ detailed_placement
 estimate_parasitics -placement
 set_dont_touch [get_cells macro_clock_driver_*]
 
+# scan order along the tree
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # port buffers
 # A port that meets logic directly gets a buffer of its own, and the repeaters on every port net are kept
 # through later repairs, which would otherwise remove some of them.
@@ -146,7 +150,7 @@ foreach iterm $macro_clock_pins {
 # repair against the tree
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -39,7 +39,7 @@ if {$mend} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $eco_hold_margin
   detailed_placement
 
   # Every net on a new, resized, moved or removed cell loses its wires, so that the router takes it afresh.

@@ -17,7 +17,7 @@ puts [format "global route: setup wns %.1f tns %.1f, hold wns %.1f" \
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -79,15 +79,25 @@ set clock_insertion_limit 350
 set clock_skew_limit 80
 
 # timing repair
-# Hold is repaired with both corners loaded, and the margin covers the gap to sign-off's one-corner timing.
-set hold_margin 15
+# Hold is repaired on estimated wires after the tree and at global route. The margin covers 99% of the hold
+# slack that sign-off found below these estimates, at the endpoints within 25 ps of failing on run 11's
+# layout (7.6 ps after the tree, 8.4 ps at global route). The few beyond it are mended on extracted wires.
+set hold_margin 8.5
+# The SRAM inputs need about 50 ps of hold at the fast corner, five plain buffers each. Hold repair alone may
+# take the platform's delay cells, which give that delay with fewer cells.
+set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 
 # routing stage
 # Detailed routing starts only when global routing leaves setup within this slack.
 set route_entry_slack -20
 set fill_cells [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
 set extraction_rules $platform/rcx_patterns.rules
+# The technology LEF gives the cut layers no resistance, so extraction would take every via as a short.
+# These are the platform's via resistances in ohms, which sign-off's extraction uses as well.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # eco stage
 # The routed block is mended when extracted hold slack falls under this margin, or setup or a limit fails.
-set eco_hold_margin 5
+# Extracted as sign-off extracts, hold came out at most 3.4 ps above sign-off's at the endpoints within
+# 25 ps of failing.
+set eco_hold_margin 3.5

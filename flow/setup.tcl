@@ -41,9 +41,19 @@ proc read_constraints {file} {
 }
 read_constraints constraints/func.sdc
 source $platform/setRC.tcl
+foreach {via ohms} $via_resistance {
+  [$tech findLayer $via] setResistance $ohms
+}
 set_dont_use $dont_use_layout
 
 source flow/checks.tcl
+
+# proc: hold repair, the only step that may take delay cells
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_delay_cells
+}
 
 # proc: save a stage as a database, a DEF and a netlist
 proc save_stage {name} {

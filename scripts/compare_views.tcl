@@ -3,7 +3,7 @@ set tolerance 5.0
 # so they are listed and not compared.
 set not_compared {rst_n ring_rst_n}
 set timer $::env(TIMER)
-set folder build/flow/views
+set folder [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]/views
 
 # proc: setup and hold slack of every port, by port name, from one timing session
 proc port_slacks {side corner library} {

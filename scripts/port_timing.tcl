@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set build build/flow
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set side $::env(VIEW_SIDE)
 set process $::env(VIEW_CORNER)
 set corner [dict get [lreverse $corner_names] $process]

@@ -1,10 +1,14 @@
 include = "signoff/texel_cache.limits.toml"
 design = "design.json"
 
+# the layout folder; a trial layout is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/texel_cache.v"
-def = "build/flow/eco/texel_cache.def"
-gds = "build/flow/gds/texel_cache.gds"
+synth = "$flow/synth/texel_cache.v"
+def = "$flow/eco/texel_cache.def"
+gds = "$flow/gds/texel_cache.gds"
 
 [[mode]]
 name = "func"

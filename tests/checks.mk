@@ -4,10 +4,11 @@ CHECKS := build/checks
 CHECK_SECONDS := 120
 
 # the latest layout, unless given
-CHECK_STAGES := place cts route
+CHECK_STAGES := place cts route eco
 CHECK_NETLIST ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW)/$(stage)/$(TOP).v)))
 CHECK_DEF ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW)/$(stage)/$(TOP).def)))
-SCAN_CHAINS ?= $(FLOW)/scan/chains.txt
+# Chains are stitched after placement and put in order along the clock tree after it is built.
+SCAN_CHAINS ?= $(lastword $(wildcard $(FLOW)/scan/chains.txt $(FLOW)/cts/chains.txt))
 
 # cell and macro models
 # dff.v repeats three flops of the sequential cell file, so it stays out.
