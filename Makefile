@@ -123,27 +123,68 @@ check-clock-catches:
 	@grep '^FAIL' $(FLOW)/bad_clock.log
 
 # hand-off: layout, abstract, timing views, netlist, parasitics and constraints
+.PHONY: handoff-commit check-handoff check-handoff-catches
 HANDOFF := build/handoff
-HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
-  $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+HANDOFF_RUNS := build/handoff-runs
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+HANDOFF_COPIES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef
+HANDOFF_FILES := $(HANDOFF_COPIES) $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
 handoff: $(HANDOFF_FILES)
 handoff-netlist: $(HANDOFF)/$(TOP).v
 handoff-spef: $(HANDOFF)/$(TOP).spef
-handoff-sdc: $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 
 $(HANDOFF)/$(TOP).gds: $(FLOW)/gds/$(TOP).gds
-$(HANDOFF)/$(TOP).lef: $(FLOW)/views/$(TOP).lef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(HANDOFF)/$(TOP)_$(corner).lib: $(FLOW)/views/$(TOP)_$(corner).lib))
 $(HANDOFF)/$(TOP).v: $(FLOW)/eco/$(TOP)_handoff.v
 $(HANDOFF)/$(TOP).spef: $(FLOW)/eco/$(TOP).spef
-$(HANDOFF)/$(TOP)_func.sdc: constraints/func.sdc
-$(HANDOFF)/$(TOP)_shift.sdc: constraints/shift.sdc
-$(HANDOFF_FILES):
+$(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract and the timing models start with a line of their own in place of the writer's.
+$(HANDOFF)/$(TOP).lef: $(FLOW)/views/$(TOP).lef
+	@mkdir -p $(@D)
+	{ echo '# written by make handoff from the routed layout, do not edit'; sed '1{/^#/d}' $<; } > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/views/$(TOP)_%.lib
+	@mkdir -p $(@D)
+	{ echo '/* written by make handoff from the routed layout, do not edit */'; sed '1{\|^/\*.*\*/$$|d}' $<; } > $@
+
+# constraints with every port budget resolved on the routed block, all corners in one timing session
+$(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl flow/settings.tcl $(FLOW)/eco/$(TOP)_handoff.v $(FLOW)/eco/$(TOP).spef
+	@mkdir -p $(HANDOFF_RUNS)
+	FLOW_CONSTRAINTS=$< FLOW_NETLIST=$(FLOW)/eco/$(TOP)_handoff.v FLOW_SPEF=$(FLOW)/eco/$(TOP).spef FLOW_HANDOFF=$@ \
+	  $(STA) scripts/handoff_sdc.tcl > $(HANDOFF_RUNS)/sdc_$*.log 2>&1 || { tail -30 $(HANDOFF_RUNS)/sdc_$*.log; exit 1; }
+
 $(FLOW)/eco/$(TOP)_handoff.v $(FLOW)/eco/$(TOP).spef: $(FLOW)/eco/$(TOP).def
+
+# the abstract, timing models and constraints under version control
+handoff-commit: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	@mkdir -p handoff
+	cp $^ handoff/
+
+# each hand-off SDC read in a session of its own, with only the netlist, parasitics and kit views
+HANDOFF_READ = FLOW_NETLIST=$(HANDOFF)/$(TOP).v FLOW_SPEF=$(HANDOFF)/$(TOP).spef $(STA) scripts/read_handoff.tcl
+
+check-handoff: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+	@mkdir -p $(HANDOFF_RUNS)
+	@for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_RUNS)/read_$$mode.log; \
+	  FLOW_HANDOFF=$(HANDOFF)/$(TOP)_$$mode.sdc $(HANDOFF_READ) > $$log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL' $$log || tail -5 $$log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS' $$log || exit 1; done
+
+# The check must fail on a file that names a port the block lacks, and on one that sources the sign-off procedures.
+check-handoff-catches: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef
+	@mkdir -p $(HANDOFF_RUNS)
+	@for case in port:req_colour source:source; do \
+	  name=$${case%%:*}; word=$${case#*:}; log=$(HANDOFF_RUNS)/bad_handoff_$$name.log; \
+	  if FLOW_HANDOFF=tests/cases/bad_handoff_$$name.sdc $(HANDOFF_READ) > $$log 2>&1; then \
+	    echo "the hand-off check passed tests/cases/bad_handoff_$$name.sdc"; exit 1; fi; \
+	  grep -q "^FAIL.*$$word" $$log || { cat $$log; echo "the hand-off check missed tests/cases/bad_handoff_$$name.sdc"; exit 1; }; \
+	  grep '^FAIL' $$log; done
 
 equiv: $(FLOW)/place/$(TOP).def
 	$(call equivalence,$(RTL_FILES),$(FLOW)/place/$(TOP).v,$(FLOW)/synth/stages,$(FLOW)/equiv)
@@ -178,7 +219,9 @@ early: $(FLOW)/place/$(TOP).def
 
 ci: bench ci-flow equiv early check-floorplan-catches check-floorplan check-clock-catches checks-catches checks
 
-# the whole sign-off on the routed layout, then the project's own checks
+# the whole sign-off run on the routed layout, then the project's own checks
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
 signoff: layout views handoff
-	signoff run signoff/$(TOP).toml -j 8
-	$(MAKE) checks check-clock check-views check-floorplan
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) checks check-clock check-views check-floorplan check-handoff

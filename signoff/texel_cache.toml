@@ -139,3 +139,16 @@ reason = "four-phase handshake between the ring node and the configuration regis
 scheme = "qualified"
 from = ["u_ring_node.words*"]
 reason = "the packet is held stable while the synchronized request is raised"
+
+# hand-off views under version control, equal to the ones make handoff writes
+[[rebuilt]]
+committed = "handoff/texel_cache.lef"
+built = "build/handoff/texel_cache.lef"
+
+[[rebuilt]]
+committed = "handoff/texel_cache_*.lib"
+built = "build/handoff/texel_cache_*.lib"
+
+[[rebuilt]]
+committed = "handoff/texel_cache_*.sdc"
+built = "build/handoff/texel_cache_*.sdc"
