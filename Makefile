@@ -127,7 +127,8 @@ check-clock-catches:
 HANDOFF := build/handoff
 HANDOFF_RUNS := build/handoff-runs
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+HANDOFF_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) \
+  $(TOP)_scan_chains.txt
 HANDOFF_COPIES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef
 HANDOFF_FILES := $(HANDOFF_COPIES) $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
@@ -148,6 +149,11 @@ $(HANDOFF)/$(TOP).lef: $(FLOW)/views/$(TOP).lef
 	@mkdir -p $(@D)
 	{ echo '# written by make handoff from the routed layout, do not edit'; sed '1{/^#/d}' $<; } > $@
 
+# scan order: chain, position from scan_in, clock and flop, one flop a line
+$(HANDOFF)/$(TOP)_scan_chains.txt: $(FLOW)/cts/chains.txt
+	@mkdir -p $(@D)
+	{ echo '# written by make handoff from the routed layout, do not edit'; cat $<; } > $@
+
 $(HANDOFF)/$(TOP)_%.lib: $(FLOW)/views/$(TOP)_%.lib
 	@mkdir -p $(@D)
 	{ echo '/* written by make handoff from the routed layout, do not edit */'; sed '1{\|^/\*.*\*/$$|d}' $<; } > $@
@@ -159,6 +165,7 @@ $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl flow/settings
 	  $(STA) scripts/handoff_sdc.tcl > $(HANDOFF_RUNS)/sdc_$*.log 2>&1 || { tail -30 $(HANDOFF_RUNS)/sdc_$*.log; exit 1; }
 
 $(FLOW)/eco/$(TOP)_handoff.v $(FLOW)/eco/$(TOP).spef: $(FLOW)/eco/$(TOP).def
+$(FLOW)/cts/chains.txt: $(FLOW)/cts/$(TOP).def
 
 # the abstract, timing models and constraints under version control
 handoff-commit: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))

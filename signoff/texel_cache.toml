@@ -152,3 +152,7 @@ built = "build/handoff/texel_cache_*.lib"
 [[rebuilt]]
 committed = "handoff/texel_cache_*.sdc"
 built = "build/handoff/texel_cache_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/texel_cache_scan_chains.txt"
+built = "build/handoff/texel_cache_scan_chains.txt"
