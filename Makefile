@@ -8,6 +8,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 include tools/tools.mk
 include tests/checks.mk
 include tests/depth.mk
+include tests/proofs.mk
 .DEFAULT_GOAL := layout
 
 # A stage that fails leaves no output behind for the next one to take.

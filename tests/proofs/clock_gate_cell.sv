@@ -1,0 +1,17 @@
+// kit clock gate, latch open while CLK is low
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK) open_q = ENA | SE;
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
