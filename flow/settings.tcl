@@ -92,8 +92,8 @@ set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 set route_entry_slack -20
 set fill_cells [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
 set extraction_rules $platform/rcx_patterns.rules
-# The technology LEF gives the cut layers no resistance, so extraction would take every via as a short.
-# These are the platform's via resistances in ohms, which sign-off's extraction uses as well.
+# The platform's via resistances in ohms, which sign-off's extraction puts on the cut layers. The rules file
+# gives vias the same values, so extraction sees them either way.
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # eco stage

@@ -14,8 +14,8 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 2    08cc1c2    16     placement    +45.5   0       not judged not run   --    56,515 9,735 (52.7%)
 3    08cc1c2    8      placement    +48.8   0       not judged not run   --    52,118 9,081 (53.0%)
 4    36308c3    8      detailed     --      --      --         0         31    --     stopped: no access to the metadata
-                       route                                                         macro's pins, then M4 spacing at the
-                                                                                     notch pins
+                       route                                                          macro's pins, then M4 spacing at the
+                                                                                      notch pins
 5    36308c3    8      placement    +40.0   0       not judged not run   --    52,226 9,036 (52.9%), scan stitched
 6    36308c3    8      clock tree   +2.9    0       +15.0      not run   --    --     insertion 203 to 237 ps, skew 34 ps
 7    36308c3    8      global route +10.3   0       +15.0      0         --    --     after repair
@@ -23,7 +23,12 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 9    36308c3    8      sign-off     +19.6   0       +10.3      0         0     59,092 FAIL: gatesim, sdc, record
 10   dd74ace    8      sign-off     +19.6   0       +10.3      0         0     59,092 SIGNOFF PASS
 11   0051fb0    8      sign-off     +24.6   0       +8.0       0         0     60,604 SIGNOFF PASS, tags cleared on
-                                                                                     writes and ring resets (R14)
+                                                                                      writes and ring resets (R14)
+12   a2ef7c2    8      routed,      +37.2   0       +7.8       0         --    56,765 9,557 (54.6%), chains in tree
+                       slack only                                                     order, hold margins from the measured
+                                                                                      gap, 3,727 hold buffers
+13   a2ef7c2    8      sign-off     +16.5   0       +6.5       0         0     55,454 SIGNOFF PASS, 9,395 (54.0%),
+                                                                                      hold delay cells, 2,479 hold buffers
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -33,6 +38,7 @@ Records:
 - *First sign-off run* (run 9): ``first_signoff.rst``
 - *Sign-off pass* (run 10): ``signoff_pass.rst``
 - *Second review of the plan* (run 11): ``second_review.rst``
+- *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
 
-``signoff.csv`` holds the figures that run 11 recorded (``signoff run
+``signoff.csv`` holds the figures that run 13 recorded (``signoff run
 --record``); later runs are held within 2% of them.

@@ -40,6 +40,7 @@ foreach argument $argv {
   set model [port_slacks model $corner $library]
   set faults {}
   set worst 0.0
+  set worst_arc "none"
   set compared 0
   dict for {port slacks} $block {
     if {$port in $not_compared} continue
@@ -59,6 +60,7 @@ foreach argument $argv {
       incr compared
       if {abs($gap) > abs($worst)} {
         set worst $gap
+        set worst_arc "$port $check"
       }
       if {abs($gap) > $tolerance} {
         lappend faults [format "%s %s: block %.1f ps, model %.1f ps" $port $check $block_slack $model_slack]
@@ -66,13 +68,13 @@ foreach argument $argv {
     }
   }
   if {[llength $faults]} {
-    puts [format "FAIL %s: %d of %d port checks differ by over %.0f ps, worst %.1f ps" $corner [llength $faults] $compared $tolerance $worst]
+    puts [format "FAIL %s: %d of %d port checks differ by over %.0f ps, worst %.1f ps (%s)" $corner [llength $faults] $compared $tolerance $worst $worst_arc]
     foreach fault [lrange $faults 0 19] {
       puts "  $fault"
     }
     incr failed
   } else {
-    puts [format "PASS %s: %d port checks within %.0f ps, worst %.1f ps" $corner $compared $tolerance $worst]
+    puts [format "PASS %s: %d port checks within %.0f ps, worst %.1f ps (%s)" $corner $compared $tolerance $worst $worst_arc]
   }
 }
 puts "not compared: $not_compared"
