@@ -11,84 +11,86 @@ macro caches the tile metadata.
 
 ![routed layout](doc/layout.png)
 
-The picture (`doc/layout.png`, written by `make picture` from the final
-layout and copied here) shows the L outline with the notch at the northwest,
-the two bank columns east of it, the FIFO macro beside column A and the
-metadata macro in the northeast corner.
+The picture (`doc/layout.png`, written by `make picture` from run 13's
+layout) shows the L outline with the notch at the northwest, the two bank
+columns east of it, the FIFO macro beside column A and the metadata macro in
+the northeast corner, with the standard cells coloured by unit: tags in the
+southwest, staging and decoder against the L2 pins in the east, the bank
+reader and crossbar between the bank columns, and the ring and configuration
+registers along the ring and scan pin column.
 
 ## Targets and results
 
-Figures come from run 11: the routed layout that the flow built from the RTL
-of commit 7179cb1 (`DECODE_TEXELS` 8), and the whole sign-off run at commit
-0051fb0 recorded in `runs/signoff.csv`, with the own checks on the same
-layout. Timing and power that touch the SRAMs rest on their typical-only
-views, so they are estimates.
+Figures come from run 13: the routed layout that the flow of commit a2ef7c2
+builds from the frozen RTL (`DECODE_TEXELS` 8), the whole sign-off run with
+`--record` on it (`runs/signoff.csv`), and the own checks on the same layout.
+Timing and power that touch the SRAMs rest on their typical-only views, so
+they are estimates.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 909 ps at SS with OCV | setup slack +24.6 ps | sign-off slack, func and shift, SS/TT/FF |
-| Hold, SS and FF | 10 ps uncertainty | hold slack +8.0 ps (FF) | sign-off slack |
+| Core clock | 909 ps at SS with OCV | setup slack +16.5 ps | sign-off slack, func and shift, SS/TT/FF |
+| Hold, SS and FF | 10 ps uncertainty | hold slack +6.5 ps (FF) | sign-off slack |
 | Ring clock | 5 ns, asynchronous | met | sign-off slack, crossings |
 | Port budgets | request 320 ps, response 365 ps, L2 500 ps, ring 2.5 ns | met | sign-off sdc and slack |
-| Clock insertion | at most 350 ps | 199 ps mean, 215 ps worst sink | sign-off clocks; `make check-clock` |
-| Clock skew | within 80 ps | 27 ps | sign-off clocks; `make check-clock` |
-| SLVT share | at most 32% of cells | 3.5% | `make check-slvt` |
-| Utilization over the L | 53% | 52.9% placed, 55.5% routed | `make check-floorplan`, ECO figures |
+| Clock insertion | at most 350 ps | 201 ps mean, 213 ps worst sink | sign-off clocks; `make check-clock` |
+| Clock skew | within 80 ps | 23 ps | sign-off clocks; `make check-clock` |
+| SLVT share | at most 32% of cells | 2.2% | `make check-slvt` |
+| Utilization over the L | 53% | 52.9% placed, 54.0% routed | `make check-floorplan`, sign-off placement |
+| Outline | L, 1.6 by 1, notch a third by a quarter | 145.8 by 233.28 um, 34,012 um2 box | sign-off goals, `make check-floorplan` |
 | Routing layers | M1 to M7 | M2 to M7 used | sign-off routing |
 | Static IR drop | 2% per rail | 1.27% | sign-off ir |
-| Liberty arcs against the routed block | within 5 ps | -4.7, -2.1, -1.8 ps (SS, TT, FF) | `make check-views` |
+| Liberty arcs against the routed block | within 5 ps | -4.0, -2.2, -1.9 ps (SS, TT, FF) | `make check-views` |
 | North and south pins | same x, within one track | met | `make check-floorplan` |
 | Hit throughput | 4000 texels per kcycle | 4000 | testbench, workload run |
 | Hit latency | at most 14 cycles | 10 | testbench, all runs |
 | Decode latency | 7 cycles + 1 per beat | 5 + 8 beats | testbench |
-| Size | about 50,000 placed cells | 52,768 placed, 60,604 routed | flow figures, sign-off |
+| Size | about 50,000 placed cells | 52,768 placed, 55,454 routed | flow figures, sign-off |
 | DRC and LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Power | not bounded | 90.0 mW at TT on the workload | sign-off power |
+| Power | not bounded | 89.7 mW at TT on the workload | sign-off power |
 
 ## Status
 
 The specification, the protocol models, the RTL at full size (frozen, see the
-specification's *RTL freeze*), the testbench, the constraints in both modes
-and the whole flow from synthesis to GDS, ECO stage and hand-off views are in
-place. CI runs the lock, design, testbench, coverage and mutant checks, the
-flow through placement with equivalence, the early sign-off run and the
-project's own checks, each with its bad-input test.
+specification's *RTL freeze*), the testbench, the constraints in both modes,
+the whole flow from synthesis to GDS with its ECO stage, and the hand-off
+views are in place. CI runs the lock, design, testbench, coverage and mutant
+checks, the flow through placement with equivalence, the early sign-off run
+and the project's own checks, each with its bad-input test.
 
-**SIGNOFF PASS.** The whole sign-off run (run 11 in `runs/`) passed every
-check that applies on the routed layout at commit 0051fb0, and the project's
-own checks passed on the same layout. The signed-off views are the ones that
-`make handoff` writes. Timing, power and IR drop that touch the SRAMs rest on
-their typical-only views, and the SRAMs have no layout in the GDS, so those
-figures are estimates until the memory compiler's views replace them.
-`make signoff` then ran from a clean clone at commit 63a6b99, with the
-pseudo-LRU test in the testbench. It rebuilt the same layout byte for byte
-(the GDS apart from its time stamps), gave SIGNOFF PASS with 29 checks passed
-(the record check within 2% of `runs/signoff.csv`, 18 of 20 control mutants
-caught), and every own check passed, in 3,832 s on 8 threads including the
-layout.
+**SIGNOFF PASS.** The whole `signoff run --record` on run 13's layout (flow
+of commit a2ef7c2) passed 27 checks with the locked outline goal, and every
+own check passed on the same layout.
 
-The second review of the plan (R14 to R18 in the design review) is closed.
-R14 was a fault of the design: a cached cleared tile kept its old clear color
-after a write, and a fill across a ring reset left a line of zeroed texels
-valid. Every applied ring packet now invalidates the tags and metadata, and a
-ring reset holds `req_ready` low until the cache is idle after it and then
-does the same. R15 (a quarter-turned SRAM) was already met and the floorplan
-check now fails it. R16 to R18 held for the design as built, which was left
-alone, and their rules are in the specification. Each has a directed bench
-case, and `make monitor` and `make bench-depth` watch the victim and fill-gap
-rules, the second with a repair stage added between tag compare and resolve.
-The testbench now also checks the pseudo-LRU replacement order.
+Release 1.0 is taken from this commit by `make signoff SIGNOFF_ARGS=--release`
+in a clean clone, with `make proofs` beside it.
+
+Hold repair was traced to its causes (`runs/hold_closure.rst`). Scan chains
+are now put in order along the clock tree, extraction gives vias the
+platform's resistances as sign-off does, the hold margins cover the measured
+gap to sign-off (8.5 ps on estimated wires, 3.5 ps extracted) in place of
+15 ps, and hold repair may take delay cells for the SRAM inputs. Hold buffers
+fell from 7,612 to 2,479 and routed cells from 60,604 to 55,454, at +6.5 ps
+hold and +16.5 ps setup in sign-off's timing.
+
+The hand-off views are committed in `handoff/` (LEF, Liberty at SS, TT and FF,
+an SDC per mode that needs no file of this machine, and the scan order), and
+sign-off proves them equal to the rebuilt ones. `doc/integration.rst` is the
+integrator's reference.
 
 Open items stand in `signoff/pending`, which is empty. Weaknesses found so
 far, none of which fails a check:
 
-- Two control mutants and one other survive. One inverts the clock of one
-  descriptor register's clock gate, so the register loads on the falling
-  edge. The other two load the metadata cache's address and way registers in
-  every state rather than at the compare. By reasoning no port can show them:
-  the ring packet is held stable across the whole handshake, and hit and
-  victim stay constant from the compare until the lookup ends. That was not
-  proved.
+- Three mutants of sign-off's mutant check survive (29 of 30 and 18 of 20
+  control caught). Mutants 106 and 108 load the metadata cache's address or
+  way register in every state; `make proofs` proves by induction that the
+  cache's results, fetch requests and RAM accesses stay the same, with both
+  resets low at the start, equal power-up values and scan off. Mutant 10
+  inverts the clock of surface 4's BASE clock gate; the proof shows every
+  footprint takes the same BASE while `ring_rst_n` stays high, and across a
+  ring reset a footprint in flight sees it, with texels that the interface
+  leaves unspecified, so no test can catch it. Sign-off still counts all
+  three as survivors.
 - Every applied ring write invalidates the whole cache, even one that leaves
   every cached tile valid (a descriptor of an unused surface, say). The misses
   that follow cost throughput that no target measures.
@@ -98,16 +100,23 @@ far, none of which fails a check:
   outputs only.
 - Equivalence checking runs with scan held off, and with the pulse rule off
   because there are two clocks, so glitches and crossings are left to the
-  crossing check and the testbench. Sign-off's RTL comparison rests 58 of
+  crossing check and the testbench. Sign-off's RTL comparison rests 34 of
   42,469 points of the address generator's pitch multiply on random cycles.
 - The R1 rule (a compressed tile's last sector waits for every earlier fill's
   last write) serializes compressed misses, at about one L2 round trip plus
   decode each. The requirements bound only latency, so this costs miss
   throughput that no target measures.
 - The SRAM views are typical only, and the SRAMs are empty cells in the GDS.
-  The LEF is a rectangle, so the notch is the integrator's to keep clear.
+  The LEF is a rectangle, because the kit's technology LEF defines no overlap
+  layer, so the notch is the integrator's to keep clear; the GDS carries the L
+  on the kit's boundary layer.
 - The testbench does not check the order of sectors within one fill.
-- The Liberty arcs are within 0.3 ps of the 5 ps limit at SS (-4.7 ps).
+- The Liberty arcs are within 1.0 ps of the 5 ps limit at SS (-4.0 ps, the
+  setup arc of `ring_in_valid`).
+- Read one corner a session, the hand-off SDCs give slacks up to 2.2 ps apart
+  from sign-off's, whose reference register differs by corner.
+- Sign-off's DRC reads 72 of the die's 360 windows; the release run's extra
+  draw read another sample.
 
 ## Building
 
@@ -121,8 +130,10 @@ command each:
 | `make bench` | sign-off lock, design, testbench and mutant checks |
 | `make ci` | what CI runs on every landing (`.ci/run`) |
 | `make checks` | the project's own checks (unknown outputs after reset, scan shift, SLVT share, the monitor and the bench with a repair stage) |
+| `make proofs` | the proofs of the surviving mutants, about 24 minutes |
+| `make handoff` | the hand-off views into `build/handoff/`; `make handoff-commit` copies the committed ones into `handoff/` |
 | `make model` | the two protocol models (needs the Debian package `rumur`), outside CI |
-| `make signoff` | the whole sign-off run on the routed layout |
+| `make signoff` | the layout, views and hand-off, the whole sign-off run (`SIGNOFF_ARGS=--release` for the release bars) and the own checks on the routed layout |
 
 The project needs the installed sign-off command `signoff`; only its verdict
 SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence
