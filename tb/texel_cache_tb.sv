@@ -166,6 +166,8 @@ module texel_cache_tb;
   int seen_back;
   int seen_dropped;
   bit ring_garbage_armed;
+  packet_t ring_stray;
+  int ring_stray_left;
   longint ring_edge;
   int ring_low;
   int ring_high;
@@ -232,6 +234,7 @@ module texel_cache_tb;
   int credit_latency_high;
   bit credit_hold;
   longint l2_requests;
+  longint meta_requests;
 
   // what waiting footprints may fetch
   int tile_refs[logic [31:0]];
@@ -650,7 +653,10 @@ module texel_cache_tb;
 
     if (!as_meta && !as_data)
       fail($sformatf("l2 request %09h is neither the metadata nor a sector of a waiting tile", address));
-    if (as_meta) meta_last_request[address] = core_edge;
+    if (as_meta) begin
+      meta_last_request[address] = core_edge;
+      meta_requests += 1;
+    end
     if (as_data) tile_last_request[tile_address] = core_edge;
     l2_requests_since_reset += 1;
 
@@ -1127,6 +1133,11 @@ module texel_cache_tb;
       ring_in_data = ring_words_driven == 1 ? ring_current.word1 : ring_current.word2;
       ring_words_driven += 1;
       ring_last_word_edge = ring_edge + 1;
+    end else if (ring_busy && ring_stray_left > 0) begin
+      // words that arrive while the packet is held
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_stray_left == 3 ? ring_stray.word0 : ring_stray_left == 2 ? ring_stray.word1 : ring_stray.word2;
+      ring_stray_left -= 1;
     end else if (!ring_busy && ring_queue.size() > 0 && ring_high >= 3) begin
       ring_current = ring_queue.pop_front();
       if (ring_high == 3) first_edge_packets += 1;
@@ -1710,6 +1721,35 @@ module texel_cache_tb;
         fail($sformatf("finding R14: request accepted at edge %0d, %0d edges after the ring reset ended",
                        probe_accepted[1], probe_accepted[1] - release_edge));
     end
+    set_l2(2, 20, 1, 15);
+  endtask
+
+  // Three words that read as a write of another clear color follow the last word of a clear color write at once,
+  // while a miss in flight keeps the packet held. The node must ignore them and apply and forward the packet as sent.
+  task automatic ring_words_while_held();
+    logic [31:0] color = 32'h3C5A_96E1;
+    bit uniform = 1;
+    drain();
+    set_ready(READY_HIGH);
+    set_l2(40, 40, 1, 1);
+    ring_invalidate();
+    send_inside(SURFACE_MAIN, 5, 5);
+    wait_sent();
+    ring_stray = write_packet(SURFACE_ODD, REGISTER_CLEAR, ~color);
+    ring_stray_left = 3;
+    ring_write(SURFACE_ODD, REGISTER_CLEAR, color);
+    if (ring_stray_left != 0) fail("bench: words for the held packet not driven");
+    ring_stray_left = 0;
+    probe_clear();
+    send(SURFACE_ODD, 8 * 4 + 2, 8 * 2 + 3, 0, FLAG_PROBE);
+    drain();
+    if (probes_seen(1, "ring words while held")) begin
+      for (int k = 0; k < 4; k++) if (probe_texels[0][32*k +: 32] !== color) uniform = 0;
+      if (!uniform)
+        fail($sformatf("cleared tile 22 read %s after a clear color write of %08h with words on the ring while it was held",
+                       texel_text(probe_texels[0]), color));
+    end
+    ring_write(SURFACE_ODD, REGISTER_CLEAR, target[SURFACE_ODD].clear);
     set_l2(2, 20, 1, 15);
   endtask
 
@@ -2508,6 +2548,9 @@ module texel_cache_tb;
     clear_color_write();
     clear_fill_across_ring_reset(surfaces);
 
+    // words while a packet is held
+    ring_words_while_held();
+
     // ring reset in traffic
     traffic_on = 1;
     fork
@@ -2667,13 +2710,19 @@ module texel_cache_tb;
     drain();
 
     // every way of every metadata set filled, then hit
+    // The tiles of a pass share four tag sets, so the later passes miss in the tags and look every sector up again.
     ring_invalidate();
     set_l2(1, 6, 1, 6);
     set_ready(READY_HIGH);
-    for (int pass = 0; pass < 3; pass++)
+    for (int pass = 0; pass < 3; pass++) begin
+      longint meta_before = meta_requests;
       for (int k = 0; k < 16; k++)
         for (int j = 0; j < 4; j++) send_inside(SURFACE_SPREAD, pass % 2, k + 16 * j);
-    drain();
+      drain();
+      if (pass > 0 && meta_requests != meta_before)
+        fail($sformatf("pass %0d over 64 metadata sectors, four in each metadata set, made %0d metadata requests, not 0",
+                       pass, meta_requests - meta_before));
+    end
 
     // metadata sets churn: six metadata sectors in each of the sixteen metadata sets
     for (int pass = 0; pass < 2; pass++)
@@ -2891,6 +2940,8 @@ module texel_cache_tb;
     seen_back = 0;
     seen_dropped = 0;
     ring_garbage_armed = 0;
+    ring_stray = '0;
+    ring_stray_left = 0;
     ring_edge = 0;
     ring_low = 0;
     ring_high = 0;
@@ -2941,6 +2992,7 @@ module texel_cache_tb;
     driving_credit = 0;
     credit_hold = 0;
     l2_requests = 0;
+    meta_requests = 0;
     l2_requests_since_reset = 0;
     meta_epoch_edge = 0;
     meta_bound = 0;
