@@ -365,7 +365,10 @@ Surviving mutants                              Three mutants of sign-off's mutan
                                                register's clock gate. The proof shows no port sees it
                                                while ``ring_rst_n`` stays high, and a footprint in
                                                flight across a ring reset does see it, with texels
-                                               that the interface leaves unspecified.
+                                               that the interface leaves unspecified. A second draw
+                                               leaves three more, which by RTL reading, traces and
+                                               probes change no port behaviour (see *Runs*, *Release
+                                               1.0*); none of the three was proved.
 Invalidate on every ring write                 Every applied ring write invalidates the whole cache,
                                                even one that leaves every cached tile valid. The misses
                                                that follow cost throughput that no target measures.

@@ -29,6 +29,8 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
                                                                                       gap, 3,727 hold buffers
 13   a2ef7c2    8      sign-off     +16.5   0       +6.5       0         0     55,454 SIGNOFF PASS, 9,395 (54.0%),
                                                                                       hold delay cells, 2,479 hold buffers
+14   f37a5bf    8      release      +16.5   0       +6.5       0         0     55,454 SIGNOFF PASS with --release,
+                                                                                      release 1.0, run 13's layout rebuilt
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -39,6 +41,7 @@ Records:
 - *Sign-off pass* (run 10): ``signoff_pass.rst``
 - *Second review of the plan* (run 11): ``second_review.rst``
 - *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
+- *Release 1.0* (run 14): ``release_1_0.rst``
 
 ``signoff.csv`` holds the figures that run 13 recorded (``signoff run
 --record``); later runs are held within 2% of them.

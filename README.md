@@ -62,8 +62,15 @@ and the project's own checks, each with its bad-input test.
 of commit a2ef7c2) passed 27 checks with the locked outline goal, and every
 own check passed on the same layout.
 
-Release 1.0 is taken from this commit by `make signoff SIGNOFF_ARGS=--release`
-in a clean clone, with `make proofs` beside it.
+**Release 1.0 is commit f37a5bf.** `make signoff SIGNOFF_ARGS=--release` in a
+clean clone of it rebuilt run 13's layout byte for byte and gave SIGNOFF PASS
+under the release bars (30 checks, the committed views equal to the rebuilt
+ones, the record within 2%), every own check and `make proofs` passed, and
+every figure in the table above equals that run's (`runs/release_1_0.rst`,
+with the view checksums). The extra draw of mutants and DRC windows with
+another seed found no judged DRC marker and five new surviving mutants; two
+now fail new bench cases (commit 762d2ef), and three change no port behaviour
+by the reasons given there.
 
 Hold repair was traced to its causes (`runs/hold_closure.rst`). Scan chains
 are now put in order along the clock tree, extraction gives vias the
@@ -91,6 +98,12 @@ far, none of which fails a check:
   ring reset a footprint in flight sees it, with texels that the interface
   leaves unspecified, so no test can catch it. Sign-off still counts all
   three as survivors.
+- The extra draw (`--seed 2`) leaves three more survivors: a metadata lookup
+  that reads the macro instead of the line buffer (two edges slower, same
+  result), a stale check without its history bit (covered by the forwarding
+  beside it) and the hit FIFO written on the falling edge (no read of that
+  address can follow). These rest on RTL reading, traces and probes, not on
+  a proof.
 - Every applied ring write invalidates the whole cache, even one that leaves
   every cached tile valid (a descriptor of an unused surface, say). The misses
   that follow cost throughput that no target measures.
