@@ -70,9 +70,9 @@ and ``rsp_ready`` high has ``rsp_valid`` loaded at edge 10.
 
 The texel value of tile (tx, ty) at (x, y) inside it comes from memory at the
 tile address BASE + ty x PITCH + tx, as the specification's fill formats say.
-The cache does not snoop memory: a tile once filled keeps its data until an
-invalidate or until its line is reused, so the memory image must not change
-between invalidates.
+The cache does not snoop memory: a tile once filled keeps its data until it is
+made invalid or its line is reused, so the memory image must not change while
+a tile may be cached ("Ring and registers" gives the rule for each release).
 
 L2 port
 -------
@@ -108,8 +108,30 @@ pending. From a few ``clk`` edges after the packet arrives until it is applied
 ``req_ready`` is low. A request accepted before ``req_ready`` falls sees the
 old state, and every later request the new state. An invalidate makes every
 cached tile and metadata sector invalid, so later requests fetch from memory
-again. An applied write does the same, so a changed clear color or descriptor
-is seen by every later request, on cached and uncached tiles alike.
+again. What an applied write makes invalid depends on the release:
+
+======== ============================================ ==========================
+Release  Applied write                                Made invalid
+======== ============================================ ==========================
+1.0      any register of any surface                  every cached tile and
+                                                      metadata sector
+1.1      BASE, META or CLEAR of surface S             every tile whose line S
+                                                      allocated, and every
+                                                      metadata sector
+1.1      SIZE or PITCH, or register 5 to 7            nothing
+======== ============================================ ==========================
+
+Either way a changed clear color or descriptor is seen by every later request
+of that surface, on cached and uncached tiles alike. In 1.1 a line belongs to
+the surface whose footprint missed on it, and a hit from another surface does
+not change that. A write to another surface, or to this surface's SIZE or
+PITCH, leaves its tiles cached, and their hits keep the 10-edge latency.
+
+The memory rule follows. In 1.0 memory may be rewritten before any applied
+packet, since every packet drops every cached tile. In 1.1 memory rewritten
+under surface S (tiles or metadata) must be followed by a write to BASE, META
+or CLEAR of S (the same value will do) or by an invalidate, before S is read
+again, and memory under tiles that several surfaces read needs an invalidate.
 
 Unwritten surfaces read as all-zero descriptors: a 1x1 surface at tile
 address 0, pitch 0, metadata base 0 and clear color 0. Their requests are
@@ -177,8 +199,9 @@ Every way of a set referenced or pending     ``req_ready`` falls until a
                                              is lost or repeated
 L2 credits exhausted                         requests wait for a credit
 Ring write or invalidate during traffic      applied between requests, as in
-                                             "Ring and registers"; every
-                                             cached tile is refetched after it
+                                             "Ring and registers"; the tiles
+                                             it makes invalid are refetched
+                                             after it (1.0: every tile)
 Cleared tile cached, clear color rewritten   the next footprint reads the new
                                              color from every tile it touches
 Coordinates beyond the surface               clamped to the last row or column
@@ -186,6 +209,47 @@ Reserved metadata code (9 to 15)             tile filled as raw
 Malformed compressed tile                    filled normally, texels
                                              unspecified
 Two surfaces over the same tiles             share the cached tiles
+============================================ =================================
+
+Release 1.1 adds these cases. S and T are surfaces, and each tile is
+resident before the write unless stated.
+
+============================================ =================================
+Case                                         Outcome
+============================================ =================================
+Write to BASE, META or CLEAR of T            S's tiles stay cached: their next
+                                             hits answer in 10 edges
+Write to SIZE or PITCH of S                  S's tiles stay cached; later
+                                             footprints are clamped and mapped
+                                             with the new values
+Write to CLEAR or BASE of S                  S's next footprint on each tile
+                                             misses and is filled under the
+                                             new descriptor
+S and T over the same tiles, T missed first  the line is T's: a write to
+                                             S's BASE, META or CLEAR leaves
+                                             it cached and both keep reading
+                                             it; a write to T's drops it, and
+                                             S's next footprint refills it
+                                             under S's descriptor
+Write that moves S (BASE)                    every tile S allocated is
+                                             refetched, from the new base
+Write that narrows S (SIZE)                  nothing dropped; tiles now
+                                             outside S stay cached until
+                                             reused
+Memory and metadata rewritten under S, then  the next footprint returns the
+a write to CLEAR of S                        new image, or the new clear color
+                                             for a cleared tile
+Write that arrives while requests are in     ``req_ready`` low until the
+flight                                       cache drains; earlier requests
+                                             see the old state
+``ring_rst_n`` around an applied write       every tile and metadata sector
+                                             invalid before the next request,
+                                             as in "Resets"; a packet held in
+                                             the node is dropped
+``rst_n`` around an applied write            every tile and metadata sector
+                                             invalid at the end of the reset;
+                                             a write applied during it sets
+                                             the descriptor
 ============================================ =================================
 
 Performance and figures

@@ -144,11 +144,99 @@ between the request register and the response register, the FIFO empty and no
 fill pending. From the moment a packet is seen it holds ``req_ready`` low, waits
 for idle, applies the packet and acknowledges. Every request therefore sees
 either the old or the new state. While the core is in reset the cache counts as
-idle. An invalidate makes every tag line and every metadata entry invalid, and
-so does every applied write. A cached line holds texels decoded under the
-descriptor and clear color of its fill, so without this a footprint across a
-cached cleared tile and an uncached one would return the old clear color from
-the first and the new one from the second.
+idle. An invalidate makes every tag line and every metadata entry invalid. In
+release 1.0 so does every applied write. A cached line holds texels decoded
+under the descriptor and clear color of its fill, so without this a footprint
+across a cached cleared tile and an uncached one would return the old clear
+color from the first and the new one from the second. Release 1.1 drops only
+the written surface's lines ("Release 1.1: invalidation by surface").
+
+Release 1.1: invalidation by surface
+------------------------------------
+
+Release 1.1 is a functional change made on release 1.0's routed layout. In
+1.0 a core that rebinds one surface (five register writes) loses every other
+surface's cached tiles. In 1.1 each line also holds the 4-bit number of the
+surface whose footprint allocated it, its *owner*, written at allocation
+together with the tag. A hit by a footprint of another surface leaves the owner
+unchanged.
+
+A line's texels depend only on its tile address and on the owner's BASE, META
+and CLEAR: the fill reads the tile at its tile address, reads the metadata
+nibble of tile index (tile address - BASE) modulo 2^32, which is below 2^22
+for every tile the surface can address, at META, and fills a cleared tile with
+CLEAR. SIZE only clamps coordinates and PITCH only maps them to a tile index,
+and neither enters a fill (see "Address generation", "Metadata" and "Raw,
+cleared and compressed tiles"). So:
+
+=========================================== ==================================
+Applied packet                              Lines and metadata entries made
+                                            invalid at the edge after it is
+                                            applied
+=========================================== ==================================
+write to BASE, META or CLEAR of surface S   every line whose owner is S,
+                                            pending or valid, and every
+                                            metadata entry
+write to SIZE or PITCH, or to register 5    none
+to 7
+invalidate                                  every line and every metadata
+                                            entry, as in 1.0
+=========================================== ==================================
+
+Metadata entries carry no surface, and a hit never reads one, so dropping all
+of them costs only the next miss of each sector a metadata fetch. Kept, an
+entry would return the old code of a tile whose memory was rewritten (a
+fast-cleared surface, say) when the tile is refetched after the CLEAR write.
+A line made invalid keeps its pseudo-LRU bits, as in an invalidate. The
+packet is applied only while the cache is idle, so no line is referenced or
+pending then, and no fill is in flight.
+
+A ring reset and a core reset still make every line and every metadata entry
+invalid, as in 1.0: the ring reset through the flush that it leaves pending,
+the core reset directly.
+
+The cases:
+
+- Two surfaces over the same tile addresses share lines, metadata and clear
+  color, as in 1.0. A shared line's owner is the surface that missed on it
+  first since it was last invalid. A write to BASE, META or CLEAR of the other
+  surface leaves the line valid, and both surfaces keep reading it until the
+  owner is written, an invalidate comes, or the line is reused.
+- A write to surface S meets a line that S reads but another surface owns:
+  the line stays valid, and S's later footprints hit on it. A write to S meets
+  a line that S owns and another surface reads: the line becomes invalid, and
+  the other surface's next footprint on that tile misses and refills it under
+  its own descriptor, becoming its owner.
+- A write that narrows S (SIZE) drops nothing: later footprints are clamped to
+  the new size, and lines of tiles now outside stay valid until reused. A
+  write that moves S (BASE) drops S's lines, so every later footprint on S
+  fetches from the new base.
+- A write that arrives during traffic holds ``req_ready`` low, waits for the
+  cache to drain, and is then applied, as in 1.0. Requests accepted before
+  ``req_ready`` fell are answered from the old state, later ones from the new.
+- A ring reset across an applied write zeroes every descriptor and leaves the
+  flush pending, so every line and metadata entry is invalid before the next
+  request, whatever the write dropped. A packet held in the ring node at the
+  ring reset is dropped, as in 1.0. A write applied in the same edge as the
+  pending flush drops everything.
+- A core reset makes every line invalid whether it comes before or after an
+  applied write. A write applied while the core is in reset updates the
+  descriptor; the lines are all invalid at the reset's end.
+
+The contract at the ring changes with it. In 1.0 any applied packet drops
+every cached tile, so rewritten memory is safe after any packet. In 1.1 memory
+rewritten under surface S (tiles or metadata) must be followed by a write to
+BASE, META or CLEAR of S (rewriting the same value is enough) or by an
+invalidate, before S is read again; memory under tiles that several surfaces
+read needs an invalidate, because a line is dropped only with its owner.
+
+In the RTL, ``config_registers`` pulses ``cfg_invalidate`` for an invalidate
+packet and the flush, and ``cfg_drop`` with the surface number in
+``cfg_drop_surface`` for a write to BASE, META or CLEAR. The tag array clears
+the present and filled bits of every line whose owner equals
+``cfg_drop_surface`` at the edge after the pulse, and the metadata cache clears
+its valid bits on either pulse. The owners add 256 registers (4 bits for each
+of 64 lines) and the surface number five more.
 
 Address generation
 ------------------
@@ -176,7 +264,8 @@ Tag array and references
 ------------------------
 
 Each of the 64 lines is invalid, pending or valid, and holds a tag, an 8-bit
-reference count and its set's pseudo-LRU bits. A way can be allocated when it
+reference count and its set's pseudo-LRU bits; in release 1.1 also its owner,
+the 4-bit surface number of the footprint that allocated it. A way can be allocated when it
 is invalid, or valid with a zero count, never while pending; among those the
 pseudo-LRU choice wins. A footprint whose set has no such way stalls the
 pipeline until a reference is released. An allocation sets the line pending
@@ -447,7 +536,12 @@ hit_idle             hit    no request from request register to response
                             register, FIFO empty
 cfg_drain            cfg    hold ``req_ready`` low (combinational from cfg)
 cfg_invalidate       cfg    one-cycle pulse: every line and metadata entry
+                            invalid (1.0: every applied packet; 1.1: an
+                            invalidate packet or the ring reset's flush)
+cfg_drop             cfg    1.1 only, one-cycle pulse: every line owned by
+                            ``cfg_drop_surface`` and every metadata entry
                             invalid
+cfg_drop_surface            1.1 only, [3:0], the written surface
 cfg_base                    [15:0][31:0] BASE of each surface
 cfg_width_m1                [15:0][13:0]
 cfg_height_m1               [15:0][13:0]

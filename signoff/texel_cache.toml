@@ -1,4 +1,4 @@
-include = "signoff/texel_cache.limits.toml"
+include = ["signoff/texel_cache.limits.toml", "signoff/texel_cache.common.toml"]
 design = "design.json"
 
 # the layout folder; a trial layout is judged with -D flow=FOLDER
@@ -9,136 +9,6 @@ flow = "build/flow"
 synth = "$flow/synth/texel_cache.v"
 def = "$flow/eco/texel_cache.def"
 gds = "$flow/gds/texel_cache.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/macros/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "each scan chain leaves through a lockup latch that is open while its clock is low, for hold between abutted copies"
-
-# drivers and loads, as the constraints choose them
-[[timing.port]]
-name = "clk"
-driver = "BUFx8_ASAP7_75t_R"
-
-[[timing.port]]
-name = "ring_clk"
-driver = "BUFx8_ASAP7_75t_R"
-
-[[timing.port]]
-name = "l2_req_*"
-load_ff = 8
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# shift mode keeps the functional budgets and adds the scan hop
-[[timing.port]]
-name = "req_*"
-modes = ["shift"]
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.320]
-
-[[timing.port]]
-name = "rsp_*"
-modes = ["shift"]
-input_ns = [0.0, 0.365]
-output_ns = [0.0, 0.365]
-
-[[timing.port]]
-name = "l2_*"
-modes = ["shift"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["shift"]
-output_ns = [0.0, 2.5]
-
-# the scan hop in functional mode, timed at the core and ring periods once the chains are stitched
-[[timing.port]]
-name = "scan_in[15]"
-modes = ["func"]
-input_ns = [1.75, 3.25]
-
-[[timing.port]]
-name = "scan_out[15]"
-modes = ["func"]
-output_ns = [-1.75, 1.75]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.3182, 0.5908]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [-0.3181, 0.3181]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [3.5, 6.5]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [-3.5, 3.5]
-
-[[timing.port]]
-name = "scan_en"
-input_ns = [0.0, 0.227]
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset ports, each into its own two-flop synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request", "u_config_registers.acknowledge"]
-reason = "four-phase handshake between the ring node and the configuration registers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.words*"]
-reason = "the packet is held stable while the synchronized request is raised"
 
 # hand-off views under version control, equal to the ones make handoff writes
 [[rebuilt]]
