@@ -105,8 +105,10 @@ operation is forwarded without effect.
 
 A packet is applied only when no request is in the cache and no fill is
 pending. From a few ``clk`` edges after the packet arrives until it is applied
-``req_ready`` is low. A request accepted before ``req_ready`` falls sees the
-old state, and every later request the new state. An invalidate makes every
+``req_ready`` is low. A packet is applied at the first edge at which the
+cache is idle, which on an idle cache can be the edge at which ``req_ready``
+falls. A request accepted before that edge sees the old state, and a request
+accepted at it or later the new state. An invalidate makes every
 cached tile and metadata sector invalid, so later requests fetch from memory
 again. What an applied write makes invalid depends on the release:
 
@@ -122,16 +124,21 @@ Release  Applied write                                Made invalid
 ======== ============================================ ==========================
 
 Either way a changed clear color or descriptor is seen by every later request
-of that surface, on cached and uncached tiles alike. In 1.1 a line belongs to
-the surface whose footprint missed on it, and a hit from another surface does
-not change that. A write to another surface, or to this surface's SIZE or
-PITCH, leaves its tiles cached, and their hits keep the 10-edge latency.
+of that surface, on cached and uncached tiles alike, provided that no other
+surface shares its tiles. In 1.1 a line belongs to the surface whose footprint
+missed on it, and a hit from another surface does not change that. A write to
+another surface, or to this surface's SIZE or PITCH, leaves its tiles cached,
+and their hits keep the 10-edge latency. Surfaces over the same tiles must
+change BASE, META and CLEAR together: after a write to one of them the same
+register of every other must be written, or an invalidate sent, before any of
+them is read again.
 
 The memory rule follows. In 1.0 memory may be rewritten before any applied
 packet, since every packet drops every cached tile. In 1.1 memory rewritten
-under surface S (tiles or metadata) must be followed by a write to BASE, META
-or CLEAR of S (the same value will do) or by an invalidate, before S is read
-again, and memory under tiles that several surfaces read needs an invalidate.
+under a tile (its sectors or its metadata) must be followed, before the tile
+is read again, by a write to BASE, META or CLEAR (the same value will do) of
+every surface that has read the tile since the last invalidate, narrowed,
+moved and retired surfaces included, or by an invalidate.
 
 Unwritten surfaces read as all-zero descriptors: a 1x1 surface at tile
 address 0, pitch 0, metadata base 0 and clear color 0. Their requests are
@@ -231,6 +238,13 @@ S and T over the same tiles, T missed first  the line is T's: a write to
                                              it; a write to T's drops it, and
                                              S's next footprint refills it
                                              under S's descriptor
+S and T over the same tiles, each owning     until the same register of T is
+some, write to CLEAR of S                    written too, a footprint of S
+                                             can return the old color from
+                                             T's lines and the new from its
+                                             own
+S and T place one tile in different sets     two lines, one owned by each;
+                                             both return correct texels
 Write that moves S (BASE)                    every tile S allocated is
                                              refetched, from the new base
 Write that narrows S (SIZE)                  nothing dropped; tiles now
@@ -280,4 +294,9 @@ FIGURE decode_latency_cycles N highest count, over compressed fills, of edges
                                from the last sector's arrival to the last bank
                                write
 FIGURE decode_beats N          64 / DECODE_TEXELS
+FIGURE rebind_texels_per_kcycle rebind run (release 1.1's bench): a hit stream
+N                              on one surface with ``rsp_ready`` high and a
+                               rebind of another surface (its five registers)
+                               every 10,000 cycles; 4000 x responses / cycles
+                               over ten whole periods after a warm-up
 ============================== ==============================================

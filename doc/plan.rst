@@ -198,10 +198,21 @@ the core reset directly.
 The cases:
 
 - Two surfaces over the same tile addresses share lines, metadata and clear
-  color, as in 1.0. A shared line's owner is the surface that missed on it
-  first since it was last invalid. A write to BASE, META or CLEAR of the other
-  surface leaves the line valid, and both surfaces keep reading it until the
-  owner is written, an invalidate comes, or the line is reused.
+  color, as in 1.0, where both place a tile in the same set (their tile
+  coordinates agree in bits 1:0, as with equal BASE and PITCH). A shared
+  line's owner is the surface that missed on it first since it was last
+  invalid. A write to BASE, META or CLEAR of the other surface leaves the
+  line valid, and both surfaces keep reading it until the owner is written,
+  an invalidate comes, or the line is reused. Surfaces over the same tiles
+  must change BASE, META and CLEAR together: once one of them is written,
+  the same register of every other must be written, or an invalidate sent,
+  before any of them is read again. In between, one footprint can return
+  texels of the old descriptor from one line and of the new from another,
+  because each line has its own owner.
+- Surfaces that place one tile in different sets (tile coordinates that
+  differ in bits 1:0) hold it in two lines, one in each set, each with its
+  own owner. Both lines hold correct texels, and a write drops only its own
+  surface's line.
 - A write to surface S meets a line that S reads but another surface owns:
   the line stays valid, and S's later footprints hit on it. A write to S meets
   a line that S owns and another surface reads: the line becomes invalid, and
@@ -225,10 +236,23 @@ The cases:
 
 The contract at the ring changes with it. In 1.0 any applied packet drops
 every cached tile, so rewritten memory is safe after any packet. In 1.1 memory
-rewritten under surface S (tiles or metadata) must be followed by a write to
-BASE, META or CLEAR of S (rewriting the same value is enough) or by an
-invalidate, before S is read again; memory under tiles that several surfaces
-read needs an invalidate, because a line is dropped only with its owner.
+rewritten under a tile (its sectors or its metadata) must be followed, before
+the tile is read again, by a write to BASE, META or CLEAR (the same value will
+do) of every surface that has read the tile since the last invalidate, or by
+an invalidate. That includes a surface that has since been narrowed, moved or
+retired, because its lines stay valid and keep their owner until it is
+written. A driver that does not track which surfaces read a tile sends an
+invalidate.
+
+The cost of the rule on the rebind workload (a hit stream on one surface and
+a rebind of another, five register writes, every 10,000 cycles) is the drain
+before each packet. Each packet holds ``req_ready`` low for about 14 edges
+(the synchronizer, the 10-edge drain of the hit path and the acknowledge), so
+a rebind costs about 70 cycles in 10,000 and the stream keeps about 3,972
+texels per kcycle, against 4,000 without rebinds and the goal of 3,950. Each
+of the four repair stages that the hit path may still take adds five cycles
+a rebind. In 1.0 every surface's tiles are refetched after each packet as
+well.
 
 In the RTL, ``config_registers`` pulses ``cfg_invalidate`` for an invalidate
 packet and the flush, and ``cfg_drop`` with the surface number in

@@ -38,3 +38,35 @@ $(REBIND)/synth.sum: $(REBIND_SYNTH_INPUTS) FORCE
 $(REBIND)/synth/$(TOP).v: $(REBIND)/synth.sum
 	@mkdir -p $(@D)
 	$(call synthesize,$(REBIND_RTL),constraints/func.sdc,$(REBIND)/synth)
+
+# netlist change: the patched synthesis against the routed netlist of release 1.0
+REBIND_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*))
+
+$(REBIND)/patch.sum: $(FLOW)/eco/$(TOP).v $(REBIND)/synth/$(TOP).v eco/netlist_patch.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REBIND)/patch/edits.tcl: $(REBIND)/patch.sum
+	@mkdir -p $(@D)
+	python3 eco/netlist_patch.py $(FLOW)/eco/$(TOP).v $(REBIND)/synth/$(TOP).v $@ $(REBIND)/patch/summary.txt \
+	  $(REBIND_LIBERTY) > $(REBIND)/patch.log 2>&1 || { tail -20 $(REBIND)/patch.log; exit 1; }
+
+# the change on the routed layout
+REBIND_LAYOUT_INPUTS = $(FLOW)/eco/$(TOP).def $(FLOW)/cts/chains.txt $(REBIND)/patch/edits.tcl eco/rebind.tcl eco/rebind_edit.tcl \
+  $(LAYOUT_COMMON)
+
+$(REBIND)/layout.sum: $(REBIND_LAYOUT_INPUTS) FORCE
+	@sha256sum $(REBIND_LAYOUT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REBIND)/layout/$(TOP).def: $(REBIND)/layout.sum
+	$(call layout,eco/rebind.tcl,$(REBIND)/layout.log,FLOW_BUILD=$(REBIND) FLOW_DB=$(FLOW)/eco/$(TOP).odb \
+	  REBIND_EDITS=$(REBIND)/patch/edits.tcl REBIND_CHAINS=$(FLOW)/cts/chains.txt)
+
+$(REBIND)/gds/$(TOP).gds: $(REBIND)/layout/$(TOP).def flow/gds.py
+	@mkdir -p $(@D)
+	$(call stream,flow/gds.py,$<,$@,$(REBIND)/gds.log)
+
+.PHONY: rebind-layout
+rebind-layout: $(REBIND)/gds/$(TOP).gds

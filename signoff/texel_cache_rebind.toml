@@ -15,3 +15,22 @@ gds = "$rebind/gds/texel_cache.gds"
 [[goal]]
 figure = "bench_rebind_texels_per_kcycle"
 min = 3950
+
+# The netlist change copies 1,335 gates and adds 261 registers (the 256 line owners, the drop pulse and the
+# dropped surface's number), 1,596 cells. Hold and timing repair on the touched paths, the 261 new scan hops and
+# the 454 register inputs with new logic behind them, may add a quarter as many again, about 1.5 cells for each
+# new register.
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+# Start cells are locked while the new ones are legalized, so none may move.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The netlist change leaves 2,226 nets with new pins (1,596 of them new), and each repair cell allowed above
+# cuts one more net in two. Wires of every other net are held.
+[[goal]]
+figure = "nets_rerouted"
+max = 3100
