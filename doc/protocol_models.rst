@@ -4,11 +4,12 @@ Protocol models
 The fill path and the tag pipeline of ``texel_cache`` are checked by two Murphi
 models in ``protocol/``. The first follows the messages between the fill
 sequencer and the L2. The second follows the tag array, the reference counts,
-the hit FIFO and the fills one clock edge at a time. Both are explicit-state
-models at the smallest size at which requests collide. They check ownership,
-data, order and deadlock. Each fix of findings R1 to R6 of the *Design review*,
-and each decision below that the models showed to be needed, can be removed by
-a switch so that the fault shows again.
+the hit FIFO and the fills one clock edge at a time, together with the ring
+packets that make lines invalid. Both are explicit-state models at the smallest
+size at which requests collide. They check ownership, data, order and deadlock.
+Each fix of findings R1 to R6 of the *Design review*, each decision below that
+the models showed to be needed, and each rule of release 1.1's invalidation by
+surface can be removed by a switch so that the fault shows again.
 
 ``make -C protocol model`` generates each verifier with rumur, compiles it with
 ``cc -O2 -mcx16`` and runs it with two threads and a limit of five minutes. It
@@ -83,9 +84,12 @@ Tag pipeline model
 ------------------
 
 ``protocol/tag_pipeline.m`` has one rule per edge of ``clk``, which moves every
-stage at once. Its inputs at each edge are the request (a tile or none),
-``rsp_ready``, and whether the fill at the head of the fill queue writes its
-first beat. An invalidate is applied at an edge where the cache is idle.
+stage at once. Its inputs at each edge are the request (a tile or none), the
+surface of the footprint that resolves at that edge, ``rsp_ready``, and whether
+the fill at the head of the fill queue writes its first beat. A footprint's
+surface is read only where it resolves, so the model takes it there as an input
+and does not carry it through the compare stages. Ring packets are separate
+rules, described below.
 
 =============================== ================ ============================================
 Register or table               Plan edge        Contents
@@ -98,11 +102,15 @@ Register or table               Plan edge        Contents
 ``head``                        7                FIFO read data, head check
 ``reader``                      8                bank addresses, bank read captured at 9
 ``responses``                   10               response register and one skid entry
-``lines``                                        state, tag, reference count, and the tile
-                                                 whose texels the banks hold
+``lines``                                        state, tag, owner, reference count, and
+                                                 the texels the banks hold (tile, surface
+                                                 that filled them, still current or not)
 ``least_recent``                                 pseudo-LRU bit of the set
-``fills``, ``beat``                              fill queue in allocation order, write beat
-                                                 of the head fill
+``fills``, ``beat``                              fill queue in allocation order with the
+                                                 surface of each fill, write beat of the
+                                                 head fill
+``dropping``                                     lines that the applied packet makes
+                                                 invalid at the next edge
 =============================== ================ ============================================
 
 The plan edges are those of the hit path table (*Boomslang-TXC texel cache*,
@@ -121,28 +129,71 @@ banks and the response register and skid entry have room. The reference is
 released at that capture. Each fill writes two beats on consecutive edges, in
 allocation order, and its line becomes valid at the edge of its last beat.
 
-=================================================== ===================================================
-Check                                               Fails when
-=================================================== ===================================================
-line refilled while referenced (ownership)          a way is allocated while a footprint that will still
-                                                    read it holds it
-bank read returns another tile (data)               the banks hold another tile than the one the
-                                                    footprint was allocated or hit for
-bank read of a line that is not valid               the read is captured before the fill's last beat
-response out of request order (order)               a response carries another order tag than expected
-no tile resident in two ways                        two non-invalid ways of the set hold the same tag
-reference counts match the footprints holding them  a count differs from the footprints that hold the line
-pending lines are queued for a fill                 a pending line has no fill queued
-every accepted footprint responds (liveness)        a state is reached from which the pipeline cannot
-                                                    empty
-deadlock                                            no edge changes the state
-=================================================== ===================================================
+Invalidation by surface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A line's owner is the surface of the footprint that allocated it, written with
+the tag. A hit from either surface leaves the owner unchanged. The fill queue
+carries the owner with each fill, and the last beat records it with the texels.
+
+Two surfaces are modelled. The ring packets are an invalidate and a write to
+BASE, SIZE, PITCH, META or CLEAR of either surface. A packet is applied only
+while the cache is idle, with no footprint in any stage, the FIFO, the reader
+or the response register, and no fill queued. The lines that it drops become
+invalid at the next edge, which accepts no request because ``req_ready`` is
+still low. The constant ``DROP_BY_OWNER`` selects the rule:
+
+=================================== ============================ =============================
+Packet                              ``DROP_BY_OWNER`` true (1.1) ``DROP_BY_OWNER`` false (1.0)
+=================================== ============================ =============================
+write to BASE, META or CLEAR of S   lines whose owner is S       every line
+write to SIZE or PITCH              none                         every line
+invalidate                          every line                   every line
+=================================== ============================ =============================
+
+The make target runs the model under both rules, the 1.0 rule at depth 1 only.
+A write to BASE, META or CLEAR of S marks the texels of every valid line filled
+by S as no longer current. The flag stands for a descriptor version per
+surface compared with the version at the fill. A version kept modulo 2 per
+surface multiplied the state count at depth 1 by four in a trial run (403,800
+states against 100,956).
+
+The property that makes the 1.1 rule safe is that every valid line holds
+texels filled by its owner under the owner's current BASE, META and CLEAR,
+except at the edge between an apply and its drop. A write to S then leaves no
+stale line, because every line it leaves valid belongs to another surface. The
+apply waits for an idle cache, so the drop never meets a pending line or a
+line with a reference, which the drop checks.
+
+=============================================================== ===================================================
+Check                                                           Fails when
+=============================================================== ===================================================
+line refilled while referenced (ownership)                      a way is allocated while a footprint that will still
+                                                                read it holds it
+bank read returns another tile (data)                           the banks hold another tile than the one the
+                                                                footprint was allocated or hit for
+bank read returns texels of an old descriptor                   the texels were filled before a write to BASE, META
+                                                                or CLEAR of the surface that filled them
+bank read of a line that is not valid                           the read is captured before the fill's last beat
+response out of request order (order)                           a response carries another order tag than expected
+no tile resident in two ways                                    two non-invalid ways of the set hold the same tag
+reference counts match the footprints holding them              a count differs from the footprints that hold the line
+pending lines are queued for a fill                             a pending line has no fill queued
+valid lines filled under the current descriptor of their owner  outside a drop edge, a valid line holds texels that
+                                                                another surface filled, or that are not current
+line dropped while referenced or pending                        a drop makes invalid a line that is pending or has
+                                                                a reference
+every accepted footprint responds (liveness)                    a state is reached from which the pipeline cannot
+                                                                empty
+deadlock                                                        no edge changes the state
+=============================================================== ===================================================
 
 ================================ ================ ==================================
 Size                             Model            Design
 ================================ ================ ==================================
 sets, ways                       1, 2             16, 4
 distinct tiles                   3 (symmetric)    any
+surfaces                         2 (symmetric)    16
 tiles per footprint              1                1, 2 or 4
 FIFO entries                     2                128
 write beats per fill             2                4 (8 with ``DECODE_TEXELS`` = 8)
@@ -157,6 +208,14 @@ edge after its allocation, earlier than the hardware can), the back-pressure of
 the miss queue (``miss_ready``), the address generation and the core reset,
 whose outcome is the initial state. A one-bit order tag finds a lost, repeated
 or swapped response among neighbours, which are the faults of a FIFO bypass.
+
+For release 1.1 it also leaves out the metadata entries that a write drops
+(the L2 and fill model takes each fill's metadata as cached or missing), the
+ring and the drain handshake (a packet may apply at any idle state), the ring
+reset with its zeroed descriptors and pending flush, and registers 5 to 7,
+which act as SIZE does. Memory rewritten under a surface is not modelled, and
+the data check relies on the specification's rule that surfaces over the same
+tiles share their metadata and clear color.
 
 Decisions
 ---------
@@ -214,21 +273,24 @@ Results
 -------
 
 Run with rumur 2025.02.02 and GCC 12.4, two threads, by ``make -C protocol
-model``. The whole target took 44 s of wall time, generation and compilation
-included, with a peak resident memory of 90 MB.
+model`` with the release 1.1 model. The whole target took 138 s of wall time,
+generation and compilation included, with a peak resident memory of 102 MB.
 
-=========================== ========= ============ ============
-Model                       States    Rules fired  Run time
-=========================== ========= ============ ============
-``l2_fill``                 459,812   1,649,073    9 s
-``tag_pipeline``            51,900    470,812      4 s
-``tag_pipeline``, depth 2   206,412   1,875,580    16 s
-=========================== ========= ============ ============
+================================================ ========= ============ ============
+Model                                            States    Rules fired  Run time
+================================================ ========= ============ ============
+``l2_fill``                                      459,812   1,649,073    8 s
+``tag_pipeline``                                 100,956   1,845,932    15 s
+``tag_pipeline``, depth 2                        402,452   7,367,340    72 s
+``tag_pipeline_drop_all`` (1.0 rule, depth 1)    100,892   1,845,520    19 s
+================================================ ========= ============ ============
 
 No model reports an error. In each model most of the run time goes to the
-liveness proof, after the exploration. A single run of the tag pipeline with
-four tiles and a FIFO of three entries, made by editing the two constants,
-found no error in 111,948 states.
+liveness proof, after the exploration. The tag pipeline has about twice the
+states of release 1.0's model without surfaces (51,900 at depth 1 and 206,412
+at depth 2 in the same target before the change). A single run of the 1.1 tag
+pipeline with four tiles and a FIFO of three entries, made by editing the two
+constants, found no error in 220,572 states (64 s).
 
 ``make -C protocol faults`` runs each variant with one thread, so that the
 breadth-first trace is the shortest one and repeats exactly. The traces are in
@@ -242,16 +304,34 @@ Switch set false             Variant                          Error             
 ``FIX_R6``                   l2_fill_without_r6               credit reaches the cache port in reset                5      2,849
 ``FAR_END_RELEASED_FIRST``   l2_fill_far_end_late             request reaches the L2 far end in reset               4      2,630
 ``IN_ORDER_ISSUE``           l2_fill_out_of_order             deadlock                                              20     460,035
-``FIX_R2``                   tag_pipeline_without_r2          line refilled while referenced                        7      2,816
-``FIX_R3``                   tag_pipeline_without_r3          reference counts match the footprints holding them    5      87
-``FIX_R4``                   tag_pipeline_without_r4          deadlock                                              2      5
-``FIX_R5`` (depth 2)         tag_pipeline_depth2_without_r5   no tile resident in two ways                          5      51
+``FIX_R2``                   tag_pipeline_without_r2          line refilled while referenced                        7      5,058
+``FIX_R3``                   tag_pipeline_without_r3          reference counts match the footprints holding them    5      121
+``FIX_R4``                   tag_pipeline_without_r4          deadlock                                              2      7
+``FIX_R5`` (depth 2)         tag_pipeline_depth2_without_r5   no tile resident in two ways                          5      53
+``OWNER_KEPT_ON_HIT``        tag_pipeline_owner_from_hit      valid lines filled under the current descriptor of    5      154
+                                                              their owner
+``WRITE_DROPS_LINES``        tag_pipeline_write_drops_nothing valid lines filled under the current descriptor of    9      42,805
+                                                              their owner
+``APPLY_WHEN_IDLE``          tag_pipeline_apply_busy          line dropped while referenced or pending              5      207
 ============================ ================================ ===================================================== ====== =======
 
-Removing the R3 fix adds a bypass that writes the head register whenever the
-FIFO pointers are equal. The deadlock of ``IN_ORDER_ISSUE`` is reported after a
-core reset, because the reset rule keeps every earlier state from standing
-still.
+The whole target took 74 s of wall time. Removing the R3 fix adds a bypass
+that writes the head register whenever the FIFO pointers are equal. The
+deadlock of ``IN_ORDER_ISSUE`` is reported after a core reset, because the
+reset rule keeps every earlier state from standing still.
+
+``OWNER_KEPT_ON_HIT`` set false makes a hit write its surface into the owner.
+In the trace a footprint of surface S allocates a tile, and a footprint of
+surface T hits the line at the edge of the fill's last beat, so the line holds
+S's texels under T's ownership and a later write to S would leave them valid.
+``WRITE_DROPS_LINES`` set false makes a write to BASE, META or CLEAR drop
+nothing, and the trace ends with a write to BASE of the surface that filled the
+only valid line. ``APPLY_WHEN_IDLE`` set false lets a packet apply at any
+state, and the shortest trace applies an invalidate at the edge after a
+footprint allocated a line, which is still pending and referenced. The check on
+the bank read does not fire first in any of these. It was seen to fail in a
+separate run, with ``WRITE_DROPS_LINES`` false and the invariant on valid lines
+deleted, after 16 steps and 112,960 states. That run is not part of the target.
 
 Counterexamples as tests
 ------------------------
@@ -336,3 +416,14 @@ R5, repeated new tile at depth 2
   exactly one request sequence for T, that B and C are hits on A's line, and
   that no tile is resident in two ways. The review's stream that enters a new
   tile every other footprint runs at the final depth.
+
+Release 1.1, owner kept on a hit
+  A footprint of surface S misses on tile X at edge 0. Footprints on X of S at
+  edge 1 and of T at edge 2 hit, T's as the fill's last beat is written. Once
+  the cache is idle, T's CLEAR is written with its current value, and T's next
+  footprint on X must hit. S's CLEAR is then written with its current value,
+  and the next footprint on X, from either surface, must miss. Rewriting the
+  same values keeps the two surfaces' clear colors equal, as surfaces over the
+  same tiles require. With the owner taken from the hit, the first write would
+  drop X and the second would leave S's old texels cached. The testbench tells
+  a hit from a miss by its latency, 10 edges for a hit.

@@ -6,7 +6,7 @@ RUMUR_FLAGS := --pack-state off
 CC := cc
 MODEL_CFLAGS := -O2 -mcx16
 
-MODELS := l2_fill tag_pipeline tag_pipeline_depth2
+MODELS := l2_fill tag_pipeline tag_pipeline_depth2 tag_pipeline_drop_all
 
 .PHONY: model faults clean FORCE
 .SECONDARY:
@@ -23,6 +23,11 @@ $(BUILD)/%.m: %.m | $(BUILD)
 $(BUILD)/tag_pipeline_depth2.m: tag_pipeline.m | $(BUILD)
 	sed 's/^  DEPTH: 1;/  DEPTH: 2;/' $< > $@
 	grep -q '^  DEPTH: 2;' $@
+
+# release 1.0, in which every applied write drops every line
+$(BUILD)/tag_pipeline_drop_all.m: tag_pipeline.m | $(BUILD)
+	sed 's/^  DROP_BY_OWNER: true;/  DROP_BY_OWNER: false;/' $< > $@
+	grep -q '^  DROP_BY_OWNER: false;' $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found (Debian package rumur)"; exit 1; }
@@ -59,6 +64,9 @@ faults: $(BUILD)/tag_pipeline_depth2.m
 	@$(call fault,tag_pipeline.m,FIX_R3,tag_pipeline_without_r3,reference counts match the footprints holding them)
 	@$(call fault,tag_pipeline.m,FIX_R4,tag_pipeline_without_r4,deadlock)
 	@$(call fault,$(BUILD)/tag_pipeline_depth2.m,FIX_R5,tag_pipeline_depth2_without_r5,no tile resident in two ways)
+	@$(call fault,tag_pipeline.m,OWNER_KEPT_ON_HIT,tag_pipeline_owner_from_hit,valid lines filled under the current descriptor of their owner)
+	@$(call fault,tag_pipeline.m,WRITE_DROPS_LINES,tag_pipeline_write_drops_nothing,valid lines filled under the current descriptor of their owner)
+	@$(call fault,tag_pipeline.m,APPLY_WHEN_IDLE,tag_pipeline_apply_busy,line dropped while referenced or pending)
 
 clean:
 	rm -rf $(BUILD)

@@ -6,27 +6,51 @@ const
   BEATS: 2;
   OUTPUT_DEPTH: 2;
   ORDER: 2;
+  SURFACES: 2;
+
+  -- false for release 1.0, in which every applied write drops every line
+  DROP_BY_OWNER: true;
 
   -- set one false to bring back the fault that its fix removed
   FIX_R2: true;
   FIX_R3: true;
   FIX_R4: true;
   FIX_R5: true;
+  OWNER_KEPT_ON_HIT: true;
+  WRITE_DROPS_LINES: true;
+  APPLY_WHEN_IDLE: true;
 
   HOLDERS: FIFO_DEPTH + 3;
 
 type
   Way: 0..WAYS - 1;
   Tile: scalarset(TILES);
+  Surface: scalarset(SURFACES);
+  Register: enum { reg_base, reg_size, reg_pitch, reg_meta, reg_clear };
+  Drop: enum { no_drop, owned_lines, all_lines };
   Order: 0..ORDER - 1;
   Holders: 0..HOLDERS;
   LineState: enum { invalid, pending, valid };
 
+  -- what the banks hold: the tile, the surface whose descriptor filled it, and
+  -- whether that surface's BASE, META and CLEAR are unwritten since the fill
+  Texels: record
+    tile: Tile;
+    surface: Surface;
+    current: boolean;
+  end;
+
   Line: record
     state: LineState;
     tag: Tile;
+    owner: Surface;
     references: Holders;
-    data: Tile;
+    data: Texels;
+  end;
+
+  Fill: record
+    way: Way;
+    surface: Surface;
   end;
 
   -- a footprint: its tile, and from the compare on its way
@@ -51,12 +75,15 @@ var
   reader: Footprint;
   responses: 0..OUTPUT_DEPTH;
 
-  fills: array [0..WAYS - 1] of Way;
+  fills: array [0..WAYS - 1] of Fill;
   fill_count: 0..WAYS;
   beat: 0..BEATS - 1;
 
   next_order: Order;
   expected_order: Order;
+
+  dropping: Drop;
+  dropped_surface: Surface;
 
 -- functions
 
@@ -87,6 +114,13 @@ begin
     total := total + 1;
   end;
   return total;
+end;
+
+function idle(): boolean;
+begin
+  return !compare.busy & !written.busy & fifo_count = 0 & !head.busy
+         & !reader.busy & responses = 0 & fill_count = 0
+         & forall stage: 1..DEPTH do !span[stage].busy end;
 end;
 
 function allocatable(way: Way): boolean;
@@ -154,7 +188,7 @@ begin
   end;
 end;
 
-procedure clock(request: Footprint; ready: boolean; start: boolean);
+procedure clock(request: Footprint; surface: Surface; ready: boolean; start: boolean);
 var
   write_beat: boolean;
   depart: boolean;
@@ -167,6 +201,7 @@ var
   advance: boolean;
   chosen: 0..WAYS;
   completed: Way;
+  filler: Surface;
 begin
   -- decisions on the state before the edge
   write_beat := beat > 0 | start & fill_count > 0;
@@ -190,11 +225,29 @@ begin
   end;
   advance := !span[DEPTH].busy | resolve;
 
+  -- lines dropped by the packet applied before this edge
+  if dropping != no_drop then
+    for way: Way do
+      alias line: lines[way] do
+        if line.state != invalid & (dropping = all_lines | line.owner = dropped_surface) then
+          assert line.references = 0 & line.state != pending "line dropped while referenced or pending";
+          line.state := invalid;
+          undefine line.tag;
+          undefine line.owner;
+          undefine line.data;
+        end;
+      end;
+    end;
+    dropping := no_drop;
+    undefine dropped_surface;
+  end;
+
   -- bank read and response
   if capture then
     alias line: lines[reader.way] do
       assert line.state = valid "bank read of a line that is not valid";
-      assert line.data = reader.tile "bank read returns another tile";
+      assert line.data.tile = reader.tile "bank read returns another tile";
+      assert line.data.current "bank read returns texels of an old descriptor";
     end;
     assert reader.order = expected_order "response out of request order";
     expected_order := (expected_order + 1) % ORDER;
@@ -212,7 +265,8 @@ begin
   -- fill write beats, in allocation order
   if write_beat then
     if beat = BEATS - 1 then
-      completed := fills[0];
+      completed := fills[0].way;
+      filler := fills[0].surface;
       for index: 0..WAYS - 2 do
         if index + 1 < fill_count then
           fills[index] := fills[index + 1];
@@ -224,7 +278,9 @@ begin
       alias line: lines[completed] do
         assert line.state = pending "fill completes a line that is not pending";
         line.state := valid;
-        line.data := line.tag;
+        line.data.tile := line.tag;
+        line.data.surface := filler;
+        line.data.current := true;
       end;
     else
       beat := beat + 1;
@@ -243,6 +299,9 @@ begin
         alias line: lines[resolving.way] do
           assert line.state != invalid & line.tag = resolving.tile "hit on a line that holds another tile";
           line.references := line.references + 1;
+          if !OWNER_KEPT_ON_HIT then
+            line.owner := surface;
+          end;
         end;
       else
         resolving.way := chosen;
@@ -250,10 +309,12 @@ begin
           assert holders(chosen) = 0 & !(holds(reader, chosen) & !capture) "line refilled while referenced";
           line.state := pending;
           line.tag := resolving.tile;
+          line.owner := surface;
           line.references := 1;
           undefine line.data;
         end;
-        fills[fill_count] := chosen;
+        fills[fill_count].way := chosen;
+        fills[fill_count].surface := surface;
         fill_count := fill_count + 1;
         -- the compares behind see the new tag, at every depth once fixed
         for stage: 1..DEPTH do
@@ -321,6 +382,7 @@ begin
   for way: Way do
     lines[way].state := invalid;
     undefine lines[way].tag;
+    undefine lines[way].owner;
     lines[way].references := 0;
     undefine lines[way].data;
   end;
@@ -342,47 +404,71 @@ begin
   beat := 0;
   next_order := 0;
   expected_order := 0;
+  dropping := no_drop;
+  undefine dropped_surface;
 end;
 
 -- one clock edge, with rsp_ready and the first beat of a fill as inputs that
 -- are offered only where they can change the outcome
+-- The surface of a footprint is read only as it resolves, so it is an input of
+-- that edge, which keeps it out of the compare stages.
 
-ruleset tile: Tile; ready: boolean; start: boolean do
+ruleset tile: Tile; surface: Surface; ready: boolean; start: boolean do
   rule "clock, request valid"
     (responses > 0 | !ready) & (fill_count > 0 & beat = 0 | !start)
+    & dropping = no_drop
   ==>
   var request: Footprint;
   begin
     empty(request);
     request.busy := true;
     request.tile := tile;
-    clock(request, ready, start);
+    clock(request, surface, ready, start);
   end;
 end;
 
-ruleset ready: boolean; start: boolean do
+ruleset surface: Surface; ready: boolean; start: boolean do
   rule "clock, no request"
     (responses > 0 | !ready) & (fill_count > 0 & beat = 0 | !start)
   ==>
   var request: Footprint;
   begin
     empty(request);
-    clock(request, ready, start);
+    clock(request, surface, ready, start);
   end;
 end;
 
--- invalidate, applied only while the cache is idle
+-- ring packets, applied only while the cache is idle
+-- The lines are dropped at the next edge, which accepts no request because
+-- req_ready is still low then.
 
 rule "invalidate"
-  !compare.busy & !written.busy & fifo_count = 0 & !head.busy & !reader.busy
-  & responses = 0 & fill_count = 0
-  & forall stage: 1..DEPTH do !span[stage].busy end
+  dropping = no_drop & (idle() | !APPLY_WHEN_IDLE)
 ==>
 begin
-  for way: Way do
-    lines[way].state := invalid;
-    undefine lines[way].tag;
-    undefine lines[way].data;
+  dropping := all_lines;
+end;
+
+ruleset surface: Surface; register: Register do
+  rule "register write"
+    dropping = no_drop & (idle() | !APPLY_WHEN_IDLE)
+  ==>
+  begin
+    if register = reg_base | register = reg_meta | register = reg_clear then
+      for way: Way do
+        if lines[way].state = valid & lines[way].data.surface = surface then
+          lines[way].data.current := false;
+        end;
+      end;
+      if !DROP_BY_OWNER then
+        dropping := all_lines;
+      elsif WRITE_DROPS_LINES then
+        dropping := owned_lines;
+        dropped_surface := surface;
+      end;
+    elsif !DROP_BY_OWNER then
+      dropping := all_lines;
+    end;
   end;
 end;
 
@@ -401,9 +487,17 @@ invariant "pending lines are queued for a fill"
   forall way: Way do
     lines[way].state = pending
     -> exists index: 0..WAYS - 1 do
-         index < fill_count & fills[index] = way
+         index < fill_count & fills[index].way = way
        end
   end;
+
+invariant "valid lines filled under the current descriptor of their owner"
+  dropping = no_drop
+  -> forall way: Way do
+       lines[way].state = valid
+       -> lines[way].data.surface = lines[way].owner
+          & lines[way].data.current
+     end;
 
 liveness "every accepted footprint responds"
   !compare.busy & !written.busy & fifo_count = 0 & !head.busy & !reader.busy
