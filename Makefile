@@ -226,11 +226,14 @@ bench:
 early: $(FLOW)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
-ci: bench ci-flow equiv early check-floorplan-catches check-floorplan check-clock-catches checks-catches checks
+ci: bench bench-rebind ci-flow equiv early check-floorplan-catches check-floorplan check-clock-catches checks-catches checks
 
-# the whole sign-off run on the routed layout, then the project's own checks
+# the whole sign-off runs on both routed layouts, release 1.0 and its rebind change, then the project's own
+# checks on each
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-signoff: layout views handoff
+signoff: layout views handoff rebind-handoff
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP)_rebind.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) checks check-clock check-views check-floorplan check-handoff
+	$(MAKE) rebind-checks

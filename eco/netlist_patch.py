@@ -13,10 +13,13 @@ import random
 import re
 import sys
 
-WIDTH = 8192
+# Each source gets 4,096 patterns at each of three densities of ones (1/4, 1/2, 3/4), so that wide ANDs and ORs,
+# such as a line's allocation, are still seen both ways.
+SEGMENT = 4096
+WIDTH = 3 * SEGMENT
 MASK = (1 << WIDTH) - 1
-# a net must be neither almost always 0 nor almost always 1 to stand in for another
-ENTROPY = WIDTH // 64
+# a net must be seen both ways this often to stand in for another
+ENTROPY = 8
 PREFIX = "rebind_"
 
 
@@ -293,7 +296,10 @@ def main():
     def stimulus(kind, name):
         key = (kind, name)
         if key not in drawn:
-            drawn[key] = seeds.getrandbits(WIDTH)
+            sparse = seeds.getrandbits(SEGMENT) & seeds.getrandbits(SEGMENT)
+            even = seeds.getrandbits(SEGMENT)
+            dense = seeds.getrandbits(SEGMENT) | seeds.getrandbits(SEGMENT)
+            drawn[key] = sparse | (even << SEGMENT) | (dense << (2 * SEGMENT))
         return drawn[key]
 
     start = Model(Netlist(start_path), cells, stimulus)
@@ -474,7 +480,7 @@ def clock_gated(model, name):
 
 
 def first_index(name):
-    index = re.search(r"\[(\d+)\]", name)
+    index = re.search(r"\\?\[(\d+)\\?\]", name)
     return index.group(1) if index else None
 
 

@@ -19,7 +19,7 @@ $(REBIND_DESIGN): $(REBIND)/src.sum
 	@rm -rf $(REBIND_SRC) && mkdir -p $(REBIND_SRC)
 	@cp -r rtl model tb design.json $(REBIND_SRC)/
 	@for patch in $(REBIND_PATCHES); do \
-	  if [ -f $$patch ]; then patch -s -p1 -d $(REBIND_SRC) < $$patch || exit 1; fi; done
+	  patch -s -p1 -d $(REBIND_SRC) < $$patch || exit 1; done
 	python3 scripts/rebind_design.py $(REBIND_SRC)/design.json $@
 
 # specification lock, design description, testbench, coverage and mutants of the patched copy
@@ -29,10 +29,12 @@ bench-rebind: $(REBIND_DESIGN)
 # the patched RTL through the same synthesis as release 1.0
 REBIND_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REBIND_DESIGN)"))["files"]))' 2>/dev/null)
 
-REBIND_SYNTH_INPUTS = $(REBIND_DESIGN) $(REBIND)/src.sum tools/synth.tcl flow/settings.tcl constraints/func.sdc
+# Only the patched RTL's content counts, so a bench change leaves the layout alone.
+REBIND_SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl constraints/func.sdc
 
-$(REBIND)/synth.sum: $(REBIND_SYNTH_INPUTS) FORCE
-	@sha256sum $(REBIND_SYNTH_INPUTS) > $@.new
+$(REBIND)/synth.sum: $(REBIND_DESIGN) $(REBIND_SYNTH_INPUTS) FORCE
+	@sha256sum $$(python3 -c 'import json; print(" ".join(json.load(open("$(REBIND_DESIGN)"))["files"]))') \
+	  $(REBIND_SYNTH_INPUTS) | sed 's| build/rebind/src/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(REBIND)/synth/$(TOP).v: $(REBIND)/synth.sum
@@ -70,3 +72,43 @@ $(REBIND)/gds/$(TOP).gds: $(REBIND)/layout/$(TOP).def flow/gds.py
 
 .PHONY: rebind-layout
 rebind-layout: $(REBIND)/gds/$(TOP).gds
+
+# hand-off views and own checks of the changed layout
+# The view writers and checks read a flow folder by stage; the changed layout stands in for those stages
+# through links, and -o keeps make from rebuilding release 1.0's stages there.
+REBIND_HANDOFF := build/handoff-rebind
+REBIND_CHECKS := build/checks-rebind
+REBIND_STAGES := eco cts place
+REBIND_MAKE = $(MAKE) FLOW=$(REBIND) DESIGN=$(REBIND_DESIGN) HANDOFF=$(REBIND_HANDOFF) \
+  HANDOFF_RUNS=$(REBIND_HANDOFF)-runs CHECKS=$(REBIND_CHECKS) CHECK_NETLIST=$(REBIND)/layout/$(TOP).v \
+  CHECK_DEF=$(REBIND)/layout/$(TOP).def SCAN_CHAINS=$(REBIND)/layout/chains.txt \
+  $(foreach stage,$(REBIND_STAGES),-o $(REBIND)/$(stage)/$(TOP).def) -o $(REBIND)/cts/chains.txt \
+  -o $(REBIND)/eco/$(TOP).spef -o $(REBIND)/eco/$(TOP)_handoff.v
+REBIND_VIEWS := $(addprefix handoff_1_1/,$(HANDOFF_VIEWS))
+
+.PHONY: rebind-links rebind-handoff rebind-handoff-commit rebind-checks rebind-signoff
+
+rebind-links: $(REBIND)/layout/$(TOP).def
+	@for stage in $(REBIND_STAGES); do ln -sfn layout $(REBIND)/$$stage; done
+
+rebind-handoff: rebind-links $(REBIND)/gds/$(TOP).gds
+	$(REBIND_MAKE) -o $(REBIND)/gds/$(TOP).gds $(REBIND_HANDOFF)/$(TOP).v $(REBIND_HANDOFF)/$(TOP).spef \
+	  $(addprefix $(REBIND_HANDOFF)/,$(HANDOFF_VIEWS))
+	cp $(REBIND)/gds/$(TOP).gds $(REBIND_HANDOFF)/$(TOP).gds
+
+rebind-handoff-commit: rebind-handoff
+	@mkdir -p handoff_1_1
+	cp $(addprefix $(REBIND_HANDOFF)/,$(HANDOFF_VIEWS)) handoff_1_1/
+
+# the own checks of the changed layout: unknown outputs, scan shift, threshold share, clock, views, floorplan
+# and the hand-off constraints
+rebind-checks: rebind-handoff
+	$(REBIND_MAKE) xcheck scan-shift check-slvt check-clock check-views check-floorplan check-handoff
+
+# the frozen table: release 1.0's routed layout as the start, with the gates that the change left dead
+$(REBIND)/frozen.toml: $(REBIND)/layout/$(TOP).def eco/frozen.py
+	python3 eco/frozen.py $(REBIND)/layout/removed.txt $@
+
+.PHONY: rebind-frozen-commit
+rebind-frozen-commit: $(REBIND)/frozen.toml
+	cp $< signoff/$(TOP)_rebind.frozen.toml

@@ -128,8 +128,15 @@ proc pin_mean {inst {fanout_limit 40}} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
+# New registers start at the register whose clock leaf they share, so that their clock wire stays short.
+dict for {name peer} $new_registers {
+  set inst [$block findInst $name]
+  $inst setLocation {*}[[$block findInst $peer] getLocation]
+  $inst setPlacementStatus PLACED
+}
 foreach pass {1 2 3 4} {
   foreach inst $new_cells {
+    if {[dict exists $new_registers [$inst getName]]} continue
     set place [pin_mean $inst]
     if {[llength $place]} {
       $inst setLocation {*}$place
@@ -148,12 +155,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [dict get $start_status $name]
-  }
-}
 
 # scan
 # Each new register joins the chain of its nearest start register that shares its clock leaf, right after it,

@@ -1,4 +1,4 @@
-include = ["signoff/texel_cache.limits.toml", "signoff/texel_cache.common.toml"]
+include = ["signoff/texel_cache.limits.toml", "signoff/texel_cache.common.toml", "signoff/texel_cache_rebind.frozen.toml"]
 name = "texel_cache_rebind"
 design = "build/rebind/design.json"
 
@@ -34,3 +34,24 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 3100
+
+# hand-off views of release 1.1 and the frozen table under version control, equal to the ones make writes
+[[rebuilt]]
+committed = "handoff_1_1/texel_cache.lef"
+built = "build/handoff-rebind/texel_cache.lef"
+
+[[rebuilt]]
+committed = "handoff_1_1/texel_cache_*.lib"
+built = "build/handoff-rebind/texel_cache_*.lib"
+
+[[rebuilt]]
+committed = "handoff_1_1/texel_cache_*.sdc"
+built = "build/handoff-rebind/texel_cache_*.sdc"
+
+[[rebuilt]]
+committed = "handoff_1_1/texel_cache_scan_chains.txt"
+built = "build/handoff-rebind/texel_cache_scan_chains.txt"
+
+[[rebuilt]]
+committed = "signoff/texel_cache_rebind.frozen.toml"
+built = "build/rebind/frozen.toml"
