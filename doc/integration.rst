@@ -14,6 +14,35 @@ the same layout from a clean checkout (see *Runs*, *Release 1.0*). Timing,
 power and IR drop that touch the SRAMs rest on their typical-only views, so
 those figures are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on its
+routed layout: a ring write to BASE, META or CLEAR drops only the tiles that
+its own surface allocated (and every metadata sector), and a write to SIZE or
+PITCH drops nothing. *Boomslang-TXC texel cache*, section *Release 1.1:
+invalidation by surface*, gives the rule and *Boomslang-TXC interface*,
+section *Ring and registers*, the outcome at the ports. The memory rule at the
+ring is the one that changes for the integrator:
+
+======== ==================================================================
+Release  Before a tile is read again after its memory (sectors or metadata)
+         was rewritten
+======== ==================================================================
+1.0      any applied ring packet
+1.1      a write to BASE, META or CLEAR (the same value will do) of every
+         surface that has read the tile since the last invalidate, or an
+         invalidate packet; surfaces over the same tiles change their
+         descriptors together
+======== ==================================================================
+
+The ports, pins, outline, clocks, modes and macros are those of release 1.0,
+and so is every start cell's place. Release 1.1's views are committed in
+``handoff_1_1/`` and written by ``make rebind-handoff`` into
+``build/handoff-rebind/``, in the same forms as the views below. Figures for
+release 1.1 are given with its own run in *Runs*, *Rebind ECO*; the figures
+in the rest of this document are release 1.0's unless stated.
+
 Views
 -----
 

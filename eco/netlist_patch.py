@@ -315,17 +315,29 @@ def main():
         elif target.value(net) != start.value(start.points[point]):
             changed.append((point, net, "changed"))
 
-    # start nets by value, for reuse: register outputs first, then logic, buffers and delay cells last
+    # Start nets by value, for reuse. Of several with one value (a net and its buffered copies), the one with
+    # the fewest loads takes the new ones, so that no start path gains much load; nets behind hold delay cells
+    # and those that only feed scan inputs or delay cells are left out.
+    loads = {}
+    functional = set()
+    for name, (master, pins) in start.netlist.instances.items():
+        cell = cells.get(master)
+        for pin, net in pins.items():
+            if cell is None or cell["pins"].get(bus_pin(pin), ("input",))[0] != "output":
+                loads[net] = loads.get(net, 0) + 1
+                if pin != "SI" and not master.startswith("HB"):
+                    functional.add(net)
     by_value = {}
     for net in list(start.sources) + list(start.driver):
+        if net not in functional:
+            continue
+        if net in start.driver and start.netlist.instances[start.driver[net][0]][0].startswith("HB"):
+            continue
         value = start.value(net)
         ones = bin(value).count("1")
         if not ENTROPY <= ones <= WIDTH - ENTROPY:
             continue
-        rank = 0
-        if net in start.driver:
-            master = start.netlist.instances[start.driver[net][0]][0]
-            rank = 2 if master.startswith(("BUF", "HB")) else 1
+        rank = (loads.get(net, 0), net)
         if value not in by_value or rank < by_value[value][0]:
             by_value[value] = (rank, net)
     by_value = {value: net for value, (rank, net) in by_value.items()}
@@ -448,17 +460,23 @@ def start_source(start, source):
 
 
 def peer_of(name, start, target):
-    """An existing register of the same unit and clock, gated or not, whose clock leaf the new one takes: the
-    line's tag where there is one, else the register whose name shares the longest start."""
+    """An existing register of the same unit and clock, gated or not, whose clock leaf the new one takes: one on
+    the leaf that clocks most of the line's registers where there is a line, else the register whose name shares
+    the longest start."""
     unit = name.split(".")[0]
     gated = clock_gated(target, name)
     candidates = sorted(other for other, (master, pins) in start.netlist.instances.items()
                         if other.startswith(unit + ".") and "CLK" in pins and "SE" in pins
                         and clock_gated(start, other) == gated)
+    # A line's registers: the leaf that clocks most of them is the line's own.
     index = first_index(name)
-    preferred = [other for other in candidates if ".line_tag[" in other and first_index(other) == index]
-    if preferred:
-        return preferred[0]
+    mates = [other for other in candidates if ".line_" in other and index is not None and first_index(other) == index]
+    if mates:
+        leaves = {}
+        for other in mates:
+            leaves.setdefault(start.netlist.instances[other][1]["CLK"], []).append(other)
+        home = max(leaves.values(), key=lambda group: (len(group), sorted(group)[0]))
+        return sorted(home)[0]
     if candidates:
         return max(candidates, key=lambda other: (common_length(name, other), other))
     raise ValueError("no peer register for " + name)

@@ -56,6 +56,7 @@ $(REBIND)/patch/edits.tcl: $(REBIND)/patch.sum
 
 # the change on the routed layout
 REBIND_LAYOUT_INPUTS = $(FLOW)/eco/$(TOP).def $(FLOW)/cts/chains.txt $(REBIND)/patch/edits.tcl eco/rebind.tcl eco/rebind_edit.tcl \
+  eco/held_route.tcl \
   $(LAYOUT_COMMON)
 
 $(REBIND)/layout.sum: $(REBIND_LAYOUT_INPUTS) FORCE

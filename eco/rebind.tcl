@@ -83,174 +83,97 @@ puts $file [join [lsort $touched] \n]
 close $file
 save_stage edit
 
-# held wiring
-# The router rips up and reroutes neighbours of the nets it routes, so every untouched net is held: its wires
-# become special wires, which the router takes as fixed shapes, while the wire itself waits detached and is put
-# back after routing.
-set touched_names [dict create]
-foreach name $touched {
-  dict set touched_names $name 1
-}
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set decoder [odb::new_dbWireDecoder]
-set held [dict create]
-set pin_layers {M1 M2 V1 V2}
-set bin 2000
-set shapes_near [dict create]
+# route the touched nets with the other wiring held
+set routed $touched
+source eco/held_route.tcl
 
-proc note_shape {net layer x1 y1 x2 y2} {
-  if {[$layer getName] ni $::pin_layers} return
-  for {set column [expr {$x1 / $::bin}]} {$column <= $x2 / $::bin} {incr column} {
-    for {set row [expr {$y1 / $::bin}]} {$row <= $y2 / $::bin} {incr row} {
-      dict lappend ::shapes_near $column,$row [list $x1 $y1 $x2 $y2 [$net getName]]
+# last repair on extracted wires
+# Hold and setup are timed on the routed wires, and any miss of the margins is mended by added cells, routed
+# in the same way.
+proc pin_map {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    dict set pins [$net getName] [net_pins $net]
+  }
+  return $pins
+}
+
+proc cell_map {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set routed_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+set routed_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+puts [format "rebind: routed setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
+if {$routed_hold < $eco_hold_margin || $routed_setup < 0} {
+  set before [pin_map]
+  set touched_sorted [lsort $touched]
+  set cells_before [cell_map]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $touched_names [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
-
-  # segments and vias
-  set walk [odb::new_dbWirePathItr]
-  odb::dbWirePathItr_begin $walk $wire
-  while {[odb::dbWirePathItr_getNextPath $walk $path]} {
-    while {[odb::dbWirePathItr_getNextShape $walk $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[odb::dbShape_isVia $shape]} {
-        set via [odb::dbShape_getTechVia $shape]
-        if {$via eq "NULL"} {
-          set via [odb::dbShape_getVia $shape]
-        }
-        odb::dbSBox_create $swire $via {*}[odb::dbShape_getViaXY $shape] NONE
-        if {[odb::dbShape_getTechVia $shape] ne "NULL"} {
-          note_shape $net [$via getBottomLayer] [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
-            [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]
-        }
-      } else {
-        set layer [odb::dbShape_getTechLayer $shape]
-        set box [list [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] \
-          [odb::dbShape_yMax $shape]]
-        odb::dbSBox_create $swire $layer {*}$box NONE
-        note_shape $net $layer {*}$box
+  global_route -start_incremental
+  if {$routed_setup < 0} {
+    repair_timing -setup
+  }
+  # Only the new nets may take hold cells here: the start paths kept their margins, and every net held now
+  # would have to be routed again.
+  if {$routed_hold < $eco_hold_margin} {
+    foreach net [$block getNets] {
+      if {[dict exists $start_pins [$net getName]] && [lsearch -exact -sorted $touched_sorted [$net getName]] < 0} {
+        $net setDoNotTouch 1
       }
     }
+    repair_hold $eco_hold_margin
   }
-  odb::delete_dbWirePathItr $walk
-
-  # patches, which the path walk leaves out
-  odb::dbWireDecoder_begin $decoder $wire
-  set layer "NULL"
-  set point {0 0}
-  while {1} {
-    set opcode [odb::dbWireDecoder_next $decoder]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
-    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
-      set layer [odb::dbWireDecoder_getLayer $decoder]
-    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [odb::dbWireDecoder_getPoint $decoder] 0 1]
-    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-      set layer [odb::dbWireDecoder_getLayer $decoder]
-    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      lassign [odb::dbWireDecoder_getRect $decoder] left bottom right top
-      lassign $point x y
-      set box [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
-      odb::dbSBox_create $swire $layer {*}$box NONE
-      note_shape $net $layer {*}$box
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+      $inst setPlacementStatus [dict get $start_status $name]
     }
   }
-  odb::dbWire_detach $wire
-  $net setSpecial
-  dict set held [$net getName] $wire
-}
-puts "rebind: [dict size $held] nets held"
 
-proc release {name} {
-  set net [$::block findNet $name]
-  odb::dbNet_destroySWires $net
-  $net clearSpecial
-  odb::dbWire_attach [dict get $::held $name] $net
-  dict unset ::held $name
-}
-
-# proc: release the held nets that are named, or that have pin-layer shapes in a box (database units)
-proc release_near {names x1 y1 x2 y2} {
-  set released 0
-  foreach name $names {
-    if {[dict exists $::held $name]} {
-      release $name
-      incr released
-    }
-  }
-  for {set column [expr {$x1 / $::bin}]} {$column <= $x2 / $::bin} {incr column} {
-    for {set row [expr {$y1 / $::bin}]} {$row <= $y2 / $::bin} {incr row} {
-      if {![dict exists $::shapes_near $column,$row]} continue
-      foreach entry [dict get $::shapes_near $column,$row] {
-        lassign $entry left bottom right top name
-        if {$left < $x2 && $right > $x1 && $bottom < $y2 && $top > $y1 && [dict exists $::held $name]} {
-          release $name
-          incr released
+  # nets whose pins changed, or that reach a cell resized or moved
+  set changed_cells [dict create]
+  dict for {name cell} [cell_map] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne $cell} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set changed_cells [[$iterm getNet] getName] 1
         }
       }
     }
   }
-  return $released
-}
-
-# route the touched nets
-# Where held wires shut a new pin in, or a violation is left against them after a short route, the held nets
-# involved and those with pin-layer shapes within two tracks are released to the router, which goes on from
-# the wires it has.
-set halo 108
-set units [$block getDbUnitsPerMicron]
-for {set attempt 1} {1} {incr attempt} {
-  set iterations [expr {$attempt < 5 ? 12 : 64}]
-  set messages ""
-  set failed [catch {with_output_to_variable messages {
-    detailed_route -output_drc $folder/drc.rpt -verbose 1 -droute_end_iter $iterations
-  }} error]
-  puts $messages
-  set released 0
-  if {$failed} {
-    set shut [lsort -unique [regexp -all -inline {No access point for \S+} $messages]]
-    if {![llength $shut]} {
-      error "routing failed: $error"
+  set routed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] ||
+        [dict exists $changed_cells $name]} {
+      lappend routed $name
+      lappend touched $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-    foreach line $shut {
-      regexp {No access point for (\S+)/(\w+)} $line -> instance pin
-      set box [[[$block findInst $instance] findITerm $pin] getBBox]
-      incr released [release_near {} [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-    puts "rebind: [llength $shut] pins shut in, $released held nets released"
-    if {$attempt == 6} {
-      error "routing not closed after $attempt attempts: [llength $shut] pins shut in"
-    }
-    continue
   }
-  set report [open $folder/drc.rpt]
-  set violations [regexp -all -inline {srcs:[^\n]*\n\s*bbox = \([^)]*\) - \([^)]*\)} [read $report]]
-  close $report
-  if {![llength $violations]} break
-  if {$attempt == 6} {
-    error "routing not closed after $attempt attempts: [llength $violations] violations"
-  }
-  foreach violation $violations {
-    set names [lmap source [regexp -all -inline {net:\S+} $violation] { string range $source 4 end }]
-    regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $violation -> x1 y1 x2 y2
-    incr released [release_near $names {*}[lmap value [list $x1 $y1 $x2 $y2] delta [list -$halo -$halo $halo $halo] {
-      expr {round($value * $units) + $delta}
-    }]]
-  }
-  puts "rebind: [llength $violations] violations left, $released held nets released"
+  global_route -end_incremental
+  puts "rebind: last repair touched [llength $routed] nets"
+  source eco/held_route.tcl
 }
-
-# the held nets get their own wires back
-foreach name [dict keys $held] {
-  release $name
-}
+set added [llength [lmap inst [$block getInsts] { expr {[dict exists $start_status [$inst getName]] ? [continue] : 1} }]]
+set touched [lsort -unique $touched]
+set file [open $folder/touched.txt w]
+puts $file [join $touched \n]
+close $file
 
 # fill and supplies
 filler_placement $fill_cells

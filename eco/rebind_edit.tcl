@@ -149,6 +149,45 @@ if {[llength $unplaced]} {
   error "new cells with no placed neighbour: [lrange $unplaced 0 9]"
 }
 
+# taps
+# A start net that gains many new loads would slow every path through it. The new loads go behind buffers of
+# their own, each at the middle of up to 24 of them taken in order of place, so the start net gains one pin.
+set tap_master [$db findMaster BUFx8_ASAP7_75t_R]
+set tap_group 24
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set [$inst getName] 1
+}
+set taps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [string match rebind_* [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_set [[$iterm getInst] getName]]} {
+      lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  if {[llength $loads] < 8} continue
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  for {set first 0} {$first < [llength $loads]} {incr first $tap_group} {
+    set group [lrange $loads $first [expr {$first + $tap_group - 1}]]
+    set tap [odb::dbInst_create $block $tap_master rebind_tap_[incr taps]]
+    set tapped [odb::dbNet_create $block rebind_tap_net_$taps]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tapped
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $tapped
+    }
+    $tap setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]))}] \
+      [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+    $tap setPlacementStatus PLACED
+    lappend new_cells $tap
+  }
+}
+puts "taps: $taps buffers on start nets with new loads"
+
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]]} {
     $inst setPlacementStatus LOCKED
@@ -207,18 +246,44 @@ proc nearest {candidates x y} {
   lindex $best 1
 }
 
-set followers [dict create]
+# Registers with the fewest chains on their leaf choose first, each the chain with most room among those, so
+# that as many as can keep a hop within one clock leaf.
+set leaf_chains [dict create]
+foreach chain $clk_chains {
+  foreach other_name [dict get $chains $chain] {
+    set leaf [[[$block findInst $other_name] findITerm CLK] getNet]
+    dict set leaf_chains [$leaf getName] $chain 1
+  }
+}
+set choosers {}
 foreach name [lsort [dict keys $new_registers]] {
+  set leaf [[[$block findInst $name] findITerm CLK] getNet]
+  set options [expr {[dict exists $leaf_chains [$leaf getName]] ? [dict keys [dict get $leaf_chains [$leaf getName]]] : {}}]
+  lappend choosers [list [llength $options] $name $options]
+}
+set followers [dict create]
+foreach entry [lsort -integer -index 0 [lsort -index 1 $choosers]] {
+  lassign $entry count name options
   set inst [$block findInst $name]
   lassign [inst_xy $inst] x y
-  set same_leaf {}
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    set other_name [[$iterm getInst] getName]
-    if {[dict exists $chain_of $other_name] && ![dict exists $new_registers $other_name]} {
-      lappend same_leaf $other_name
+  set leaf [[$inst findITerm CLK] getNet]
+  set anchor ""
+  set open_options [lmap chain $options {
+    set left [dict get $room $chain]
+    expr {$left > 0 || ($left == 0 && $spare > 0) ? $chain : [continue]}
+  }]
+  if {[llength $open_options]} {
+    set chain [lindex [lsort -integer -decreasing -index 0 [lmap chain $open_options {
+      list [dict get $room $chain] $chain
+    }]] 0 1]
+    set same_leaf {}
+    foreach other_name [dict get $chains $chain] {
+      if {[[[$block findInst $other_name] findITerm CLK] getNet] eq $leaf} {
+        lappend same_leaf $other_name
+      }
     }
+    set anchor [nearest $same_leaf $x $y]
   }
-  set anchor [nearest $same_leaf $x $y]
   if {$anchor eq ""} {
     set anchor [nearest [concat {*}[lmap chain $clk_chains { dict get $chains $chain }]] $x $y]
   }
@@ -232,8 +297,8 @@ foreach name [lsort [dict keys $new_registers]] {
 }
 
 # restitching
-# The new registers go in between an anchor and the register after it, at the end of the hop as it was, so any
-# hold buffers on that hop stay in front of the first of them.
+# The new registers go in right behind their anchor, on its clock leaf, and the last of them drives the hop
+# that the anchor drove, hold buffers included.
 set listing [open $folder/chains.txt w]
 dict for {chain names} $chains {
   set order {}
@@ -248,17 +313,31 @@ dict for {chain names} $chains {
     } else {
       set sink [[$block findInst scan_lockup_$chain] findITerm D]
     }
-    set net [$sink getNet]
+    set source [[[$block findInst $name] findITerm QN] getNet]
+    set hop $sink
+    while {[$hop getNet] ne $source} {
+      set driver "NULL"
+      foreach iterm [[$hop getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match {[BH][UB]*} [[$driver getMaster] getName]]} {
+        error "chain $chain: the hop from $name does not reach [[$sink getInst] getName] through buffers"
+      }
+      set hop [$driver findITerm A]
+    }
+    set net $source
     foreach new_name $inserted {
       set new_inst [$block findInst $new_name]
       [$new_inst findITerm SI] connect $net
       set net [[$new_inst findITerm QN] getNet]
     }
-    $sink disconnect
-    $sink connect $net
+    $hop disconnect
+    $hop connect $net
   }
   foreach name $order position [lsearch -all $order *] {
-    puts $listing "$chain [expr {$position + 1}] [dict get $chain_clock $chain] $name"
+    puts $listing "$chain [expr {$position + 1}] [dict get $chain_clock $chain] [[$block findInst $name] getName]"
   }
   puts "chain $chain: [llength $order] registers"
 }

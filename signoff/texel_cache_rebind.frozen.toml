@@ -6,6 +6,7 @@ reason = "release 1.1 is a functional ECO on release 1.0's routed layout; the li
 except = [
   "_051100_",
   "_065961_",
+  "_079536_",
   "_080664_",
   "_082966_",
   "_082967_",
@@ -322,8 +323,6 @@ except = [
   "rebuffer1402",
   "rebuffer1403",
   "rebuffer1404",
-  "rebuffer2370",
-  "rebuffer2373",
   "rebuffer2421",
   "rebuffer5567",
   "rebuffer6505",
