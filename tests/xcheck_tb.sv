@@ -216,6 +216,8 @@ module xcheck_tb;
     repeat (6) @(posedge ring_clk);
     send_packet(16'h1101, 32'h003f_003f);
     send_packet(16'h1102, 32'h0000_0008);
+    // a CLEAR write, which in release 1.1 drops lines by owner while most have never been allocated
+    send_packet(16'h1104, 32'h1234_5678);
     send_packet(16'h2000, 32'h0000_0000);
   end
 
