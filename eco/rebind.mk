@@ -113,3 +113,22 @@ $(REBIND)/frozen.toml: $(REBIND)/layout/$(TOP).def eco/frozen.py
 .PHONY: rebind-frozen-commit
 rebind-frozen-commit: $(REBIND)/frozen.toml
 	cp $< signoff/$(TOP)_rebind.frozen.toml
+
+# the rebind workload on release 1.0's RTL, for the record: the bench patch alone, with its switch for 1.0's rule
+REBIND_SRC10 := $(REBIND)/src10
+REBIND_FIGURE10 := $(REBIND)/figure_1_0
+
+.PHONY: rebind-figure-1.0
+rebind-figure-1.0:
+	@rm -rf $(REBIND_SRC10) $(REBIND_FIGURE10) && mkdir -p $(REBIND_SRC10) $(REBIND_FIGURE10)
+	@cp -r rtl model tb design.json $(REBIND_SRC10)/
+	@patch -s -p1 -d $(REBIND_SRC10) < eco/rebind_bench.patch
+	@python3 scripts/rebind_design.py $(REBIND_SRC10)/design.json $(REBIND_FIGURE10)/design.json
+	@{ python3 -c 'import json; print("\n".join(json.load(open("$(REBIND_FIGURE10)/design.json"))["files"]))'; \
+	  printf '%s\n' $(MACRO_MODELS); \
+	  python3 -c 'import json; print("\n".join(json.load(open("$(REBIND_FIGURE10)/design.json"))["bench"]["files"]))'; \
+	  } > $(REBIND_FIGURE10)/files.f
+	@$(call simulate,$(REBIND_FIGURE10)/files.f,texel_cache_tb,$(REBIND_FIGURE10)/sim.log,$(GATE_MODEL),\
+	  +test=rebind +invalidate_all +period_ns=0.909); echo $$? > $(REBIND_FIGURE10)/status
+	@grep 'FIGURE rebind_texels_per_kcycle\|BENCH' $(REBIND_FIGURE10)/sim.log
+	@[ "$$(cat $(REBIND_FIGURE10)/status)" = 0 ] && grep -q '^BENCH PASS' $(REBIND_FIGURE10)/sim.log
