@@ -240,7 +240,7 @@
      ring_write(SURFACE_ODD, REGISTER_CLEAR, target[SURFACE_ODD].clear);
    endtask
  
-@@ -2871,6 +2954,552 @@
+@@ -2871,6 +2954,557 @@
      end
    endtask
  
@@ -391,10 +391,12 @@
 +    step_write(SURFACE_MAIN, REGISTER_SIZE, {2'b00, d.height_m1, 2'b00, 14'd63});
 +    add_step(STEP_KEPT, "narrower SIZE", SURFACE_MAIN, 4, 8);
 +    step_write(SURFACE_MAIN, REGISTER_SIZE, {2'b00, d.height_m1, 2'b00, 14'd31});
++    step_read(SURFACE_MAIN, 5, 9);
 +    step_write(SURFACE_MAIN, REGISTER_SIZE, size_word(d));
 +    add_step(STEP_KEPT, "SIZE narrowed past the tile and back", SURFACE_MAIN, 5, 9);
 +    step_write(SURFACE_MAIN, REGISTER_PITCH, 32'd24);
 +    add_step(STEP_KEPT, "new PITCH, row 0", SURFACE_MAIN, 0, 0);
++    step_read(SURFACE_MAIN, 4, 8);
 +    step_write(SURFACE_MAIN, REGISTER_PITCH, {20'd0, d.pitch});
 +    add_step(STEP_KEPT, "PITCH written back", SURFACE_MAIN, 4, 8);
 +    step_write(SURFACE_MAIN, 5, 32'hFFFF_FFFF);
@@ -742,6 +744,7 @@
 +    longint window_packets;
 +    longint first_edge = -1;
 +    longint measured;
++    longint latencies;
 +    int rebinds = 0;
 +    int window_rebinds = 0;
 +    configure(surfaces);
@@ -769,6 +772,7 @@
 +        window_responses = responses;
 +        window_requests = l2_requests;
 +        window_packets = ring_packets_checked;
++        latencies = hit_latency_count;
 +      end
 +      if (window_start >= 0 && first_edge < 0 && responses > window_responses) first_edge = core_edge;
 +      cycles(1);
@@ -777,6 +781,7 @@
 +    window_responses = responses - window_responses;
 +    window_requests = l2_requests - window_requests;
 +    window_packets = ring_packets_checked - window_packets;
++    latencies = hit_latency_count - latencies;
 +    measured = last_response_edge - first_edge + 1;
 +    $display("note: rebind: %0d responses over %0d edges with %0d rebinds (%0d packets), %0d l2 requests, %0d edges lost per packet",
 +             window_responses, measured, window_rebinds, window_packets, window_requests,
@@ -787,21 +792,22 @@
 +    if (!invalidate_all && window_requests != 0)
 +      fail($sformatf("rebind: %0d l2 requests while surface 2 was rebound under a hit stream on surface 1",
 +                     window_requests));
-+    if (!invalidate_all && hit_latency_count < window_rebinds)
-+      fail($sformatf("rebind: %0d hit latencies measured for %0d rebinds", hit_latency_count, window_rebinds));
++    if (!invalidate_all && latencies < window_packets)
++      fail($sformatf("rebind: %0d hit latencies measured after %0d packets", latencies, window_packets));
 +  endtask
  
    initial begin
      logic [63:0] seed_word;
-@@ -2885,6 +3514,7 @@
+@@ -2885,6 +3519,8 @@
      if (!$value$plusargs("added_stages=%d", added_stages)) added_stages = 0;
      hit_edges = HIT_EDGES + added_stages;
      trace = $test$plusargs("trace");
 +    invalidate_all = $test$plusargs("invalidate_all");
++    if (invalidate_all) $display("note: release 1.0's rule, every applied write drops every line");
      ring_period_ns = 5.0;
      clock_high_ps = int'(period_ns * 500.0);
      clock_low_ps = int'(period_ns * 1000.0) - clock_high_ps;
-@@ -3042,6 +3672,8 @@
+@@ -3042,6 +3678,8 @@
        "resets": test_resets();
        "sets": test_sets();
        "random": test_random();
