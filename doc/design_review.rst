@@ -122,40 +122,40 @@ nothing stands, so E5 is fixed in the contract at the ring, not in the RTL.
 No.  Severity Failing case                                 Fix                                          Covered by
 ==== ======== ============================================ ============================================ ==============================
 E1   high     Surface 2's tile 5 is cached with code 3 in  A BASE, META or CLEAR write still drops      bench run surfaces (memory and
-              a cached metadata sector; memory is fast-    every metadata entry; the contract for       metadata rewritten, then a
-              cleared and CLEAR2 written; with metadata    rewritten memory is stated for 1.1           CLEAR write)
-              kept, the refetch reads code 3 and returns
-              the old image
+              a cached metadata sector; memory is fast-    every metadata entry; the contract for       metadata rewritten under a
+              cleared and CLEAR2 written; with metadata    rewritten memory is stated for 1.1           surface, codes changed, then
+              kept, the refetch reads code 3 and returns                                                a CLEAR write: the new image
+              the old image                                                                             returns)
 E2   medium   About 1,000 nets are touched; a plain        Start cells locked around placement, removed ECO record (runs/): cells
               incremental route and repair move            cells listed under the frozen table's        added, moved and nets rerouted
-              neighbours and resize start cells, so bounds except, changed nets routed with the other  against the goals
-              set from the touched set fail                wiring held, goals set before the first run
+              neighbours and resize start cells, so bounds except, changed nets routed with the other  against the goals; the plain
+              set from the touched set fail                wiring held, goals set before the first run  route of trial a missed them
 E3   medium   The ECO's bench could fall back to the       CI runs the ECO configuration's lock,        CI step bench-rebind
               release run when CI time is short, so a      design, bench, coverage and mutant checks
               landing of the patch goes untested           on every landing
-E4   low      On 1.0's RTL the rebind workload's model     RTL and bench are separate patches; the      rebind run with
-              expects hits and reads the refetches as late reference model has a switch for 1.0's rule  +invalidate_all on 1.0's RTL
-              hits, so the run fails instead of measuring
-E5   high     Surfaces 3 and 4 share tile 0x201 and 3      The contract names every surface that has    bench run surfaces (narrowing
-              owns its line; SIZE of 3 narrows it off the  read the tile since the last invalidate,     and retired-surface cases,
-              tile, which drops nothing; the tile is       narrowed, moved and retired ones included,   following the rule)
-              rewritten and CLEAR4 written; surface 4 hits or an invalidate
-              and returns the old color. Likewise a
-              retired surface's memory rebound to another
-E6   medium   Surfaces 1 and 2 are equal and each owns one Surfaces over the same tiles change BASE,    bench run surfaces (both
-              of two tiles; CLEAR1 alone is written; a     META and CLEAR together: the other's same    surfaces written, new color on
-              footprint of surface 1 returns old color     register is written, or an invalidate sent,  both tiles)
-              from one tile and new from the other, and    before either is read; the interface says so
+E4   low      On 1.0's RTL the rebind workload's model     RTL and bench are separate patches; the      make rebind-figure-1.0 (the
+              expects hits and reads the refetches as late reference model has a switch for 1.0's rule  rebind run on 1.0's RTL with
+              hits, so the run fails instead of measuring                                               +invalidate_all)
+E5   high     Surfaces 3 and 4 share tile 0x201 and 3      The contract names every surface that has    specification and interface
+              owns its line; SIZE of 3 narrows it off the  read the tile since the last invalidate,     only; bench run surfaces shows
+              tile, which drops nothing; the tile is       narrowed, moved and retired ones included,   the owner's line surviving a
+              rewritten and CLEAR4 written; surface 4 hits or an invalidate                             narrowing, but no case follows
+              and returns the old color. Likewise a                                                     the corrected rule through a
+              retired surface's memory rebound to another                                               rewrite
+E6   medium   Surfaces 1 and 2 are equal and each owns one Surfaces over the same tiles change BASE,    bench run surfaces (shared
+              of two tiles; CLEAR1 alone is written; a     META and CLEAR together: the other's same    tiles: owner swaps by BASE,
+              footprint of surface 1 returns old color     register is written, or an invalidate sent,  META and CLEAR; a hit returns
+              from one tile and new from the other, and    before either is read; the interface says so the owner's clear color)
               the interface contradicted itself on it
-E7   low      On an idle cache a request accepted at the   Interface: a request accepted at or after    bench run surfaces (request at
-              edge at which a CLEAR write is applied       the edge at which the packet is applied sees the apply edge)
-              returns the new color, where the interface   the new state (as in 1.0)
-              promised the old
-E8   low      Surfaces with BASE 0x600 pitch 2 and BASE    Specification: tiles are shared only where   bench run surfaces (offset
-              0x601 pitch 1 map tile 0x601 into two sets;  both surfaces place them in the same set;    pair, sector count)
+E7   low      On an idle cache a request accepted at the   Interface: a request accepted at or after    interface only; bench run
+              edge at which a CLEAR write is applied       the edge at which the packet is applied sees surfaces checks the requests
+              returns the new color, where the interface   the new state (as in 1.0)                    either side of a drain, not
+              promised the old                                                                          the apply edge itself
+E8   low      Surfaces with BASE 0x600 pitch 2 and BASE    Specification: tiles are shared only where   specification only; no bench
+              0x601 pitch 1 map tile 0x601 into two sets;  both surfaces place them in the same set;    case
               it is fetched twice and held in two lines    otherwise two lines, each with its owner,
                                                            both correct
-E9   low      The rebind figure had no definition; one RTL The interface defines it over ten whole      rebind run
-              gave 3,860 to 3,986 over windows of 2,001 to 10,000-cycle periods after warm-up; the
+E9   low      The rebind figure had no definition; one RTL The interface defines the window (ten        rebind run (3,972 on 1.1,
+              gave 3,860 to 3,986 over windows of 2,001 to rebind periods after a warm-up); the         3,218 on 1.0)
               20,001 cycles                                specification derives the budget (3,972)
 ==== ======== ============================================ ============================================ ==============================

@@ -298,5 +298,6 @@ FIGURE rebind_texels_per_kcycle rebind run (release 1.1's bench): a hit stream
 N                              on one surface with ``rsp_ready`` high and a
                                rebind of another surface (its five registers)
                                every 10,000 cycles; 4000 x responses / cycles
-                               over ten whole periods after a warm-up
+                               over a window of ten periods (100,014 edges)
+                               after 10,000 edges of warm-up
 ============================== ==============================================

@@ -83,8 +83,8 @@ REBIND_STAGES := eco cts place
 REBIND_MAKE = $(MAKE) FLOW=$(REBIND) DESIGN=$(REBIND_DESIGN) HANDOFF=$(REBIND_HANDOFF) \
   HANDOFF_RUNS=$(REBIND_HANDOFF)-runs CHECKS=$(REBIND_CHECKS) CHECK_NETLIST=$(REBIND)/layout/$(TOP).v \
   CHECK_DEF=$(REBIND)/layout/$(TOP).def SCAN_CHAINS=$(REBIND)/layout/chains.txt \
-  $(foreach stage,$(REBIND_STAGES),-o $(REBIND)/$(stage)/$(TOP).def) -o $(REBIND)/cts/chains.txt \
-  -o $(REBIND)/eco/$(TOP).spef -o $(REBIND)/eco/$(TOP)_handoff.v
+  $(foreach stage,$(REBIND_STAGES),-o $(REBIND)/$(stage)/$(TOP).def) -o $(REBIND)/cts/chains.txt
+
 REBIND_VIEWS := $(addprefix handoff_1_1/,$(HANDOFF_VIEWS))
 
 .PHONY: rebind-links rebind-handoff rebind-handoff-commit rebind-checks rebind-signoff
