@@ -17,3 +17,22 @@ texel_cache,setup_slack_ns,0.016487
 texel_cache,synth_cells,48139
 texel_cache,timed_endpoints,57682
 texel_cache,wire_length_um,498673
+texel_cache_rebind,bench_decode_beats,8
+texel_cache_rebind,bench_decode_latency_cycles,13
+texel_cache_rebind,bench_hit_latency_cycles,10
+texel_cache_rebind,bench_hit_texels_per_kcycle,4000
+texel_cache_rebind,bench_rebind_texels_per_kcycle,3972
+texel_cache_rebind,cell_area_um2,9603.64
+texel_cache_rebind,core_area_um2,33198.1
+texel_cache_rebind,decode_latency_over_beats,5
+texel_cache_rebind,die_area_um2,34012.2
+texel_cache_rebind,excepted_endpoints,9072
+texel_cache_rebind,exceptions,14
+texel_cache_rebind,hold_slack_ns,0.006749
+texel_cache_rebind,max_delays_ns,0.909
+texel_cache_rebind,period_ns,0.909
+texel_cache_rebind,power_mw,90.2186
+texel_cache_rebind,setup_slack_ns,0.023859
+texel_cache_rebind,synth_cells,49035
+texel_cache_rebind,timed_endpoints,58726
+texel_cache_rebind,wire_length_um,532920
