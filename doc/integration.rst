@@ -39,9 +39,26 @@ Release  Before a tile is read again after its memory (sectors or metadata)
 The ports, pins, outline, clocks, modes and macros are those of release 1.0,
 and so is every start cell's place. Release 1.1's views are committed in
 ``handoff_1_1/`` and written by ``make rebind-handoff`` into
-``build/handoff-rebind/``, in the same forms as the views below. Figures for
-release 1.1 are given with its own run in *Runs*, *Rebind ECO*; the figures
-in the rest of this document are release 1.0's unless stated.
+``build/handoff-rebind/``, in the same forms as the views below, with the
+same outline, pins and macros. Its figures come from run 15 in *Runs*
+(*Rebind ECO*), which gives them beside release 1.0's; the figures in the
+rest of this document are release 1.0's. Those that differ:
+
+================================== ============ ============
+Figure                             Release 1.0  Release 1.1
+================================== ============ ============
+Setup slack, SS, func              +16.5 ps     +23.9 ps
+Hold slack, FF                     +6.5 ps      +6.7 ps
+Clock, mean arrival at SS          194.7 ps     199.3 ps
+Clock, latest sink (own check)     213.1 ps     217.6 ps
+Clock skew (own check)             23.4 ps      23.5 ps
+Placed cells                       55,518       56,920
+Power, TT, workload                89.7 mW      90.2 mW
+Scan chains of ``clk``             913 flops    930 or 931
+================================== ============ ============
+
+The worst Liberty arcs (-4.0, -2.2 and -1.9 ps), the IR drop (1.27%) and the
+pins are release 1.0's.
 
 Views
 -----
@@ -398,9 +415,15 @@ Surviving mutants                              Three mutants of sign-off's mutan
                                                leaves three more, which by RTL reading, traces and
                                                probes change no port behaviour (see *Runs*, *Release
                                                1.0*); none of the three was proved.
-Invalidate on every ring write                 Every applied ring write invalidates the whole cache,
-                                               even one that leaves every cached tile valid. The misses
-                                               that follow cost throughput that no target measures.
+Invalidate on every ring write (1.0)           In release 1.0 every applied ring write invalidates the
+                                               whole cache. A rebind of another surface every 10,000
+                                               cycles takes the hit stream from 4,000 to 3,218 texels
+                                               per kcycle (``make rebind-figure-1.0``); release 1.1
+                                               keeps 3,972 (run 15).
+Ring contract (1.1)                            Rewritten memory needs a BASE, META or CLEAR write to
+                                               every surface that read the tile since the last
+                                               invalidate, or an invalidate (see *Release 1.1*). The
+                                               testbench does not follow that rule through a rewrite.
 Compressed misses serialize                    A compressed tile's last sector waits for every earlier
                                                fill's last write, about one L2 round trip plus decode
                                                per compressed miss. No target measures the cost.

@@ -31,6 +31,9 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
                                                                                       hold delay cells, 2,479 hold buffers
 14   f37a5bf    8      release      +16.5   0       +6.5       0         0     55,454 SIGNOFF PASS with --release,
                                                                                       release 1.0, run 13's layout rebuilt
+15   1240ca2    8      rebind ECO,  +23.9   0       +6.7       0         0     56,920 SIGNOFF PASS, release 1.1's change
+                       sign-off                                                       on run 13's layout: 1,729 cells added,
+                                                                                      none moved, 3,046 nets rerouted
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -42,6 +45,9 @@ Records:
 - *Second review of the plan* (run 11): ``second_review.rst``
 - *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
 - *Release 1.0* (run 14): ``release_1_0.rst``
+- *Rebind ECO* (run 15 and its trials): ``rebind_eco.rst``
 
-``signoff.csv`` holds the figures that run 13 recorded (``signoff run
---record``); later runs are held within 2% of them.
+``signoff.csv`` holds the figures that run 13 recorded for release 1.0 and
+run 15 for the rebind configuration (``signoff run --record``); later runs
+are held within 2% of them. Run 15's cells are placed cells, as sign-off
+counts them.

@@ -19,9 +19,15 @@ southwest, staging and decoder against the L2 pins in the east, the bank
 reader and crossbar between the bank columns, and the ring and configuration
 registers along the ring and scan pin column.
 
+Two releases stand. Release 1.0 drops every cached tile on each applied ring
+write. Release 1.1 is the same routed block with one functional change made
+as an ECO on it: a write to BASE, META or CLEAR drops only the tiles that its
+own surface allocated, and a SIZE or PITCH write drops nothing, so a core
+that rebinds one surface keeps the others' tiles.
+
 ## Targets and results
 
-Figures come from run 13: the routed layout that the flow of commit a2ef7c2
+Figures in this table are release 1.0's. They come from run 13: the routed layout that the flow of commit a2ef7c2
 builds from the frozen RTL (`DECODE_TEXELS` 8), the whole sign-off run with
 `--record` on it (`runs/signoff.csv`), and the own checks on the same layout.
 Timing and power that touch the SRAMs rest on their typical-only views, so
@@ -49,14 +55,46 @@ they are estimates.
 | DRC and LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
 | Power | not bounded | 89.7 mW at TT on the workload | sign-off power |
 
+## Release 1.1: the rebind ECO
+
+The RTL change is `eco/rebind_rtl.patch` and the bench change
+`eco/rebind_bench.patch`; make applies both to a copy of the frozen sources
+(`make rebind-src`), synthesizes it as release 1.0 is synthesized, derives
+the netlist change from that synthesis (`eco/netlist_patch.py`) and makes it
+on release 1.0's routed database (`eco/rebind.tcl`): new cells beside their
+logic with every start cell locked, new registers on their line's clock leaf
+and in the existing chains, the changed nets routed with every other net
+held, and repair only by new cells. `signoff/texel_cache_rebind.toml` signs
+it off with a frozen table (start: release 1.0's routed layout as make builds
+it; ports, pins, pin order, outline and placement kept; the 327 dead gates
+removed as its exceptions) and its own goals, set before the first ECO run.
+Figures are from run 15, the whole `signoff run --record` on the changed
+layout of commit 1240ca2, and the own checks on it (`runs/rebind_eco.rst`,
+with the trials and a before-and-after table):
+
+| ECO target (goal of the rebind configuration) | Bound | Measured |
+|---|---|---|
+| Rebind throughput, `FIGURE bench_rebind_texels_per_kcycle` | at least 3,950 | 3,972 (release 1.0's RTL: 3,218) |
+| Cells added | at most 2,000 | 1,729 |
+| Start cells moved | none | none (327 removed, none resized) |
+| Nets rerouted | at most 3,100 | 3,046 |
+
+Every target of the table above holds for release 1.1 too: setup +23.9 ps
+and hold +6.7 ps (FF) in sign-off's timing, 90.2 mW at TT, IR drop 1.27%,
+clock insertion 199.3 ps mean and 217.6 ps at the latest sink, skew 26.6 ps
+(sign-off) and 23.5 ps (own check), SLVT 2.8%, Liberty arcs -4.0, -2.2 and
+-1.9 ps, 56,920 placed cells, the same outline, pins and hit, decode and
+throughput figures, 29 of 30 and 18 of 20 mutants caught.
+
 ## Status
 
 The specification, the protocol models, the RTL at full size (frozen, see the
 specification's *RTL freeze*), the testbench, the constraints in both modes,
 the whole flow from synthesis to GDS with its ECO stage, and the hand-off
 views are in place. CI runs the lock, design, testbench, coverage and mutant
-checks, the flow through placement with equivalence, the early sign-off run
-and the project's own checks, each with its bad-input test.
+checks of both configurations, the flow through placement with equivalence,
+the early sign-off run and the project's own checks, each with its bad-input
+test.
 
 **SIGNOFF PASS.** The whole `signoff run --record` on run 13's layout (flow
 of commit a2ef7c2) passed 27 checks with the locked outline goal, and every
@@ -85,8 +123,28 @@ an SDC per mode that needs no file of this machine, and the scan order), and
 sign-off proves them equal to the rebuilt ones. `doc/integration.rst` is the
 integrator's reference.
 
+**Release 1.1: run 15 gave SIGNOFF PASS** for the rebind configuration (30
+checks, the frozen table, the goals and the rebuilt views among them), and
+every own check passed on the changed layout. The release run of both
+configurations from a clean clone is recorded in `runs/rebind_eco.rst`.
+Release 1.1's hand-off views are in `handoff_1_1/`. The design review of the
+changed plan (E1 to E9) is in `doc/design_review.rst`.
+
 Open items stand in `signoff/pending`, which is empty. Weaknesses found so
 far, none of which fails a check:
+
+- Release 1.1's contract at the ring: memory rewritten under a tile needs a
+  BASE, META or CLEAR write to every surface that has read the tile since the
+  last invalidate (narrowed, moved and retired ones included), or an
+  invalidate, and surfaces over the same tiles must change their descriptors
+  together. The bench has no case that follows the corrected rule through a
+  rewrite (E5), none at the exact edge a packet is applied (E7) and none for
+  two surfaces that place one tile in different sets (E8).
+- The bench's scoreboard keeps every surface that could own a line, not the
+  exact owner, and checks a shared line's texels against the owner's
+  descriptor only in one directed case. That a ring-reset flush and a write
+  applied at the same edge drop everything was seen once with an internal
+  probe, not at the ports.
 
 - Three mutants of sign-off's mutant check survive (29 of 30 and 18 of 20
   control caught). Mutants 106 and 108 load the metadata cache's address or
@@ -104,9 +162,10 @@ far, none of which fails a check:
   beside it) and the hit FIFO written on the falling edge (no read of that
   address can follow). These rest on RTL reading, traces and probes, not on
   a proof.
-- Every applied ring write invalidates the whole cache, even one that leaves
-  every cached tile valid (a descriptor of an unused surface, say). The misses
-  that follow cost throughput that no target measures.
+- In release 1.0 every applied ring write invalidates the whole cache, even
+  one that leaves every cached tile valid: a rebind of another surface every
+  10,000 cycles costs the hit stream about a fifth of its throughput (3,218
+  texels per kcycle). Release 1.1 removes that cost (3,972).
 - In functional mode `scan_out` follows chain-end registers without reset, so
   it can be unknown after reset; the next copy's `scan_in` reaches only scan
   inputs. The unknown-output check watches the four functional control
@@ -140,13 +199,18 @@ command each:
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make layout` | the same, then scan stitching, clock trees, routing, ECO and GDS |
-| `make bench` | sign-off lock, design, testbench and mutant checks |
+| `make bench` | sign-off lock, design, testbench, coverage and mutant checks |
 | `make ci` | what CI runs on every landing (`.ci/run`) |
 | `make checks` | the project's own checks (unknown outputs after reset, scan shift, SLVT share, the monitor and the bench with a repair stage) |
 | `make proofs` | the proofs of the surviving mutants, about 24 minutes |
 | `make handoff` | the hand-off views into `build/handoff/`; `make handoff-commit` copies the committed ones into `handoff/` |
 | `make model` | the two protocol models (needs the Debian package `rumur`), outside CI |
-| `make signoff` | the layout, views and hand-off, the whole sign-off run (`SIGNOFF_ARGS=--release` for the release bars) and the own checks on the routed layout |
+| `make rebind-layout` | release 1.1: the patched copy, its synthesis, the netlist change and the ECO on release 1.0's routed layout into `build/rebind/` |
+| `make bench-rebind` | sign-off lock, design, testbench, coverage and mutant checks of release 1.1's patched copy |
+| `make rebind-handoff` | release 1.1's views into `build/handoff-rebind/`; `make rebind-handoff-commit` copies the committed ones into `handoff_1_1/` |
+| `make rebind-checks` | the own checks on release 1.1's layout |
+| `make rebind-figure-1.0` | the rebind workload on release 1.0's RTL, with the bench's switch for 1.0's rule |
+| `make signoff` | both layouts, their views and hand-off, the whole sign-off run of each configuration (`SIGNOFF_ARGS=--release` for the release bars) and the own checks on both |
 
 The project needs the installed sign-off command `signoff`; only its verdict
 SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence
