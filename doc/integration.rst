@@ -412,9 +412,10 @@ Surviving mutants                              Three mutants of sign-off's mutan
                                                while ``ring_rst_n`` stays high, and a footprint in
                                                flight across a ring reset does see it, with texels
                                                that the interface leaves unspecified. A second draw
-                                               leaves three more, which by RTL reading, traces and
-                                               probes change no port behaviour (see *Runs*, *Release
-                                               1.0*); none of the three was proved.
+                                               left three more: two are proved invisible at their
+                                               unit's ports, and one delays a metadata lookup by two
+                                               edges, a latency no rule fixes (see *Runs*, *Release
+                                               1.0*).
 Invalidate on every ring write (1.0)           In release 1.0 every applied ring write invalidates the
                                                whole cache. A rebind of another surface every 10,000
                                                cycles takes the hit stream from 4,000 to 3,218 texels

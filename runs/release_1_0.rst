@@ -98,18 +98,27 @@ Mutant  Change                                              Outcome
 12      the clock gate of metadata entry 15 never opens     caught by a new check of the sets
                                                             run: a full metadata cache makes
                                                             no new metadata request
-0       a metadata lookup that hits the line buffer in way  no port behaviour changes: the
-        2 reads the macro instead                           lookup takes two edges more and
-                                                            returns the same code
-99      the tag array takes an older footprint's            no port behaviour changes: the
-        allocation as stale without its history bit         forwarding beside it already
-                                                            resolves the same way
-17      the hit FIFO writes on the falling edge             no port behaviour changes: no read
-                                                            of the written address can follow
-                                                            in the next edge
+0       a metadata lookup that hits the line buffer in way  survivor: the lookup takes two edges
+        2 reads the macro instead                           more and returns the same code, a
+                                                            latency that no rule of the
+                                                            specification fixes
+99      the tag array takes an older footprint's            proved: no port of the tag array
+        allocation as stale without its history bit         sees it (``make proofs-tag-stale``)
+17      the hit FIFO writes on the falling edge             proved: no read of the FIFO sees it
+                                                            under the request and tag stages
+                                                            (``make proofs-fifo-write``)
 ======= =================================================== ==================================
 
-The reasons for mutants 0, 99 and 17 rest on reading the RTL and the
-specification, on traces of the bench runs with each mutant (the same
-responses at the same edges), and on probes that counted the cases; none was
-proved. With the new cases the same draw catches 28 of 30 and 19 of 20.
+Mutants 99 and 17 were later proved by induction, each beside the original
+unit with shared free inputs, the FIFO under the address generator and tag
+array as built (``make proofs``, which now includes both; about 23 minutes for
+the two with their bad inputs on a loaded machine). Each proof fails on a
+change that a port shows (``make proofs-catches``: the stale check ignoring
+the way, and the falling-edge write with a read address bit flipped). The
+limits: the tag array proof covers one compare stage, as built, and the FIFO
+proof starts comparing read data at the first read after reset and takes
+the tag array's lookup fields as free inputs. Mutant 0 changes only the
+unit's result timing, which a unit proof would show and which no rule of the
+specification or the interface fixes at the ports, so it stays a survivor;
+a unit simulation showed 5 edges for a way-2 buffer hit against 3, with the
+same codes. With the new cases the same draw catches 28 of 30 and 19 of 20.

@@ -4,14 +4,15 @@ include tools/proofs.mk
 PROOFS := build/proofs
 
 .PHONY: proofs proofs-catches proofs-equivalence
+.PHONY: proofs-tag-stale proofs-fifo-write proofs-tag-visible proofs-fifo-visible
 
 # $(call proof_copy,folder,patch,unit)
 # A copy of the RTL with the patch applied, and the changed unit renamed so that it can stand beside the original.
 define proof_copy
 	@rm -rf $(PROOFS)/$(1) && mkdir -p $(PROOFS)/$(1) && cp -r rtl $(PROOFS)/$(1)/
 	@patch -s -p1 -d $(PROOFS)/$(1) < $(2)
-	@sed 's/^module $(3)$$/module $(3)_mutant/' $(PROOFS)/$(1)/rtl/$(3).sv > $(PROOFS)/$(1)/$(3)_mutant.sv
-	@grep -q '^module $(3)_mutant$$' $(PROOFS)/$(1)/$(3)_mutant.sv || { echo "FAIL $(1): no module $(3) in the copy"; exit 1; }
+	@sed -E 's/^module $(3)( \(|$$)/module $(3)_mutant\1/' $(PROOFS)/$(1)/rtl/$(3).sv > $(PROOFS)/$(1)/$(3)_mutant.sv
+	@grep -Eq '^module $(3)_mutant( \(|$$)' $(PROOFS)/$(1)/$(3)_mutant.sv || { echo "FAIL $(1): no module $(3) in the copy"; exit 1; }
 endef
 
 # $(call proof_run,folder,proof,task,expected status)
@@ -28,7 +29,7 @@ define proof_run
 	  fi
 endef
 
-proofs:
+proofs: proofs-tag-stale proofs-fifo-write
 	$(call proof_copy,metadata_address,tests/cases/mutant_metadata_address.patch,metadata_cache)
 	$(call proof_run,metadata_address,metadata_lookup,address,PASS)
 	$(call proof_copy,metadata_way,tests/cases/mutant_metadata_way.patch,metadata_cache)
@@ -38,13 +39,35 @@ proofs:
 
 # Each proof must fail on a change that the ports do show. The last run lets ring_rst_n fall after the start, and the
 # descriptor change then reaches a footprint.
-proofs-catches:
+proofs-catches: proofs-tag-visible proofs-fifo-visible
 	$(call proof_copy,metadata_visible,tests/cases/mutant_metadata_nibble.patch,metadata_cache)
 	$(call proof_run,metadata_visible,metadata_lookup,visible,FAIL)
 	$(call proof_copy,descriptor_visible,tests/cases/mutant_apply_in_traffic.patch,config_registers)
 	$(call proof_run,descriptor_visible,descriptor_edge,visible,FAIL)
 	$(call proof_copy,descriptor_ring_reset,tests/cases/mutant_descriptor_clock.patch,config_registers)
 	$(call proof_run,descriptor_ring_reset,descriptor_edge,ring_reset,FAIL)
+
+# The tag array taking a hit of the footprint ahead in quadrant 0 for an allocation (mutant 99 of the second draw).
+# Every input of the unit is free, and every output is compared, the entry and miss fields with their valid bits.
+proofs-tag-stale:
+	$(call proof_copy,tag_stale,tests/cases/mutant_seed2_99.patch,tag_array)
+	$(call proof_run,tag_stale,tag_stale,stale,PASS)
+
+# The FIFO macro written at the falling clock edge (mutant 17 of the second draw), under the request and tag stages
+# whose room count keeps the FIFO from being written while full.
+proofs-fifo-write:
+	$(call proof_copy,fifo_write,tests/cases/mutant_seed2_17.patch,fifo_ram)
+	$(call proof_run,fifo_write,fifo_edge,write,PASS)
+
+# Both must fail on a change that the ports show: a stale check that ignores the way, and the falling-edge write with a
+# read address bit flipped.
+proofs-tag-visible:
+	$(call proof_copy,tag_visible,tests/cases/mutant_stale_any_way.patch,tag_array)
+	$(call proof_run,tag_visible,tag_stale,visible,FAIL)
+
+proofs-fifo-visible:
+	$(call proof_copy,fifo_visible,tests/cases/mutant_fifo_read_address.patch,fifo_ram)
+	$(call proof_run,fifo_visible,fifo_edge,visible,FAIL)
 
 # The equivalence checker on each changed unit alone, which finds the differences that the proofs above show
 # no port can see. Every run must end not equal.

@@ -156,12 +156,13 @@ far, none of which fails a check:
   ring reset a footprint in flight sees it, with texels that the interface
   leaves unspecified, so no test can catch it. Sign-off still counts all
   three as survivors.
-- The extra draw (`--seed 2`) leaves three more survivors: a metadata lookup
-  that reads the macro instead of the line buffer (two edges slower, same
-  result), a stale check without its history bit (covered by the forwarding
-  beside it) and the hit FIFO written on the falling edge (no read of that
-  address can follow). These rest on RTL reading, traces and probes, not on
-  a proof.
+- The extra draw (`--seed 2`) left three more survivors. Two are now proved
+  invisible at their unit's ports by `make proofs` (a stale check without its
+  history bit, and the hit FIFO written on the falling edge); the proofs that
+  were already there were not run again after their copy rule was widened.
+  One stays: a metadata lookup that reads the macro instead of the line
+  buffer, two edges slower with the same result, a latency that no rule
+  fixes, so no port test or proof can catch it.
 - In release 1.0 every applied ring write invalidates the whole cache, even
   one that leaves every cached tile valid: a rebind of another surface every
   10,000 cycles costs the hit stream about a fifth of its throughput (3,218
@@ -202,7 +203,7 @@ command each:
 | `make bench` | sign-off lock, design, testbench, coverage and mutant checks |
 | `make ci` | what CI runs on every landing (`.ci/run`) |
 | `make checks` | the project's own checks (unknown outputs after reset, scan shift, SLVT share, the monitor and the bench with a repair stage) |
-| `make proofs` | the proofs of the surviving mutants, about 24 minutes |
+| `make proofs` | the proofs of the surviving mutants, about 45 minutes |
 | `make handoff` | the hand-off views into `build/handoff/`; `make handoff-commit` copies the committed ones into `handoff/` |
 | `make model` | the two protocol models (needs the Debian package `rumur`), outside CI |
 | `make rebind-layout` | release 1.1: the patched copy, its synthesis, the netlist change and the ECO on release 1.0's routed layout into `build/rebind/` |
