@@ -94,7 +94,10 @@ the whole flow from synthesis to GDS with its ECO stage, and the hand-off
 views are in place. CI runs the lock, design, testbench, coverage and mutant
 checks of both configurations, the flow through placement with equivalence,
 the early sign-off run and the project's own checks, each with its bad-input
-test.
+test. On a clean clone of commit 1240ca2 with an empty HOME it passed all 10
+steps in 1,134 s, against its aim of 20 minutes, at the lowest priority
+while the release run shared the machine (release 1.0's CI took 590 to
+700 s).
 
 **SIGNOFF PASS.** The whole `signoff run --record` on run 13's layout (flow
 of commit a2ef7c2) passed 27 checks with the locked outline goal, and every
