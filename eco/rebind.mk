@@ -92,7 +92,7 @@ REBIND_VIEWS := $(addprefix handoff_1_1/,$(HANDOFF_VIEWS))
 rebind-links: $(REBIND)/layout/$(TOP).def
 	@for stage in $(REBIND_STAGES); do ln -sfn layout $(REBIND)/$$stage; done
 
-rebind-handoff: rebind-links $(REBIND)/gds/$(TOP).gds
+rebind-handoff: rebind-links $(REBIND)/gds/$(TOP).gds $(REBIND)/frozen.toml
 	$(REBIND_MAKE) -o $(REBIND)/gds/$(TOP).gds $(REBIND_HANDOFF)/$(TOP).v $(REBIND_HANDOFF)/$(TOP).spef \
 	  $(addprefix $(REBIND_HANDOFF)/,$(HANDOFF_VIEWS))
 	cp $(REBIND)/gds/$(TOP).gds $(REBIND_HANDOFF)/$(TOP).gds
