@@ -34,6 +34,11 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 15   1240ca2    8      rebind ECO,  +23.9   0       +6.7       0         0     56,920 SIGNOFF PASS, release 1.1's change
                        sign-off                                                       on run 13's layout: 1,729 cells added,
                                                                                       none moved, 3,046 nets rerouted
+16   1240ca2    8      release,     +23.9   0       +6.7       0         0     56,920 release 1.0's configuration SIGNOFF
+                       both                                                           PASS; rebind configuration FAIL on
+                                                                                      rebuilt alone (frozen table not
+                                                                                      built by make signoff, fixed in
+                                                                                      33459a2)
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -45,7 +50,7 @@ Records:
 - *Second review of the plan* (run 11): ``second_review.rst``
 - *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
 - *Release 1.0* (run 14): ``release_1_0.rst``
-- *Rebind ECO* (run 15 and its trials): ``rebind_eco.rst``
+- *Rebind ECO* (runs 15 and 16, and the trials): ``rebind_eco.rst``
 
 ``signoff.csv`` holds the figures that run 13 recorded for release 1.0 and
 run 15 for the rebind configuration (``signoff run --record``); later runs

@@ -168,3 +168,35 @@ Not checked: DRC on the windows that the sample leaves out (72 of 360 read);
 a request accepted at the very edge a packet is applied (finding E7), two
 surfaces that place one tile in different sets (E8) and the corrected memory
 rule followed through a rewrite (E5) have no bench case.
+
+Release run
+-----------
+
+A clone of commit cb8a331 built both layouts from an empty build folder,
+release 1.0's and release 1.1's, and was brought forward to commit 1240ca2,
+whose changes since reach neither layout (the final bench patch, the record
+and documents). Its DEF, routed netlist and SPEF of release 1.1 equal this
+tree's, and release 1.0's netlist and SPEF equal release 1.0's record.
+``make signoff SIGNOFF_ARGS=--release`` there then ran for 78.7 minutes:
+
+- Release 1.0's configuration: SIGNOFF PASS under the release bars, 30
+  checks, the lock, the rebuilt views (7 of 7) and the record (20 of 20)
+  among them.
+- The rebind configuration: SIGNOFF FAIL, 30 checks passed and one failed,
+  ``rebuilt``: ``make signoff`` never built ``build/rebind/frozen.toml``, the
+  file that the committed frozen table is compared with. Every other check
+  passed under the release bars, the frozen table, the goals and the record
+  (21 of 21) among them, with the same figures as run 15.
+
+Commit 33459a2 makes ``make rebind-handoff``, and so ``make signoff``, build
+the frozen table. In the same clone, brought forward to it, the table came
+out equal to the committed one and ``signoff run
+signoff/texel_cache_rebind.toml --only rebuilt`` passed 8 of 8. The own
+checks that ``make signoff`` runs after the two sign-off runs then ran there
+on both layouts and all passed: on release 1.0's the unknown outputs, the
+16 chains, SLVT, the monitor on all ten runs, the bench with a second compare
+stage, clock insertion 213.1 ps and skew 23.4 ps, the views, the floorplan
+and both hand-off SDCs; on release 1.1's the same less the monitor and the
+second compare stage, with insertion 217.6 ps and skew 23.5 ps. A whole
+release run of 33459a2 or later has not been made, so release 1.1 is not yet
+released.

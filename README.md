@@ -126,10 +126,16 @@ an SDC per mode that needs no file of this machine, and the scan order), and
 sign-off proves them equal to the rebuilt ones. `doc/integration.rst` is the
 integrator's reference.
 
-**Release 1.1: run 15 gave SIGNOFF PASS** for the rebind configuration (30
-checks, the frozen table, the goals and the rebuilt views among them), and
-every own check passed on the changed layout. The release run of both
-configurations from a clean clone is recorded in `runs/rebind_eco.rst`.
+**Release 1.1 is signed off but not yet released.** Run 15 gave SIGNOFF
+PASS for the rebind configuration (30 checks, the frozen table, the goals and
+the rebuilt views among them), and every own check passed on the changed
+layout. The release run in a clean clone (built from an empty folder, at
+commit 1240ca2) gave SIGNOFF PASS for release 1.0's configuration under the
+release bars, and for the rebind configuration every check but one: the
+frozen table's rebuilt copy, which `make signoff` did not build. Commit
+33459a2 builds it, and the rebuilt check then passed alone in the same clone;
+the whole release run of a later commit is still to be made
+(`runs/rebind_eco.rst`, *Release run*).
 Release 1.1's hand-off views are in `handoff_1_1/`. The design review of the
 changed plan (E1 to E9) is in `doc/design_review.rst`.
 
