@@ -16,7 +16,7 @@ R1   high     Two compressed tiles of 2 and 1 sectors      A compressed tile's l
               the second waits for the first tile's beats  its last beat, and fills write in allocation sectors, cleared and raw mixed,
               and writes its last beat 12 cycles after its order                                        shortest L2 latency); L2 and
               sector, against 7 + 4                                                                     fill protocol model
-R2   high     The head footprint releases its line at the  References are released in the cycle the    bench run ``backpressure``
+R2   high     The head footprint releases its line at the  References are released in the cycle the     bench run ``backpressure``
               head check, then waits on ``rsp_ready``; a   banks capture the footprint's read           (head waits with rsp_ready low
               stalled miss takes the line, a cleared fill                                               and fill beats running, other
               overwrites it, and the head reads the wrong                                               ways of the set pinned);
@@ -26,8 +26,8 @@ R3   high     A FIFO bypass taken while the last entry     No bypass; the hit pa
               in one cycle, so one is lost or they swap                                                 of 0 to 3 cycles); pipeline
                                                                                                         model
 R4   medium   After reset or invalidate every way of a set A way can be allocated when invalid, or      bench run ``sets`` (first
-              is invalid; if only valid zero-count ways    valid with a zero count, never while pending request after each reset and
-              may be evicted, no way is ever free and                                                   after an invalidate); pipeline
+              is invalid; if only valid zero-count ways    valid with a zero count, never while         request after each reset and
+              may be evicted, no way is ever free and      pending                                      after an invalidate); pipeline
               ``req_ready`` stays low                                                                   model
 R5   medium   With a repair stage between compare and      Every footprint between compare and tag      bench run ``sets`` (a new tile
               allocate, footprints N-2 and N both miss on  write forwards to the compares behind it, at every other footprint);
@@ -128,7 +128,7 @@ E1   high     Surface 2's tile 5 is cached with code 3 in  A BASE, META or CLEAR
               the old image                                                                             returns)
 E2   medium   About 1,000 nets are touched; a plain        Start cells locked around placement, removed ECO record (runs/): cells
               incremental route and repair move            cells listed under the frozen table's        added, moved and nets rerouted
-              neighbours and resize start cells, so bounds except, changed nets routed with the other  against the goals; the plain
+              neighbours and resize start cells, so bounds except, changed nets routed with the other   against the goals; the plain
               set from the touched set fail                wiring held, goals set before the first run  route of trial a missed them
 E3   medium   The ECO's bench could fall back to the       CI runs the ECO configuration's lock,        CI step bench-rebind
               release run when CI time is short, so a      design, bench, coverage and mutant checks
@@ -136,24 +136,25 @@ E3   medium   The ECO's bench could fall back to the       CI runs the ECO confi
 E4   low      On 1.0's RTL the rebind workload's model     RTL and bench are separate patches; the      make rebind-figure-1.0 (the
               expects hits and reads the refetches as late reference model has a switch for 1.0's rule  rebind run on 1.0's RTL with
               hits, so the run fails instead of measuring                                               +invalidate_all)
-E5   high     Surfaces 3 and 4 share tile 0x201 and 3      The contract names every surface that has    specification and interface
-              owns its line; SIZE of 3 narrows it off the  read the tile since the last invalidate,     only; bench run surfaces shows
-              tile, which drops nothing; the tile is       narrowed, moved and retired ones included,   the owner's line surviving a
-              rewritten and CLEAR4 written; surface 4 hits or an invalidate                             narrowing, but no case follows
-              and returns the old color. Likewise a                                                     the corrected rule through a
-              retired surface's memory rebound to another                                               rewrite
+E5   high     Surfaces 3 and 4 share tile 0x201 and 3      The contract names every surface that has    bench run surfaces (a narrowed
+              owns its line; SIZE of 3 narrows it off the  read the tile since the last invalidate,     owner and a retired surface,
+              tile, which drops nothing; the tile is       narrowed, moved and retired ones included,   each through a rewrite with a
+              rewritten and CLEAR4 written; surface 4 hits or an invalidate                             CLEAR to every reader: the new
+              and returns the old color. Likewise a                                                     image returns; without the
+              retired surface's memory rebound to another                                               retired or narrowed surface's
+                                                                                                        write the bench fails)
 E6   medium   Surfaces 1 and 2 are equal and each owns one Surfaces over the same tiles change BASE,    bench run surfaces (shared
               of two tiles; CLEAR1 alone is written; a     META and CLEAR together: the other's same    tiles: owner swaps by BASE,
               footprint of surface 1 returns old color     register is written, or an invalidate sent,  META and CLEAR; a hit returns
               from one tile and new from the other, and    before either is read; the interface says so the owner's clear color)
               the interface contradicted itself on it
-E7   low      On an idle cache a request accepted at the   Interface: a request accepted at or after    interface only; bench run
-              edge at which a CLEAR write is applied       the edge at which the packet is applied sees surfaces checks the requests
-              returns the new color, where the interface   the new state (as in 1.0)                    either side of a drain, not
-              promised the old                                                                          the apply edge itself
-E8   low      Surfaces with BASE 0x600 pitch 2 and BASE    Specification: tiles are shared only where   specification only; no bench
-              0x601 pitch 1 map tile 0x601 into two sets;  both surfaces place them in the same set;    case
-              it is fetched twice and held in two lines    otherwise two lines, each with its owner,
+E7   low      On an idle cache a request accepted at the   Interface: a request accepted at or after    bench run surfaces (requests
+              edge at which a CLEAR write is applied       the edge at which the packet is applied sees accepted before, at and after
+              returns the new color, where the interface   the new state (as in 1.0)                    the edge at which req_ready
+              promised the old                                                                          falls for the write)
+E8   low      Surfaces with BASE 0x600 pitch 2 and BASE    Specification: tiles are shared only where   bench run surfaces (two fills,
+              0x601 pitch 1 map tile 0x601 into two sets;  both surfaces place them in the same set;    both hit; a CLEAR of either
+              it is fetched twice and held in two lines    otherwise two lines, each with its owner,    drops only its own line)
                                                            both correct
 E9   low      The rebind figure had no definition; one RTL The interface defines the window (ten        rebind run (3,972 on 1.1,
               gave 3,860 to 3,986 over windows of 2,001 to rebind periods after a warm-up); the         3,218 on 1.0)

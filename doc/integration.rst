@@ -424,7 +424,8 @@ Invalidate on every ring write (1.0)           In release 1.0 every applied ring
 Ring contract (1.1)                            Rewritten memory needs a BASE, META or CLEAR write to
                                                every surface that read the tile since the last
                                                invalidate, or an invalidate (see *Release 1.1*). The
-                                               testbench does not follow that rule through a rewrite.
+                                               testbench follows it through a rewrite with CLEAR
+                                               writes only, not with BASE, META or an invalidate.
 Compressed misses serialize                    A compressed tile's last sector waits for every earlier
                                                fill's last write, about one L2 round trip plus decode
                                                per compressed miss. No target measures the cost.

@@ -280,24 +280,24 @@ is high, its response register loads exactly three edges after the last bank
 write of that tile. The testbench measures the decode latency as (edge at which
 ``rsp_valid`` is loaded) - 3 - (edge that sampled the tile's last sector).
 
-============================== ==============================================
-Line printed by the testbench  Meaning
-============================== ==============================================
-FIGURE hit_texels_per_kcycle N workload run, all-hit phase with ``rsp_ready``
-                               high: 4000 x responses / cycles, from the
-                               first to the last response of the phase
-                               inclusive
-FIGURE hit_latency_cycles N    highest count, over hits accepted with nothing
-                               older outstanding and ``rsp_ready`` high, of
-                               edges from acceptance to ``rsp_valid``
-FIGURE decode_latency_cycles N highest count, over compressed fills, of edges
-                               from the last sector's arrival to the last bank
-                               write
-FIGURE decode_beats N          64 / DECODE_TEXELS
-FIGURE rebind_texels_per_kcycle rebind run (release 1.1's bench): a hit stream
-N                              on one surface with ``rsp_ready`` high and a
-                               rebind of another surface (its five registers)
-                               every 10,000 cycles; 4000 x responses / cycles
-                               over a window of ten periods (100,014 edges)
-                               after 10,000 edges of warm-up
-============================== ==============================================
+================================ ==============================================
+Line printed by the testbench    Meaning
+================================ ==============================================
+FIGURE hit_texels_per_kcycle N   workload run, all-hit phase with ``rsp_ready``
+                                 high: 4000 x responses / cycles, from the
+                                 first to the last response of the phase
+                                 inclusive
+FIGURE hit_latency_cycles N      highest count, over hits accepted with nothing
+                                 older outstanding and ``rsp_ready`` high, of
+                                 edges from acceptance to ``rsp_valid``
+FIGURE decode_latency_cycles N   highest count, over compressed fills, of edges
+                                 from the last sector's arrival to the last bank
+                                 write
+FIGURE decode_beats N            64 / DECODE_TEXELS
+FIGURE rebind_texels_per_kcycle  rebind run (release 1.1's bench): a hit stream
+N                                on one surface with ``rsp_ready`` high and a
+                                 rebind of another surface (its five registers)
+                                 every 10,000 cycles; 4000 x responses / cycles
+                                 over a window of ten periods (100,014 edges)
+                                 after 10,000 edges of warm-up
+================================ ==============================================

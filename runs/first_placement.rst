@@ -32,8 +32,9 @@ ps under its bound.
 
   Startpoint: u_tile_decoder.width_q[0]$_DFF_P_
   Endpoint: u_tile_decoder.g_channel[3].offset_q[6]$_DFF_P_
-                                   48.82   slack (MET) Hold was
-not judged at placement, because clocks are ideal until the tree; 44 hold
+                                   48.82   slack (MET)
+
+Hold was not judged at placement, because clocks are ideal until the tree; 44 hold
 endpoints were found and 51 buffers inserted by the placement repair.
 
 Not run: clock tree, routing, extraction and every sign-off check after

@@ -69,27 +69,27 @@ the first. Nets rerouted are sign-off's frozen figure, except the one marked
 \*, which is an own count from the two DEFs (new nets, changed wiring and
 removed nets; on trial e it came within 2 of sign-off's).
 
-===== ============================================= ===== ======= ========== ==============================
-Trial Change                                        Cells Nets    Flow setup Result
+===== ============================================= ===== ======== ========== ==============================
+Trial Change                                        Cells Nets     Flow setup Result
                                                     added rerouted / hold ps
-===== ============================================= ===== ======= ========== ==============================
-a     plain incremental route                       1,966 3,500   +11.8 /    nets over the goal: the router
-                                                                  +4.0       moved neighbours
-b     other wiring held                             --    --      --         stopped: 19 new pins shut in
-                                                                             by held wires
-c     shut-in pins and left violations release      1,966 3,267   +8.5 /     over the goal; every owner
-      held nets                                                   +2.7       register on one clock leaf
-                                                                             (291 sinks)
-d     line's own leaf, hop kept behind the anchor   1,815 3,239 * +14.2 /    over the goal; start paths
-                                                                  +5.4       slowed by new loads on their
-                                                                             most loaded copies
-e     least-loaded reuse, taps                      1,723 3,056   +12.8 /    sign-off hold -1.5 ps at one
-                                                                  +0.6       new scan hop across leaves
-f     last repair on extracted wires, margin 3.5 ps 1,927 --      +12.8 /    200 hold cells on paths that
-                                                                  +9.2       already met; not used
-g     chains chosen by leaf first, last repair on   1,729 3,046   +14.0 /    this layout
-      new nets only                                               +5.1
-===== ============================================= ===== ======= ========== ==============================
+===== ============================================= ===== ======== ========== ==============================
+a     plain incremental route                       1,966 3,500    +11.8 /    nets over the goal: the router
+                                                                   +4.0       moved neighbours
+b     other wiring held                             --    --       --         stopped: 19 new pins shut in
+                                                                              by held wires
+c     shut-in pins and left violations release      1,966 3,267    +8.5 /     over the goal; every owner
+      held nets                                                    +2.7       register on one clock leaf
+                                                                              (291 sinks)
+d     line's own leaf, hop kept behind the anchor   1,815 3,239 *  +14.2 /    over the goal; start paths
+                                                                   +5.4       slowed by new loads on their
+                                                                              most loaded copies
+e     least-loaded reuse, taps                      1,723 3,056    +12.8 /    sign-off hold -1.5 ps at one
+                                                                   +0.6       new scan hop across leaves
+f     last repair on extracted wires, margin 3.5 ps 1,927 --       +12.8 /    200 hold cells on paths that
+                                                                   +9.2       already met; not used
+g     chains chosen by leaf first, last repair on   1,729 3,046    +14.0 /    this layout
+      new nets only                                                +5.1
+===== ============================================= ===== ======== ========== ==============================
 
 Sign-off
 --------
@@ -142,14 +142,14 @@ which ended release 1.0's worst paths, was swept and replaced.
 
 The goals against their figures:
 
-============================= ======= ========
-Goal                          Bound   Measured
-============================= ======= ========
+============================== ======== ========
+Goal                           Bound    Measured
+============================== ======== ========
 bench_rebind_texels_per_kcycle >= 3,950 3,972
-cells_added                   <= 2,000 1,729
-cells_moved                   0       0
-nets_rerouted                 <= 3,100 3,046
-============================= ======= ========
+cells_added                    <= 2,000 1,729
+cells_moved                    0        0
+nets_rerouted                  <= 3,100 3,046
+============================== ======== ========
 
 The rebind run loses exactly 14 edges of hits to each of the 50 packets in
 its window, the drain and the apply handshake, and makes no L2 request; on
@@ -164,10 +164,21 @@ and skew 23.5 ps; every Liberty arc within 5 ps; the floorplan check; both
 hand-off SDCs read with no error. The netlist change was proved equal to the
 patched synthesis by sign-off's equivalence check.
 
-Not checked: DRC on the windows that the sample leaves out (72 of 360 read);
-a request accepted at the very edge a packet is applied (finding E7), two
-surfaces that place one tile in different sets (E8) and the corrected memory
-rule followed through a rewrite (E5) have no bench case.
+The surfaces run's cases for findings E5, E7 and E8 were seen to fail on bad
+input, in simulator runs of the surfaces run alone. On release 1.0's RTL
+without ``+invalidate_all`` the E5 and E8 cases failed (12 errors among 75,
+with ``+error_limit=1000``), and with ``+invalidate_all`` the run passed. On
+release 1.1's RTL, ``+skip_contract`` leaves out the CLEAR writes to the
+narrowed and the retired surface, and the run failed with 10 errors (the
+readers hit on the stale lines and returned the image from before the
+rewrite). A copy of the RTL that applies a packet one edge after
+``req_ready`` falls failed the E7 case. The E7 case passes on release 1.0's
+RTL, whose apply edge is the same.
+
+Not checked: DRC on the windows that the sample leaves out (72 of 360 read).
+The bench's surfaces run follows the corrected memory rule through a rewrite
+(finding E5) with CLEAR writes only; BASE, META and an invalidate as the
+contract's write are not run through a rewrite.
 
 Release run
 -----------

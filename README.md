@@ -146,9 +146,10 @@ far, none of which fails a check:
   BASE, META or CLEAR write to every surface that has read the tile since the
   last invalidate (narrowed, moved and retired ones included), or an
   invalidate, and surfaces over the same tiles must change their descriptors
-  together. The bench has no case that follows the corrected rule through a
-  rewrite (E5), none at the exact edge a packet is applied (E7) and none for
-  two surfaces that place one tile in different sets (E8).
+  together. The bench follows that rule through a rewrite (E5) with CLEAR
+  writes only, not with BASE, META or an invalidate. It finds the edge at
+  which a packet is applied (E7) from `req_ready` by a search over trials,
+  since the ring-to-core distance moves with the phase of the two clocks.
 - The bench's scoreboard keeps every surface that could own a line, not the
   exact owner, and checks a shared line's texels against the owner's
   descriptor only in one directed case. That a ring-reset flush and a write
