@@ -208,6 +208,25 @@ on both layouts and all passed: on release 1.0's the unknown outputs, the
 16 chains, SLVT, the monitor on all ten runs, the bench with a second compare
 stage, clock insertion 213.1 ps and skew 23.4 ps, the views, the floorplan
 and both hand-off SDCs; on release 1.1's the same less the monitor and the
-second compare stage, with insertion 217.6 ps and skew 23.5 ps. A whole
-release run of 33459a2 or later has not been made, so release 1.1 is not yet
-released.
+second compare stage, with insertion 217.6 ps and skew 23.5 ps.
+
+Run 17 is the whole release run of commit e8a7066, in a clean clone built
+from an empty folder: ``make signoff SIGNOFF_ARGS=--release`` ended with exit
+code 0 after 117.8 minutes. Release 1.0's configuration gave SIGNOFF PASS
+with 30 checks and the rebind configuration SIGNOFF PASS with 31, the frozen
+table (6 of 6), the rebuilt views and frozen table (8 of 8), the goals (9 of
+9) and the record (21 of 21) among them. The own checks then passed on both
+layouts, with no failure in the log::
+
+  SIGNOFF PASS texel_cache: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS texel_cache_rebind: 31 passed; not applicable: antenna, levels, faults
+  PASS slvt_share: 1202 of 55518 cells are SLVT (2.2%), at most 32%
+  PASS insertion: 213.1 ps
+  PASS skew: 23.4 ps
+  PASS slvt_share: 1586 of 56920 cells are SLVT (2.8%), at most 32%
+  PASS insertion: 217.6 ps
+  PASS skew: 23.5 ps
+
+The figures equal run 15's (setup +23.9 ps, hold +6.7 ps, 3,972 texels per
+kcycle), release 1.0's hand-off netlist and SPEF are run 13's (2afb05ce...,
+d71adf72...), and the changed layout's DEF is this tree's (d2ef25aa...).

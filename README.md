@@ -126,16 +126,17 @@ an SDC per mode that needs no file of this machine, and the scan order), and
 sign-off proves them equal to the rebuilt ones. `doc/integration.rst` is the
 integrator's reference.
 
-**Release 1.1 is signed off but not yet released.** Run 15 gave SIGNOFF
-PASS for the rebind configuration (30 checks, the frozen table, the goals and
-the rebuilt views among them), and every own check passed on the changed
-layout. The release run in a clean clone (built from an empty folder, at
-commit 1240ca2) gave SIGNOFF PASS for release 1.0's configuration under the
-release bars, and for the rebind configuration every check but one: the
-frozen table's rebuilt copy, which `make signoff` did not build. Commit
-33459a2 builds it, and the rebuilt check then passed alone in the same clone;
-the whole release run of a later commit is still to be made
-(`runs/rebind_eco.rst`, *Release run*).
+**Release 1.1 is commit e8a7066.** `make signoff SIGNOFF_ARGS=--release` in a
+clean clone of it, built from an empty folder (run 17, 118 minutes), gave
+SIGNOFF PASS for both configurations under the release bars: release 1.0's
+with 30 checks, and the rebind configuration's with 31, the frozen table,
+the goals, the rebuilt views and the record among them. Every own check
+passed on both layouts, and release 1.0's hand-off netlist and SPEF came out
+equal to run 13's (`runs/rebind_eco.rst`, *Release run*). Run 15, the whole
+`signoff run --record` of the rebind configuration, set its record. Commit
+39e3208 adds the bench cases for findings E5, E7 and E8 to release 1.1's
+bench, and the rebind configuration's lock, design, bench, coverage and
+mutant checks pass with them.
 Release 1.1's hand-off views are in `handoff_1_1/`. The design review of the
 changed plan (E1 to E9) is in `doc/design_review.rst`.
 
@@ -168,8 +169,9 @@ far, none of which fails a check:
   three as survivors.
 - The extra draw (`--seed 2`) left three more survivors. Two are now proved
   invisible at their unit's ports by `make proofs` (a stale check without its
-  history bit, and the hit FIFO written on the falling edge); the proofs that
-  were already there were not run again after their copy rule was widened.
+  history bit, and the hit FIFO written on the falling edge). All five proofs
+  and their five bad-input runs passed at commit e8a7066 (`make proofs
+  proofs-catches`, 62 minutes).
   One stays: a metadata lookup that reads the macro instead of the line
   buffer, two edges slower with the same result, a latency that no rule
   fixes, so no port test or proof can catch it.
@@ -213,7 +215,7 @@ command each:
 | `make bench` | sign-off lock, design, testbench, coverage and mutant checks |
 | `make ci` | what CI runs on every landing (`.ci/run`) |
 | `make checks` | the project's own checks (unknown outputs after reset, scan shift, SLVT share, the monitor and the bench with a repair stage) |
-| `make proofs` | the proofs of the surviving mutants, about 45 minutes |
+| `make proofs` | the proofs of the surviving mutants, about an hour with `proofs-catches` |
 | `make handoff` | the hand-off views into `build/handoff/`; `make handoff-commit` copies the committed ones into `handoff/` |
 | `make model` | the two protocol models (needs the Debian package `rumur`), outside CI |
 | `make rebind-layout` | release 1.1: the patched copy, its synthesis, the netlist change and the ECO on release 1.0's routed layout into `build/rebind/` |
