@@ -40,7 +40,8 @@ The ports, pins, outline, clocks, modes and macros are those of release 1.0,
 and so is every start cell's place. Release 1.1's views are committed in
 ``handoff_1_1/`` and written by ``make rebind-handoff`` into
 ``build/handoff-rebind/``, in the same forms as the views below, with the
-same outline, pins and macros. Its figures come from run 15 in *Runs*
+same outline, pins and macros. Release 1.1 was rebuilt from a clean checkout
+and signed off again (run 18). Its figures come from run 15 in *Runs*
 (*Rebind ECO*), which gives them beside release 1.0's; the figures in the
 rest of this document are release 1.0's. Those that differ:
 

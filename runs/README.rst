@@ -42,6 +42,8 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 17   e8a7066    8      release,     +23.9   0       +6.7       0         0     56,920 SIGNOFF PASS for both configurations
                        both                                                           with --release, own checks passed on
                                                                                       both layouts, from an empty folder
+18   39e3208    8      release,     +23.9   0       +6.7       0         0     56,920 as run 17, with the bench cases for
+                       both                                                           E5, E7 and E8: release 1.1
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -53,7 +55,7 @@ Records:
 - *Second review of the plan* (run 11): ``second_review.rst``
 - *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
 - *Release 1.0* (run 14): ``release_1_0.rst``
-- *Rebind ECO* (runs 15 to 17, and the trials): ``rebind_eco.rst``
+- *Rebind ECO* (runs 15 to 18, and the trials): ``rebind_eco.rst``
 
 ``signoff.csv`` holds the figures that run 13 recorded for release 1.0 and
 run 15 for the rebind configuration (``signoff run --record``); later runs

@@ -230,3 +230,12 @@ layouts, with no failure in the log::
 The figures equal run 15's (setup +23.9 ps, hold +6.7 ps, 3,972 texels per
 kcycle), release 1.0's hand-off netlist and SPEF are run 13's (2afb05ce...,
 d71adf72...), and the changed layout's DEF is this tree's (d2ef25aa...).
+
+Run 18 repeats it at commit 39e3208, which adds the bench cases for findings
+E5, E7 and E8, in another clean clone from an empty folder: exit code 0 after
+130.8 minutes, beside a CI run at the lowest priority. Both configurations
+gave SIGNOFF PASS under the release bars (30 and 31 checks, the rebind
+configuration's bench 16 of 16, mutants 29 of 30 and 18 of 20 in both), every
+own check passed on both layouts, and the figures, the three checksums above,
+insertion (213.1 and 217.6 ps) and skew (23.4 and 23.5 ps) came out as in
+run 17.

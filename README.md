@@ -94,9 +94,9 @@ the whole flow from synthesis to GDS with its ECO stage, and the hand-off
 views are in place. CI runs the lock, design, testbench, coverage and mutant
 checks of both configurations, the flow through placement with equivalence,
 the early sign-off run and the project's own checks, each with its bad-input
-test. On a clean clone of commit 1240ca2 with an empty HOME it passed all 10
-steps in 1,134 s, against its aim of 20 minutes, at the lowest priority
-while the release run shared the machine (release 1.0's CI took 590 to
+test. On a clean clone of commit 103f0bb with an empty HOME it passed all 10
+steps in 1,167 s, against its aim of 20 minutes, at the lowest priority
+while a release run shared the machine (release 1.0's CI took 590 to
 700 s).
 
 **SIGNOFF PASS.** The whole `signoff run --record` on run 13's layout (flow
@@ -126,17 +126,16 @@ an SDC per mode that needs no file of this machine, and the scan order), and
 sign-off proves them equal to the rebuilt ones. `doc/integration.rst` is the
 integrator's reference.
 
-**Release 1.1 is commit e8a7066.** `make signoff SIGNOFF_ARGS=--release` in a
-clean clone of it, built from an empty folder (run 17, 118 minutes), gave
+**Release 1.1 is commit 39e3208.** `make signoff SIGNOFF_ARGS=--release` in a
+clean clone of it, built from an empty folder (run 18, 131 minutes), gave
 SIGNOFF PASS for both configurations under the release bars: release 1.0's
 with 30 checks, and the rebind configuration's with 31, the frozen table,
 the goals, the rebuilt views and the record among them. Every own check
 passed on both layouts, and release 1.0's hand-off netlist and SPEF came out
-equal to run 13's (`runs/rebind_eco.rst`, *Release run*). Run 15, the whole
-`signoff run --record` of the rebind configuration, set its record. Commit
-39e3208 adds the bench cases for findings E5, E7 and E8 to release 1.1's
-bench, and the rebind configuration's lock, design, bench, coverage and
-mutant checks pass with them.
+equal to run 13's (`runs/rebind_eco.rst`, *Release run*). Run 17, the same
+at commit e8a7066 before the bench cases for findings E5, E7 and E8 were
+added, passed as well. Run 15, the whole `signoff run --record` of the
+rebind configuration, set its record.
 Release 1.1's hand-off views are in `handoff_1_1/`. The design review of the
 changed plan (E1 to E9) is in `doc/design_review.rst`.
 
