@@ -9,7 +9,6 @@ include tools/tools.mk
 include tests/checks.mk
 include tests/depth.mk
 include tests/proofs.mk
-include eco/rebind.mk
 .DEFAULT_GOAL := layout
 
 # A stage that fails leaves no output behind for the next one to take.
@@ -226,14 +225,11 @@ bench:
 early: $(FLOW)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
-ci: bench bench-rebind ci-flow equiv early check-floorplan-catches check-floorplan check-clock-catches checks-catches checks
+ci: bench ci-flow equiv early check-floorplan-catches check-floorplan check-clock-catches checks-catches checks
 
-# the whole sign-off runs on both routed layouts, release 1.0 and its rebind change, then the project's own
-# checks on each
+# the whole sign-off run on the routed layout, then the project's own checks on it
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-signoff: layout views handoff rebind-handoff
+signoff: layout views handoff
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
-	signoff run signoff/$(TOP)_rebind.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) checks check-clock check-views check-floorplan check-handoff
-	$(MAKE) rebind-checks

@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "ring_clk",
@@ -70,7 +70,9 @@
       "+test=resets",
       "+test=sets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=surfaces",
+      "+test=rebind"
     ]
   },
   "spec": "doc/plan.rst",

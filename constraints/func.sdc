@@ -1,7 +1,7 @@
 set_units -time ps -capacitance fF
 
 # core clock
-set core_period 909
+set core_period 800
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

@@ -96,15 +96,15 @@ set resets [get_ports {rst_n ring_rst_n}]
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # Both resets are asynchronous into two-flop synchronizers, and reach them within a functional core period.
-set_max_delay -ignore_clock_latency -from $resets 909
+set_max_delay -ignore_clock_latency -from $resets 800
 # The synchronizers settle any arrival, so the resets carry no hold check.
 set_false_path -hold -from $resets
 
 # ring handshake
 # The ring node reaches the configuration registers only through the synchronized handshake, with the packet held stable.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 800
 # The acknowledge returns to the ring node through its own synchronizer.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 800
 # The synchronizers take whichever edge comes first, so the crossing carries no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Likewise for the acknowledge.

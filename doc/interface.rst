@@ -21,7 +21,7 @@ Ports
 ============== ===== ===== =====================================================
 Port           Dir.  Bits  Meaning
 ============== ===== ===== =====================================================
-clk            in    1     core clock, 909 ps
+clk            in    1     core clock, 800 ps
 rst_n          in    1     core reset, active low, asynchronous to all
 ring_clk       in    1     ring clock, 5 ns, asynchronous to ``clk``
 ring_rst_n     in    1     ring reset, active low

@@ -10,13 +10,14 @@ arrayed 96 times on the GPU.
 Clocks, resets and modes
 ------------------------
 
-The core clock follows from 422 Gtexel/s over 96 copies at four texels per
-clock: 422e9 / (96 x 4) = 1.099 GHz, so ``clk`` runs at 1.1 GHz (909 ps).
+Release 2.0 serves the GPU's faster bin, 480 Gtexel/s over 96 copies at four
+texels per clock: 480e9 / (96 x 4) = 1.25 GHz, so ``clk`` runs at 800 ps.
+Releases 1.0 and 1.1 ran at 1.1 GHz (909 ps, from 422 Gtexel/s).
 
 ========== ============================= =================================
 Clock      Period                        Registers
 ========== ============================= =================================
-clk        909 ps                        everything except the ring node
+clk        800 ps                        everything except the ring node
 ring_clk   5 ns, asynchronous to ``clk`` ``ring_node``
 ========== ============================= =================================
 
@@ -44,7 +45,7 @@ next request is accepted.
 ========= ======================================= ===================
 Mode      Clocks                                  ``scan_en``
 ========= ======================================= ===================
-func      ``clk`` 909 ps, ``ring_clk`` 5 ns       0
+func      ``clk`` 800 ps, ``ring_clk`` 5 ns       0
 shift     both 10 ns from the tester              1
 ========= ======================================= ===================
 

@@ -39,6 +39,23 @@ package texel_model_pkg;
     return result;
   endfunction
 
+  // lines that an applied packet makes invalid, and with them every metadata entry
+  typedef struct packed {
+    logic every_line;
+    logic owned_lines;
+  } invalidation_t;
+
+  // Release 1.1 drops the lines that the written surface owns, for the registers that enter a fill.
+  // invalidate_all gives release 1.0's rule, under which every applied write drops every line.
+  function automatic invalidation_t packet_invalidation(int operation, int number, bit invalidate_all);
+    invalidation_t result = '0;
+    if (operation == OP_INVALIDATE || (operation == OP_WRITE && invalidate_all))
+      result.every_line = 1'b1;
+    else if (operation == OP_WRITE && (number == REGISTER_BASE || number == REGISTER_META || number == REGISTER_CLEAR))
+      result.owned_lines = 1'b1;
+    return result;
+  endfunction
+
   function automatic int minimum(int a, int b);
     return a < b ? a : b;
   endfunction
@@ -177,6 +194,11 @@ package texel_model_pkg;
         end
         offset += BLOCK_BITS_PER_WIDTH * width;
       end
+    endfunction
+
+    // after the bench rewrites the memory image
+    function void forget_tiles();
+      decoded.delete();
     endfunction
 
     function tile_content tile(logic [31:0] tile_address, int code);

@@ -19,6 +19,8 @@ module config_registers
   input  logic                        fill_idle,
   output logic                        cfg_drain,
   output logic                        cfg_invalidate,
+  output logic                        cfg_drop,
+  output logic [3:0]                  cfg_drop_surface,
 
   // descriptors
   output logic [SURFACES-1:0][31:0]   cfg_base,
@@ -49,13 +51,15 @@ module config_registers
   assign apply = request_sync && !acknowledge && idle;
   assign write = apply && packet_op != RING_OP_INVALIDATE;
 
-  // Every applied packet clears the tags, because a cached tile may hold texels decoded under the old descriptor or
-  // clear color. A ring reset leaves a flush pending, so that fills in flight across it, made under zeroed
-  // descriptors, are dropped before the next request.
+  // An invalidate packet clears every tag line. A write to BASE, META or CLEAR drops the lines that its surface
+  // allocated, because they hold texels decoded under that surface's old descriptor or clear color; SIZE and PITCH
+  // enter no fill. Both clear the metadata entries. A ring reset leaves a flush pending, so that fills in flight
+  // across it, made under zeroed descriptors, are dropped before the next request.
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
       cfg_invalidate <= 1'b0;
+      cfg_drop <= 1'b0;
       flush <= 1'b1;
     end else begin
       if (apply) begin
@@ -63,10 +67,18 @@ module config_registers
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
-      cfg_invalidate <= apply || (flush && idle);
+      cfg_invalidate <= (apply && packet_op == RING_OP_INVALIDATE) || (flush && idle);
+      cfg_drop <= write && (packet_register == REG_BASE || packet_register == REG_META
+                            || packet_register == REG_CLEAR);
       if (idle) begin
         flush <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      cfg_drop_surface <= packet_surface;
     end
   end
 

@@ -46,6 +46,8 @@ module tag_array
   input  logic [3:0][LINE_BITS-1:0]            release_line,
 
   input  logic                                 cfg_invalidate,
+  input  logic                                 cfg_drop,
+  input  logic [3:0]                           cfg_drop_surface,
   output logic [LINES-1:0]                     line_valid
 );
 
@@ -85,6 +87,7 @@ module tag_array
 
   // line table
   logic [TILE_ADDR_BITS-1:0]  line_tag [LINES];
+  logic [3:0]                 line_surface [LINES];
   logic [LINES-1:0]           line_present;
   logic [LINES-1:0]           line_filled;
   logic [COUNT_BITS-1:0]      line_count [LINES];
@@ -346,6 +349,7 @@ module tag_array
   end
 
   // A line turns valid one edge after the fill's last beat is sampled, at the edge at which the banks capture it.
+  // A write to its owner's BASE, META or CLEAR makes it invalid; the cache is idle then.
   always_ff @(posedge clk) begin
     if (reset | cfg_invalidate) begin
       line_present <= '0;
@@ -355,6 +359,9 @@ module tag_array
         if (line_allocated[line]) begin
           line_present[line] <= 1'b1;
           line_filled[line] <= 1'b0;
+        end else if (cfg_drop & (line_surface[line] == cfg_drop_surface)) begin
+          line_present[line] <= 1'b0;
+          line_filled[line] <= 1'b0;
         end else if (done_valid & (done_line == LINE_BITS'(line))) begin
           line_filled[line] <= 1'b1;
         end
@@ -362,10 +369,12 @@ module tag_array
     end
   end
 
+  // the tag and the owner, the surface of the footprint that allocated the line
   always_ff @(posedge clk) begin
     for (int line = 0; line < LINES; line++) begin
       if (line_allocated[line]) begin
         line_tag[line] <= stage_addr[LAST][{line[4], line[2]}];
+        line_surface[line] <= stage_surface[LAST];
       end
     end
   end

@@ -56,6 +56,8 @@ module texel_cache
   logic [SURFACES-1:0][TEXEL_BITS-1:0] cfg_clear;
   logic cfg_drain;
   logic cfg_invalidate;
+  logic cfg_drop;
+  logic [3:0] cfg_drop_surface;
   logic hit_idle;
   logic fill_idle;
 
@@ -218,6 +220,8 @@ module texel_cache
     .fill_idle(fill_idle),
     .cfg_drain(cfg_drain),
     .cfg_invalidate(cfg_invalidate),
+    .cfg_drop(cfg_drop),
+    .cfg_drop_surface(cfg_drop_surface),
     .cfg_base(cfg_base),
     .cfg_width_m1(cfg_width_m1),
     .cfg_height_m1(cfg_height_m1),
@@ -289,6 +293,8 @@ module texel_cache
     .release_valid(release_valid),
     .release_line(release_line),
     .cfg_invalidate(cfg_invalidate),
+    .cfg_drop(cfg_drop),
+    .cfg_drop_surface(cfg_drop_surface),
     .line_valid(line_valid)
   );
 
@@ -406,7 +412,7 @@ module texel_cache
     .clk(clk),
     .reset(core_reset),
     .scan_en(scan_en),
-    .cfg_invalidate(cfg_invalidate),
+    .cfg_invalidate(cfg_invalidate | cfg_drop),
     .lookup_valid(metadata_lookup_valid),
     .lookup_sector(metadata_lookup_sector),
     .lookup_nibble(metadata_lookup_nibble),

@@ -10,7 +10,7 @@ foreach library [concat $libraries(slow) $macro_libs] {
 read_def $::env(FLOW_DEF)
 
 # The clock is timed from its port alone, with the constraints' driver, at the slow corner and without derates.
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
 set_propagated_clock [get_clocks clk]
 

@@ -11,15 +11,15 @@ ir_drop_pct = 2
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# macro power for the drop analysis
+# macro power for the drop analysis, the 1.1 GHz figures scaled by 1.25 / 1.1
 [power]
-macro_mw = { fakeram_256x64 = 4.0, fakeram7_64x256 = 6.0, fakeregfile_128x64 = 3.0 }
+macro_mw = { fakeram_256x64 = 4.6, fakeram7_64x256 = 6.9, fakeregfile_128x64 = 3.5 }
 
 # clocks
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.800
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -78,8 +78,12 @@ figure = "decode_latency_over_beats"
 value = "bench_max_decode_latency_cycles - bench_decode_beats"
 max = 7
 
-# outline at 53% utilization over the L, for the frozen RTL (145.80 x 233.28 um box), within 2%
+# release 1.1's rebind workload: one surface rebound every 10,000 cycles under a hit stream
 [[goal]]
-figure = "die_area_um2"
-min = 33330
-max = 34690
+figure = "bench_rebind_texels_per_kcycle"
+min = 3950
+
+# 89.7 mW at 1.1 GHz scaled by 1.25 / 1.1, with 8% for added pipeline registers and faster cells
+[[goal]]
+figure = "power_mw"
+max = 110

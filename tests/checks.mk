@@ -98,7 +98,7 @@ check-slvt-catches:
 # repair-stage rules, watched inside the design through every bench run
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PERIOD := +period_ns=0.909
+BENCH_PERIOD := +period_ns=0.8
 
 # $(call monitor_run,folder,rtl files,runs,extra plusargs)
 define monitor_run

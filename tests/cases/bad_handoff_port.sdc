@@ -1,6 +1,6 @@
 set_units -time ps -capacitance fF
 
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 
 # req_colour is no port of the block

@@ -1,18 +1,22 @@
 # Boomslang-TXC texel cache
 
 `texel_cache` is the texel L1 cache of one shader core, built as a flat ASAP7
-hard macro at 1.1 GHz and arrayed 96 times on the GPU. It takes one bilinear
-footprint per clock from the address unit, returns the four RGBA8 texels of
-each footprint in request order on a 144-bit valid/ready response, and fills
+hard macro and arrayed 96 times on the GPU. It takes one bilinear footprint
+per clock from the address unit, returns the four RGBA8 texels of each
+footprint in request order on a 144-bit valid/ready response, and fills
 missing 8x8 tiles from L2 over a credit-based 256-bit port, decompressing
 delta- and plane-coded tiles on the way in. Eight 256x64 banks hold the
 tiles, a 128x64 two-port FIFO keeps hits in order behind misses, and a 64x256
 macro caches the tile metadata.
 
+This branch carries release 2.0, the same block for the GPU's 1.25 GHz bin
+(800 ps), implemented anew from release 1.1's RTL. Releases 1.0 and 1.1 ran
+at 1.1 GHz and stay buildable from their commits (see *Earlier releases*).
+
 ![routed layout](doc/layout.png)
 
-The picture (`doc/layout.png`, written by `make picture` from run 13's
-layout) shows the L outline with the notch at the northwest, the two bank
+The picture (`doc/layout.png`, written by `make picture` from release 1.0's
+run 13 layout; release 2.0 has no routed layout yet) shows the L outline with the notch at the northwest, the two bank
 columns east of it, the FIFO macro beside column A and the metadata macro in
 the northeast corner, with the standard cells coloured by unit: tags in the
 southwest, staging and decoder against the L2 pins in the east, the bank
@@ -25,9 +29,25 @@ as an ECO on it: a write to BASE, META or CLEAR drops only the tiles that its
 own surface allocated, and a SIZE or PITCH write drops nothing, so a core
 that rebinds one surface keeps the others' tiles.
 
-## Targets and results
+## Release 2.0 status
 
-Figures in this table are release 1.0's. They come from run 13: the routed layout that the flow of commit a2ef7c2
+Release 2.0 is at its start: the sources are release 1.1's (RTL and bench
+patches applied), the constraints run `clk` at 800 ps, and the locked limits
+are 2.0's. Nothing of 2.0 is measured on a layout yet, and it is not signed
+off. The sign-off testbench passes on these sources at 800 ps (hit figure
+4,000 texels per kcycle, hit latency 10 cycles, decode 5 + 8 beats, rebind
+figure 3,972).
+
+## Earlier releases
+
+Release 1.0 is commit f37a5bf and release 1.1 is commit 39e3208, each with its
+own copy of the 1.1 GHz limits. To rebuild one, check the commit out as a
+worktree inside `build/` (beside this checkout its lock check would compare it
+with 2.0's lock), link its own `build/` folder, and run `make signoff` there,
+for example `git worktree add build/release-1.1 39e3208`.
+
+
+Figures in the next table are release 1.0's, at 909 ps. They come from run 13: the routed layout that the flow of commit a2ef7c2
 builds from the frozen RTL (`DECODE_TEXELS` 8), the whole sign-off run with
 `--record` on it (`runs/signoff.csv`), and the own checks on the same layout.
 Timing and power that touch the SRAMs rest on their typical-only views, so
@@ -55,7 +75,7 @@ they are estimates.
 | DRC and LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
 | Power | not bounded | 89.7 mW at TT on the workload | sign-off power |
 
-## Release 1.1: the rebind ECO
+### Release 1.1: the rebind ECO
 
 The RTL change is `eco/rebind_rtl.patch` and the bench change
 `eco/rebind_bench.patch`; make applies both to a copy of the frozen sources
@@ -86,7 +106,7 @@ clock insertion 199.3 ps mean and 217.6 ps at the latest sink, skew 26.6 ps
 -1.9 ps, 56,920 placed cells, the same outline, pins and hit, decode and
 throughput figures, 29 of 30 and 18 of 20 mutants caught.
 
-## Status
+### Status of releases 1.0 and 1.1
 
 The specification, the protocol models, the RTL at full size (frozen, see the
 specification's *RTL freeze*), the testbench, the constraints in both modes,
@@ -217,12 +237,7 @@ command each:
 | `make proofs` | the proofs of the surviving mutants, about an hour with `proofs-catches` |
 | `make handoff` | the hand-off views into `build/handoff/`; `make handoff-commit` copies the committed ones into `handoff/` |
 | `make model` | the two protocol models (needs the Debian package `rumur`), outside CI |
-| `make rebind-layout` | release 1.1: the patched copy, its synthesis, the netlist change and the ECO on release 1.0's routed layout into `build/rebind/` |
-| `make bench-rebind` | sign-off lock, design, testbench, coverage and mutant checks of release 1.1's patched copy |
-| `make rebind-handoff` | release 1.1's views into `build/handoff-rebind/`; `make rebind-handoff-commit` copies the committed ones into `handoff_1_1/` |
-| `make rebind-checks` | the own checks on release 1.1's layout |
-| `make rebind-figure-1.0` | the rebind workload on release 1.0's RTL, with the bench's switch for 1.0's rule |
-| `make signoff` | both layouts, their views and hand-off, the whole sign-off run of each configuration (`SIGNOFF_ARGS=--release` for the release bars) and the own checks on both |
+| `make signoff` | the layout, its views and hand-off, the whole sign-off run (`SIGNOFF_ARGS=--release` for the release bars) and the own checks |
 
 The project needs the installed sign-off command `signoff`; only its verdict
 SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence
