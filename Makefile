@@ -14,7 +14,7 @@ include tests/proofs.mk
 # A stage that fails leaves no output behind for the next one to take.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan power place ci-flow picture equiv check-floorplan check-floorplan-catches FORCE
+.PHONY: synth floorplan power place ci-flow slack-table picture equiv check-floorplan check-floorplan-catches FORCE
 .PHONY: cts route gds eco views handoff handoff-netlist handoff-spef handoff-sdc layout
 .PHONY: check-clock check-clock-catches check-views check-views-catches
 
@@ -31,6 +31,13 @@ picture: $(FLOW)/layout.png
 
 ci-flow: $(FLOW)/place/$(TOP).def
 	@cat $(FLOW)/place/figures.txt
+
+# every endpoint of the placed layout below a slack margin, by unit and by start point
+SLACK_MARGIN := 50
+slack-table: $(FLOW)/place/$(TOP).def
+	$(call layout,scripts/slack_table.tcl,$(FLOW)/slack_table.log,FLOW_BUILD=$(FLOW) FLOW_DB=$(FLOW)/place/$(TOP).odb \
+	  FLOW_MARGIN=$(SLACK_MARGIN) FLOW_TABLE=$(FLOW)/place/slack_table.txt)
+	@cat $(FLOW)/place/slack_table.txt
 
 # Each stage hashes its inputs and rewrites the sum only when the content changes,
 # so a stage is redone after an edit and not after a touch or a fresh checkout.
