@@ -1,5 +1,6 @@
 # unit testbench of the tag array, at one and at two compare stages in one run
 TAG_UNIT := build/tag_unit
+TAG_UNIT_RTL ?= rtl
 
 .PHONY: tag-unit tag-unit-catches
 
@@ -12,7 +13,7 @@ endef
 
 # A run passes on exit 0 with the final PASS line and no FAIL line.
 tag-unit:
-	$(call tag_unit_run,$(TAG_UNIT)/rtl,rtl)
+	$(call tag_unit_run,$(TAG_UNIT)/rtl,$(TAG_UNIT_RTL))
 	@grep -E '^(PASS|FAIL) ' $(TAG_UNIT)/rtl/sim.log || tail -n 5 $(TAG_UNIT)/rtl/sim.log
 	@[ "$$(cat $(TAG_UNIT)/rtl/status)" = 0 ] && grep -qx 'PASS tag_array_tb' $(TAG_UNIT)/rtl/sim.log && \
 	  ! grep -q '^FAIL' $(TAG_UNIT)/rtl/sim.log || { echo "FAIL tag-unit, see $(TAG_UNIT)/rtl/sim.log"; exit 1; }
