@@ -92,12 +92,12 @@ output_ns = [-1.75, 1.75]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.3182, 0.5908]
+input_ns = [0.28, 0.52]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.3181, 0.3181]
+output_ns = [-0.28, 0.28]
 
 [[timing.port]]
 name = "scan_in*"
@@ -111,7 +111,7 @@ output_ns = [-3.5, 3.5]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.227]
+input_ns = [0.0, 0.2]
 
 # crossings
 [[crossing]]
