@@ -33,54 +33,71 @@ module bank_reader
   output logic [3:0][LINE_BITS-1:0]         release_line
 );
 
-  // Every entry read from the fifo is also written into one of two waiting slots, so a head that cannot issue needs
-  // no second read. The fifo is read only while a slot is sure to be free, which keeps its read port on registers.
-  logic [1:0][3:0][LINE_BITS-1:0]   slot_line;
-  logic [1:0][1:0][2:0]             slot_texel_x;
-  logic [1:0][1:0][2:0]             slot_texel_y;
-  logic [1:0][REQ_TAG_BITS-1:0]     slot_tag;
-  logic [1:0]                       waiting;
-  logic                             head_pointer;
-  logic                             tail_pointer;
+  // Every entry read from the fifo lands in one of three waiting slots, and the head is checked only from a slot, so
+  // the macro's slow read data goes no further than a slot register. The fifo is read only while a slot is sure to be
+  // free for it, counting the read still under way, so its read port stays on registers too.
+  localparam int SLOTS = 3;
+
+  // waiting slots, pointers one-hot
+  logic [SLOTS-1:0][3:0][LINE_BITS-1:0]   slot_line;
+  logic [SLOTS-1:0][1:0][2:0]             slot_texel_x;
+  logic [SLOTS-1:0][1:0][2:0]             slot_texel_y;
+  logic [SLOTS-1:0][REQ_TAG_BITS-1:0]     slot_tag;
+  logic [1:0]                             waiting;
+  logic [SLOTS-1:0]                       head_pointer;
+  logic [SLOTS-1:0]                       tail_pointer;
 
   // head
-  logic                             head_present;
-  logic [3:0][LINE_BITS-1:0]        head_line;
-  logic [1:0][2:0]                  head_texel_x;
-  logic [1:0][2:0]                  head_texel_y;
-  logic [REQ_TAG_BITS-1:0]          head_tag;
-  logic                             lines_ready;
-  logic                             room;
-  logic                             issue;
-  logic [3:1]                       distinct;
+  logic                                   head_present;
+  logic [3:0][LINE_BITS-1:0]              head_line;
+  logic [1:0][2:0]                        head_texel_x;
+  logic [1:0][2:0]                        head_texel_y;
+  logic [REQ_TAG_BITS-1:0]                head_tag;
+  logic                                   lines_ready;
+  logic                                   room;
+  logic                                   issue;
+  logic [3:1]                             distinct;
 
   // bank addresses
-  logic [3:0][2:0]                  texel_bank;
-  logic [BANKS-1:0]                 bank_used;
-  logic [BANKS-1:0][7:0]            bank_row;
+  logic [3:0][2:0]                        texel_bank;
+  logic [BANKS-1:0]                       bank_used;
+  logic [BANKS-1:0][7:0]                  bank_row;
 
   // reads issued and not yet taken at the response port
-  logic [1:0]                       outstanding;
-  logic                             response_pop;
+  logic [1:0]                             outstanding;
+  logic                                   response_pop;
 
-  assign fifo_read_ready = (waiting == 2'd0) | ((waiting == 2'd1) & !fifo_read_valid);
-  assign tail_pointer = head_pointer ^ (waiting == 2'd1);
+  // fifo read
+  assign fifo_read_ready = (waiting == 2'd0) | (waiting == 2'd1) | ((waiting == 2'd2) & !fifo_read_valid);
 
   always_ff @(posedge clk) begin
-    if (fifo_read_valid) begin
-      slot_line[tail_pointer] <= fifo_read_line;
-      slot_texel_x[tail_pointer] <= fifo_read_texel_x;
-      slot_texel_y[tail_pointer] <= fifo_read_texel_y;
-      slot_tag[tail_pointer] <= fifo_read_tag;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (fifo_read_valid & tail_pointer[slot]) begin
+        slot_line[slot] <= fifo_read_line;
+        slot_texel_x[slot] <= fifo_read_texel_x;
+        slot_texel_y[slot] <= fifo_read_texel_y;
+        slot_tag[slot] <= fifo_read_tag;
+      end
     end
   end
 
   // head check
-  assign head_present = (waiting != 2'd0) | fifo_read_valid;
-  assign head_line = (waiting != 2'd0) ? slot_line[head_pointer] : fifo_read_line;
-  assign head_texel_x = (waiting != 2'd0) ? slot_texel_x[head_pointer] : fifo_read_texel_x;
-  assign head_texel_y = (waiting != 2'd0) ? slot_texel_y[head_pointer] : fifo_read_texel_y;
-  assign head_tag = (waiting != 2'd0) ? slot_tag[head_pointer] : fifo_read_tag;
+  always_comb begin
+    head_line = '0;
+    head_texel_x = '0;
+    head_texel_y = '0;
+    head_tag = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (head_pointer[slot]) begin
+        head_line = head_line | slot_line[slot];
+        head_texel_x = head_texel_x | slot_texel_x[slot];
+        head_texel_y = head_texel_y | slot_texel_y[slot];
+        head_tag = head_tag | slot_tag[slot];
+      end
+    end
+  end
+
+  assign head_present = waiting != 2'd0;
 
   assign lines_ready = line_valid[head_line[0]] & line_valid[head_line[1]]
                        & line_valid[head_line[2]] & line_valid[head_line[3]];
@@ -96,11 +113,17 @@ module bank_reader
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= 2'd0;
-      head_pointer <= 1'b0;
+      head_pointer <= SLOTS'(1);
+      tail_pointer <= SLOTS'(1);
       outstanding <= 2'd0;
     end else begin
       waiting <= waiting + 2'(fifo_read_valid) - 2'(issue);
-      head_pointer <= head_pointer ^ (issue & (waiting != 2'd0));
+      if (issue) begin
+        head_pointer <= {head_pointer[SLOTS-2:0], head_pointer[SLOTS-1]};
+      end
+      if (fifo_read_valid) begin
+        tail_pointer <= {tail_pointer[SLOTS-2:0], tail_pointer[SLOTS-1]};
+      end
       outstanding <= outstanding + 2'(issue) - 2'(response_pop);
     end
   end
