@@ -64,7 +64,7 @@ module bank_reader
   logic [BANKS-1:0][7:0]                  bank_row;
 
   // reads issued and not yet taken at the response port
-  logic [1:0]                             outstanding;
+  logic [2:0]                             outstanding;
   logic                                   response_pop;
 
   // fifo read
@@ -102,10 +102,10 @@ module bank_reader
   assign lines_ready = line_valid[head_line[0]] & line_valid[head_line[1]]
                        & line_valid[head_line[2]] & line_valid[head_line[3]];
 
-  // The response side holds three footprints, the response register and two skid entries. A read may issue while
-  // fewer than three are outstanding, or three with one leaving the response register at this edge.
+  // The response side holds four footprints, the response register and three skid entries. A read issues only while
+  // fewer than four are outstanding, so rsp_ready reaches no further than the counter.
   assign response_pop = rsp_valid & rsp_ready;
-  assign room = (outstanding != 2'd3) | response_pop;
+  assign room = !outstanding[2];
 
   // A fill beat sampled at this edge takes the banks at the next one, which is when this read would be captured.
   assign issue = head_present & lines_ready & !fill_write_valid & room;
@@ -115,7 +115,7 @@ module bank_reader
       waiting <= 2'd0;
       head_pointer <= SLOTS'(1);
       tail_pointer <= SLOTS'(1);
-      outstanding <= 2'd0;
+      outstanding <= 3'd0;
     end else begin
       waiting <= waiting + 2'(fifo_read_valid) - 2'(issue);
       if (issue) begin
@@ -124,7 +124,7 @@ module bank_reader
       if (fifo_read_valid) begin
         tail_pointer <= {tail_pointer[SLOTS-2:0], tail_pointer[SLOTS-1]};
       end
-      outstanding <= outstanding + 2'(issue) - 2'(response_pop);
+      outstanding <= outstanding + 3'(issue) - 3'(response_pop);
     end
   end
 

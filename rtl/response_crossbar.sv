@@ -21,6 +21,7 @@ module response_crossbar
 );
 
   localparam int RESPONSE_BITS = 4 * TEXEL_BITS + REQ_TAG_BITS;
+  localparam int SKID_ENTRIES = 3;
 
   // read capture, aligned with the bank data
   logic                                        captured_valid;
@@ -31,15 +32,18 @@ module response_crossbar
   // crossbar
   logic [RESPONSE_BITS-1:0]                    selected;
 
-  // response register and skid buffer, skid entry 0 the older
+  // response register and skid buffer, pointers one-hot
+  logic [SKID_ENTRIES-1:0][RESPONSE_BITS-1:0]  skid;
   logic [1:0]                                  skid_count;
-  logic [1:0][RESPONSE_BITS-1:0]               skid;
+  logic [SKID_ENTRIES-1:0]                     skid_write_pointer;
+  logic [SKID_ENTRIES-1:0]                     skid_read_pointer;
+  logic [RESPONSE_BITS-1:0]                    skid_head;
   logic                                        response_free;
   logic                                        response_load;
   logic                                        response_clk;
-  logic                                        skid_shift;
-  logic [1:0]                                  skid_load;
-  logic [1:0]                                  skid_clk;
+  logic                                        skid_push;
+  logic                                        skid_pop;
+  logic [SKID_ENTRIES-1:0]                     skid_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -71,27 +75,41 @@ module response_crossbar
   end
 
   // response register and skid buffer
-  // The bank reader keeps at most three footprints between its read request and the response port, so two skid
+  // The bank reader keeps at most four footprints between its read request and the response port, so three skid
   // entries take every read already under way when rsp_ready falls.
   assign response_free = !rsp_valid | rsp_ready;
   assign response_load = response_free & ((skid_count != 2'd0) | captured_valid);
-  assign skid_shift = response_free & (skid_count != 2'd0);
-  assign skid_load[0] = (skid_shift & ((skid_count == 2'd2) | captured_valid))
-                        | (!response_free & captured_valid & (skid_count == 2'd0));
-  assign skid_load[1] = captured_valid
-                        & ((skid_shift & (skid_count == 2'd2)) | (!response_free & (skid_count == 2'd1)));
+  assign skid_pop = response_free & (skid_count != 2'd0);
+  assign skid_push = captured_valid & !(response_free & (skid_count == 2'd0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rsp_valid <= 1'b0;
       skid_count <= 2'd0;
+      skid_write_pointer <= SKID_ENTRIES'(1);
+      skid_read_pointer <= SKID_ENTRIES'(1);
       response_taken <= 1'b0;
     end else begin
       if (response_free) begin
         rsp_valid <= (skid_count != 2'd0) | captured_valid;
       end
-      skid_count <= skid_count - 2'(skid_shift) + 2'(captured_valid & !(response_free & (skid_count == 2'd0)));
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      if (skid_push) begin
+        skid_write_pointer <= {skid_write_pointer[SKID_ENTRIES-2:0], skid_write_pointer[SKID_ENTRIES-1]};
+      end
+      if (skid_pop) begin
+        skid_read_pointer <= {skid_read_pointer[SKID_ENTRIES-2:0], skid_read_pointer[SKID_ENTRIES-1]};
+      end
       response_taken <= rsp_valid & rsp_ready;
+    end
+  end
+
+  always_comb begin
+    skid_head = '0;
+    for (int entry = 0; entry < SKID_ENTRIES; entry++) begin
+      if (skid_read_pointer[entry]) begin
+        skid_head = skid_head | skid[entry];
+      end
     end
   end
 
@@ -105,29 +123,22 @@ module response_crossbar
   );
 
   always_ff @(posedge response_clk) begin
-    {rsp_tag, rsp_texel} <= (skid_count != 2'd0) ? skid[0] : selected;
+    {rsp_tag, rsp_texel} <= (skid_count != 2'd0) ? skid_head : selected;
   end
 
-  clock_gate u_skid_gate_0 (
-    .clk         (clk),
-    .enable      (skid_load[0]),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk[0])
-  );
+  // Every captured read is written into the free entry at the write pointer, whether or not it goes on to the
+  // response register, so the skid enables come from registers alone. The entry is kept only when the pointer moves.
+  for (genvar entry = 0; entry < SKID_ENTRIES; entry++) begin : skid_entry
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (captured_valid & skid_write_pointer[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[entry])
+    );
 
-  clock_gate u_skid_gate_1 (
-    .clk         (clk),
-    .enable      (skid_load[1]),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk[1])
-  );
-
-  always_ff @(posedge skid_clk[0]) begin
-    skid[0] <= (skid_shift & (skid_count == 2'd2)) ? skid[1] : selected;
-  end
-
-  always_ff @(posedge skid_clk[1]) begin
-    skid[1] <= selected;
+    always_ff @(posedge skid_clk[entry]) begin
+      skid[entry] <= selected;
+    end
   end
 
 endmodule
