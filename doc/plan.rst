@@ -343,13 +343,14 @@ Edge      Stage
 5         resolve, allocate, references
 6         FIFO write
 7         FIFO read
-8         head check, bank addresses
-9         bank read
-10        crossbar, response register (``rsp_valid``)
+8         FIFO read register
+9         head check, bank addresses
+10        bank read
+11        crossbar, response register (``rsp_valid``)
 ========= =============================================
 
-A hit is answered ten edges after it is accepted, against the specification's
-limit of 14, which leaves four stages for timing repair. Hits sustain one
+A hit is answered eleven edges after acceptance, against the specification's
+limit of 14, which leaves three stages for timing repair. Hits sustain one
 footprint per clock, because the FIFO is written and read every cycle and a
 footprint reads exactly four banks, or fewer where clamping repeats a texel.
 The FIFO has no bypass, because a bypass taken while the last entry is still
@@ -358,7 +359,7 @@ leaving the read port reorders or loses a footprint.
 Repair stages
 ~~~~~~~~~~~~~
 
-The routed design uses none of the four spare stages. Where one is needed, it
+One spare stage is the FIFO read register. Where another is needed, it
 goes between tag compare and resolve (``COMPARE_STAGES`` of ``tag_array``),
 where the forwarding above covers it. Victim choice, the tag write and the
 references that hits and allocations take stay together in the resolve stage.
@@ -373,8 +374,8 @@ A younger fill cannot delay a hit's bank read. A fill's first write beat
 reaches the banks at least 14 edges after the allocation that started it (miss
 queue entry, metadata lookup with the macro read, four decoder stages and the
 bank write register). A hit resolved one edge earlier reads
-the banks four edges after its resolve. Stages added between resolve and the
-bank read keep the hit ahead as long as there are fewer than 11, so the four
+the banks five edges after its resolve. Further stages between resolve and the
+bank read keep the hit ahead as long as there are fewer than 10, so the three
 spare stages fit. A change that shortens the fill path below that must give
 bank reads priority over cleared and raw write beats, with write priority kept
 for compressed beats only, because only those carry the decode latency limit.
@@ -387,10 +388,25 @@ comes at least 14 edges after its allocation. The smallest gap it reports is
 and ``sets``.
 
 A FIFO entry is 64 bits: texel k in bits 12k + 11 to 12k as {line, y[2:0],
-x[2:0]}, and the 16-bit request tag in bits 63:48. The head waits until
-all its lines are valid and no fill write beat holds the banks. A line made
-valid at edge W is read at edge W + 2 and its texels reach the response
-register at edge W + 3.
+x[2:0]}, and the 16-bit request tag in bits 63:48. Every entry read from the
+FIFO is written into one of three waiting slots in the bank reader (the FIFO
+read register), and the head is checked only from a slot, because the macro's
+read data arrives too late in the cycle for the line lookup behind it. The FIFO
+is read only while a slot is sure to be free for the entry, counting the one
+still leaving the macro. Its read port is then driven from registers, and a
+stream of hits still reads one entry per clock. The head waits until all its
+lines are valid and no fill write beat holds the banks. A line made valid at
+edge W is read at edge W + 2 and its texels reach the response register at edge
+W + 3.
+
+The response register is backed by a skid buffer of three entries. The bank
+reader counts the reads it has issued that have not yet left the response
+register, and issues only while that count is below four, so every read under
+way when ``rsp_ready`` falls has a place and none is lost. The count does not
+credit a response leaving at the same edge, because ``rsp_ready`` arrives late
+and must reach only the response register's enable, the skid pointers and the
+count. A read stays counted for three edges with ``rsp_ready`` high, so four
+places keep one footprint per clock.
 
 The FIFO holds at most 128 footprints. ``req_ready`` is a register, the AND of
 FIFO room, no tag stall and no ``cfg_drain``. The room count runs from
