@@ -61,18 +61,18 @@
     ],
     "seconds": 12,
     "plusargs": [
-      "+test=workload",
-      "+test=fills",
-      "+test=footprints",
-      "+test=backpressure",
-      "+test=l2",
-      "+test=ring",
-      "+test=resets",
-      "+test=sets",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=surfaces",
-      "+test=rebind"
+      "+test=workload +added_stages=1",
+      "+test=fills +added_stages=1",
+      "+test=footprints +added_stages=1",
+      "+test=backpressure +added_stages=1",
+      "+test=l2 +added_stages=1",
+      "+test=ring +added_stages=1",
+      "+test=resets +added_stages=1",
+      "+test=sets +added_stages=1",
+      "+test=random +seed=1 +added_stages=1",
+      "+test=random +seed=2 +added_stages=1",
+      "+test=surfaces +added_stages=1",
+      "+test=rebind +added_stages=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,6 +33,7 @@ module address_generator
   output logic [3:0][TILE_INDEX_BITS-1:0]            lookup_tile_index,
   output logic [1:0][1:0]                            lookup_tile_x_low,
   output logic [1:0][1:0]                            lookup_tile_y_low,
+  output logic [3:0][3:0]                            lookup_subset_select,
   output logic [1:0][2:0]                            lookup_texel_x,
   output logic [1:0][2:0]                            lookup_texel_y,
   output logic [3:0]                                 lookup_surface,
@@ -60,9 +61,13 @@ module address_generator
 
   // occupancy counters
   logic [COUNT_BITS-1:0]     reserved;
-  logic [COUNT_BITS-1:0]     reserved_after_read;
+  logic [COUNT_BITS-1:0]     reserved_kept;
+  logic [COUNT_BITS-1:0]     reserved_taken;
   logic                      room;
   logic [COUNT_BITS-1:0]     in_flight;
+  logic [COUNT_BITS-1:0]     in_flight_kept;
+  logic [COUNT_BITS-1:0]     in_flight_taken;
+  logic                      idle_kept;
 
   // descriptor read and clamp
   logic [TILE_ADDR_BITS-1:0] base;
@@ -86,7 +91,23 @@ module address_generator
   logic [3:0]                clamp_surface;
   logic [REQ_TAG_BITS-1:0]   clamp_tag;
 
-  // pitch multiply
+  // pitch multiply, as ty x PITCH[5:0] + tx and ty x PITCH[11:6]
+  logic                      product_valid;
+  logic [16:0]               product_low_top;
+  logic [16:0]               product_high_top;
+  logic [16:0]               product_low_bottom;
+  logic [16:0]               product_high_bottom;
+  logic                      product_step_x;
+  logic                      product_step_y;
+  logic [1:0][1:0]           product_tile_x_low;
+  logic [1:0][1:0]           product_tile_y_low;
+  logic [1:0][2:0]           product_texel_x;
+  logic [1:0][2:0]           product_texel_y;
+  logic [TILE_ADDR_BITS-1:0] product_base;
+  logic [3:0]                product_surface;
+  logic [REQ_TAG_BITS-1:0]   product_tag;
+
+  // row indices
   logic                      row_valid;
   logic [TILE_INDEX_BITS-1:0] row_index_top;
   logic [TILE_INDEX_BITS-1:0] row_index_bottom;
@@ -105,6 +126,7 @@ module address_generator
   logic [3:0][TILE_ADDR_BITS-1:0]  tile_addr;
   logic                            wrap_top;
   logic                            wrap_bottom;
+  logic [3:0][3:0]                 subset_select;
 
   assign advance = !tag_stall;
   assign accept = req_valid & req_ready;
@@ -124,16 +146,11 @@ module address_generator
   end
 
   always_ff @(posedge clk) begin
-    if (request_free & skid_valid) begin
-      request_surface <= skid_surface;
-      request_u <= skid_u;
-      request_v <= skid_v;
-      request_tag <= skid_tag;
-    end else if (request_free & accept) begin
-      request_surface <= req_surface;
-      request_u <= req_u;
-      request_v <= req_v;
-      request_tag <= req_tag;
+    if (request_free & (skid_valid | accept)) begin
+      request_surface <= skid_valid ? skid_surface : req_surface;
+      request_u <= skid_valid ? skid_u : req_u;
+      request_v <= skid_valid ? skid_v : req_v;
+      request_tag <= skid_valid ? skid_tag : req_tag;
     end
   end
 
@@ -150,29 +167,34 @@ module address_generator
 
   // fifo reservation
   // Every footprint counts from its accepting edge until its entry is read from the fifo, so none can find the fifo
-  // full. The late accept only selects between two compares.
-  assign reserved_after_read = reserved - COUNT_BITS'(fifo_read_valid);
-  assign room = accept ? (reserved_after_read < COUNT_BITS'(FIFO_DEPTH - 1))
-                       : (reserved_after_read < COUNT_BITS'(FIFO_DEPTH));
+  // full. Both outcomes of each counter are formed from registers, and the late accept only picks one.
+  assign reserved_kept = reserved - COUNT_BITS'(fifo_read_valid);
+  assign reserved_taken = fifo_read_valid ? reserved : reserved + 1'b1;
+  assign room = accept ? (reserved_kept < COUNT_BITS'(FIFO_DEPTH - 1))
+                       : (reserved_kept < COUNT_BITS'(FIFO_DEPTH));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reserved <= '0;
       req_ready <= 1'b0;
     end else begin
-      reserved <= reserved_after_read + COUNT_BITS'(accept);
+      reserved <= accept ? reserved_taken : reserved_kept;
       req_ready <= room & advance & !cfg_drain;
     end
   end
 
   // footprints anywhere up to the response register
+  assign in_flight_kept = in_flight - COUNT_BITS'(response_taken);
+  assign in_flight_taken = response_taken ? in_flight : in_flight + 1'b1;
+  assign idle_kept = in_flight == COUNT_BITS'(response_taken);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       in_flight <= '0;
       hit_idle <= 1'b1;
     end else begin
-      in_flight <= in_flight + COUNT_BITS'(accept) - COUNT_BITS'(response_taken);
-      hit_idle <= !accept & (in_flight == COUNT_BITS'(response_taken));
+      in_flight <= accept ? in_flight_taken : in_flight_kept;
+      hit_idle <= !accept & idle_kept;
     end
   end
 
@@ -212,30 +234,56 @@ module address_generator
   end
 
   // pitch multiply
-  // Both rows start from the left tile, and the right tile is one more in the next stage.
+  // Both rows start from the left tile, and the right tile is one more in the tile address stage. The low product
+  // takes tx, since ty x 63 + tx still fits its 17 bits.
   always_ff @(posedge clk) begin
     if (reset) begin
-      row_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else if (advance) begin
-      row_valid <= clamp_valid;
+      product_valid <= clamp_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      row_index_top <= TILE_INDEX_BITS'(clamp_tile_y0) * TILE_INDEX_BITS'(clamp_pitch)
-                       + TILE_INDEX_BITS'(clamp_tile_x0);
-      row_index_bottom <= TILE_INDEX_BITS'(clamp_tile_y1) * TILE_INDEX_BITS'(clamp_pitch)
-                          + TILE_INDEX_BITS'(clamp_tile_x0);
-      row_step_x <= clamp_tile_x1_low[0] ^ clamp_tile_x0[0];
-      row_step_y <= clamp_tile_y1[0] ^ clamp_tile_y0[0];
-      row_tile_x_low <= {clamp_tile_x1_low, clamp_tile_x0[1:0]};
-      row_tile_y_low <= {clamp_tile_y1[1:0], clamp_tile_y0[1:0]};
-      row_texel_x <= clamp_texel_x;
-      row_texel_y <= clamp_texel_y;
-      row_base <= clamp_base;
-      row_surface <= clamp_surface;
-      row_tag <= clamp_tag;
+      product_low_top <= 17'(clamp_tile_y0) * 17'(clamp_pitch[5:0]) + 17'(clamp_tile_x0);
+      product_high_top <= 17'(clamp_tile_y0) * 17'(clamp_pitch[11:6]);
+      product_low_bottom <= 17'(clamp_tile_y1) * 17'(clamp_pitch[5:0]) + 17'(clamp_tile_x0);
+      product_high_bottom <= 17'(clamp_tile_y1) * 17'(clamp_pitch[11:6]);
+      product_step_x <= clamp_tile_x1_low[0] ^ clamp_tile_x0[0];
+      product_step_y <= clamp_tile_y1[0] ^ clamp_tile_y0[0];
+      product_tile_x_low <= {clamp_tile_x1_low, clamp_tile_x0[1:0]};
+      product_tile_y_low <= {clamp_tile_y1[1:0], clamp_tile_y0[1:0]};
+      product_texel_x <= clamp_texel_x;
+      product_texel_y <= clamp_texel_y;
+      product_base <= clamp_base;
+      product_surface <= clamp_surface;
+      product_tag <= clamp_tag;
+    end
+  end
+
+  // row indices
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_valid <= 1'b0;
+    end else if (advance) begin
+      row_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      row_index_top <= TILE_INDEX_BITS'(product_low_top) + (TILE_INDEX_BITS'(product_high_top) << 6);
+      row_index_bottom <= TILE_INDEX_BITS'(product_low_bottom) + (TILE_INDEX_BITS'(product_high_bottom) << 6);
+      row_step_x <= product_step_x;
+      row_step_y <= product_step_y;
+      row_tile_x_low <= product_tile_x_low;
+      row_tile_y_low <= product_tile_y_low;
+      row_texel_x <= product_texel_x;
+      row_texel_y <= product_texel_y;
+      row_base <= product_base;
+      row_surface <= product_surface;
+      row_tag <= product_tag;
     end
   end
 
@@ -257,6 +305,18 @@ module address_generator
   assign tile_addr[3] = wrap_bottom ? row_base
                                     : row_base + TILE_ADDR_BITS'(row_index_bottom) + TILE_ADDR_BITS'(row_step_x);
 
+  // subset of each quadrant's tile, one-hot for the tag array's way select
+  // A quadrant takes its column from the tile whose x[0] matches it, and its row likewise; the other tile stands in
+  // where the footprint has no tile in the quadrant, and the tag array ignores that port.
+  always_comb begin
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      logic [1:0] subset;
+      subset[0] = (row_tile_x_low[0][0] == quadrant[0]) ? row_tile_x_low[0][1] : row_tile_x_low[1][1];
+      subset[1] = (row_tile_y_low[0][0] == quadrant[1]) ? row_tile_y_low[0][1] : row_tile_y_low[1][1];
+      subset_select[quadrant] = 4'b0001 << subset;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lookup_valid <= 1'b0;
@@ -274,6 +334,7 @@ module address_generator
       lookup_tile_addr <= tile_addr;
       lookup_tile_x_low <= row_tile_x_low;
       lookup_tile_y_low <= row_tile_y_low;
+      lookup_subset_select <= subset_select;
       lookup_texel_x <= row_texel_x;
       lookup_texel_y <= row_texel_y;
       lookup_surface <= row_surface;

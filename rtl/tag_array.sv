@@ -16,6 +16,7 @@ module tag_array
   input  logic [3:0][TILE_INDEX_BITS-1:0]      lookup_tile_index,
   input  logic [1:0][1:0]                      lookup_tile_x_low,
   input  logic [1:0][1:0]                      lookup_tile_y_low,
+  input  logic [3:0][3:0]                      lookup_subset_select,
   input  logic [1:0][2:0]                      lookup_texel_x,
   input  logic [1:0][2:0]                      lookup_texel_y,
   input  logic [3:0]                           lookup_surface,
@@ -100,6 +101,8 @@ module tag_array
   logic [3:0]                         probe_valid;
   logic [3:0][TILE_ADDR_BITS-1:0]     probe_addr;
   logic [3:0][1:0]                    probe_subset;
+  logic [3:0][3:0][TILE_ADDR_BITS-1:0] probe_tag;
+  logic [3:0][3:0]                    probe_present;
   logic [3:0][3:0]                    probe_way_hit;
   logic [3:0]                         probe_hit;
   logic [3:0][1:0]                    probe_way;
@@ -160,16 +163,26 @@ module tag_array
       slot = quadrant_t'(quadrant) ^ lookup_quadrant;
       probe_valid[quadrant] = lookup_valid & (!slot[0] | lookup_step_x) & (!slot[1] | lookup_step_y);
       probe_addr[quadrant] = lookup_tile_addr[slot];
-      // The set of a quadrant's tile is picked by parity straight from the registers, one mux ahead of the way select.
       probe_subset[quadrant][0] = (lookup_tile_x_low[0][0] == quadrant[0]) ? lookup_tile_x_low[0][1]
                                                                             : lookup_tile_x_low[1][1];
       probe_subset[quadrant][1] = (lookup_tile_y_low[0][0] == quadrant[1]) ? lookup_tile_y_low[0][1]
                                                                             : lookup_tile_y_low[1][1];
+      // The ways of the set are selected by the registered one-hot subset, and the binary one above only feeds the
+      // compares with the footprints ahead.
       probe_way[quadrant] = '0;
       for (int way = 0; way < 4; way++) begin
-        logic [LINE_BITS-1:0] line;
-        line = line_number(quadrant_t'(quadrant), probe_subset[quadrant], 2'(way));
-        probe_way_hit[quadrant][way] = line_present[line] & (line_tag[line] == probe_addr[quadrant]);
+        probe_tag[quadrant][way] = '0;
+        probe_present[quadrant][way] = 1'b0;
+        for (int subset = 0; subset < 4; subset++) begin
+          logic [LINE_BITS-1:0] line;
+          line = line_number(quadrant_t'(quadrant), 2'(subset), 2'(way));
+          probe_tag[quadrant][way] = probe_tag[quadrant][way]
+                                     | ({TILE_ADDR_BITS{lookup_subset_select[quadrant][subset]}} & line_tag[line]);
+          probe_present[quadrant][way] = probe_present[quadrant][way]
+                                         | (lookup_subset_select[quadrant][subset] & line_present[line]);
+        end
+        probe_way_hit[quadrant][way] = probe_present[quadrant][way]
+                                       & (probe_tag[quadrant][way] == probe_addr[quadrant]);
         if (probe_way_hit[quadrant][way]) begin
           probe_way[quadrant] = 2'(way);
         end

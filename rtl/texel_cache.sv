@@ -77,6 +77,7 @@ module texel_cache
   logic [3:0][TILE_INDEX_BITS-1:0] lookup_tile_index;
   logic [1:0][1:0] lookup_tile_x_low;
   logic [1:0][1:0] lookup_tile_y_low;
+  logic [3:0][3:0] lookup_subset_select;
   logic [1:0][2:0] lookup_texel_x;
   logic [1:0][2:0] lookup_texel_y;
   logic [3:0] lookup_surface;
@@ -256,6 +257,7 @@ module texel_cache
     .lookup_tile_index(lookup_tile_index),
     .lookup_tile_x_low(lookup_tile_x_low),
     .lookup_tile_y_low(lookup_tile_y_low),
+    .lookup_subset_select(lookup_subset_select),
     .lookup_texel_x(lookup_texel_x),
     .lookup_texel_y(lookup_texel_y),
     .lookup_surface(lookup_surface),
@@ -272,6 +274,7 @@ module texel_cache
     .lookup_tile_index(lookup_tile_index),
     .lookup_tile_x_low(lookup_tile_x_low),
     .lookup_tile_y_low(lookup_tile_y_low),
+    .lookup_subset_select(lookup_subset_select),
     .lookup_texel_x(lookup_texel_x),
     .lookup_texel_y(lookup_texel_y),
     .lookup_surface(lookup_surface),
