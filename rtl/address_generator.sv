@@ -33,7 +33,7 @@ module address_generator
   output logic [3:0][TILE_INDEX_BITS-1:0]            lookup_tile_index,
   output logic [1:0][1:0]                            lookup_tile_x_low,
   output logic [1:0][1:0]                            lookup_tile_y_low,
-  output logic [3:0][3:0]                            lookup_subset_select,
+  output logic [3:0][3:0][3:0]                       lookup_subset_select,
   output logic [1:0][2:0]                            lookup_texel_x,
   output logic [1:0][2:0]                            lookup_texel_y,
   output logic [3:0]                                 lookup_surface,
@@ -42,6 +42,64 @@ module address_generator
 
   localparam int TILE_BITS = COORD_BITS - 3;
   localparam int COUNT_BITS = 8;
+
+  typedef logic [TILE_INDEX_BITS-1:0] index_t;
+
+  // carry-save adder, sum in [0] and carry in [1]
+  function automatic logic [1:0][TILE_INDEX_BITS-1:0] compress(input index_t a, input index_t b, input index_t c);
+    index_t sum;
+    index_t carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // ty x pitch + tx as three vectors, in four carry-save levels
+  function automatic logic [2:0][TILE_INDEX_BITS-1:0] product(input logic [TILE_BITS-1:0] ty, input logic [11:0] pitch,
+                                                             input logic [TILE_BITS-1:0] tx);
+    index_t [12:0] rows;
+    index_t [8:0]  first;
+    index_t [5:0]  second;
+    index_t [3:0]  third;
+    for (int row = 0; row < 12; row++) begin
+      rows[row] = pitch[row] ? (index_t'(ty) << row) : '0;
+    end
+    rows[12] = index_t'(tx);
+    for (int group = 0; group < 4; group++) begin
+      {first[2 * group + 1], first[2 * group]} = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    first[8] = rows[12];
+    for (int group = 0; group < 3; group++) begin
+      {second[2 * group + 1], second[2 * group]} = compress(first[3 * group], first[3 * group + 1],
+                                                            first[3 * group + 2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      {third[2 * group + 1], third[2 * group]} = compress(second[3 * group], second[3 * group + 1],
+                                                         second[3 * group + 2]);
+    end
+    return {third[3], compress(third[0], third[1], third[2])};
+  endfunction
+
+  // Kogge-Stone adder
+  // Written out because synthesis builds a plain + as a rippling chain, far too slow for these stages.
+  function automatic logic [TILE_ADDR_BITS-1:0] prefix_add(input logic [TILE_ADDR_BITS-1:0] a,
+                                                           input logic [TILE_ADDR_BITS-1:0] b,
+                                                           input logic carry_in);
+    logic [TILE_ADDR_BITS-1:0] half_sum;
+    logic [TILE_ADDR_BITS-1:0] carry_generate;
+    logic [TILE_ADDR_BITS-1:0] carry_propagate;
+    half_sum = a ^ b;
+    carry_generate = (a & b) | {{(TILE_ADDR_BITS - 1){1'b0}}, half_sum[0] & carry_in};
+    carry_propagate = half_sum;
+    for (int level = 0; level < 5; level++) begin
+      for (int position = TILE_ADDR_BITS - 1; position >= (1 << level); position--) begin
+        carry_generate[position] = carry_generate[position]
+                                   | (carry_propagate[position] & carry_generate[position - (1 << level)]);
+        carry_propagate[position] = carry_propagate[position] & carry_propagate[position - (1 << level)];
+      end
+    end
+    return half_sum ^ {carry_generate[TILE_ADDR_BITS-2:0], carry_in};
+  endfunction
 
   logic advance;
   logic accept;
@@ -91,12 +149,12 @@ module address_generator
   logic [3:0]                clamp_surface;
   logic [REQ_TAG_BITS-1:0]   clamp_tag;
 
-  // pitch multiply, as ty x PITCH[5:0] + tx and ty x PITCH[11:6]
+  // pitch multiply, carry-saved
   logic                      product_valid;
-  logic [16:0]               product_low_top;
-  logic [16:0]               product_high_top;
-  logic [16:0]               product_low_bottom;
-  logic [16:0]               product_high_bottom;
+  logic [2:0][TILE_INDEX_BITS-1:0] product_top;
+  logic [2:0][TILE_INDEX_BITS-1:0] product_bottom;
+  logic [1:0][TILE_INDEX_BITS-1:0] sum_top;
+  logic [1:0][TILE_INDEX_BITS-1:0] sum_bottom;
   logic                      product_step_x;
   logic                      product_step_y;
   logic [1:0][1:0]           product_tile_x_low;
@@ -124,8 +182,6 @@ module address_generator
   // tile addresses
   logic [3:0][TILE_INDEX_BITS-1:0] tile_index;
   logic [3:0][TILE_ADDR_BITS-1:0]  tile_addr;
-  logic                            wrap_top;
-  logic                            wrap_bottom;
   logic [3:0][3:0]                 subset_select;
 
   assign advance = !tag_stall;
@@ -234,8 +290,8 @@ module address_generator
   end
 
   // pitch multiply
-  // Both rows start from the left tile, and the right tile is one more in the tile address stage. The low product
-  // takes tx, since ty x 63 + tx still fits its 17 bits.
+  // Both rows start from the left tile, and the right tile is one more in the tile address stage. The partial
+  // products and tx are reduced to three vectors here and added at the next edge.
   always_ff @(posedge clk) begin
     if (reset) begin
       product_valid <= 1'b0;
@@ -246,10 +302,8 @@ module address_generator
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_low_top <= 17'(clamp_tile_y0) * 17'(clamp_pitch[5:0]) + 17'(clamp_tile_x0);
-      product_high_top <= 17'(clamp_tile_y0) * 17'(clamp_pitch[11:6]);
-      product_low_bottom <= 17'(clamp_tile_y1) * 17'(clamp_pitch[5:0]) + 17'(clamp_tile_x0);
-      product_high_bottom <= 17'(clamp_tile_y1) * 17'(clamp_pitch[11:6]);
+      product_top <= product(clamp_tile_y0, clamp_pitch, clamp_tile_x0);
+      product_bottom <= product(clamp_tile_y1, clamp_pitch, clamp_tile_x0);
       product_step_x <= clamp_tile_x1_low[0] ^ clamp_tile_x0[0];
       product_step_y <= clamp_tile_y1[0] ^ clamp_tile_y0[0];
       product_tile_x_low <= {clamp_tile_x1_low, clamp_tile_x0[1:0]};
@@ -263,6 +317,9 @@ module address_generator
   end
 
   // row indices
+  assign sum_top = compress(product_top[0], product_top[1], product_top[2]);
+  assign sum_bottom = compress(product_bottom[0], product_bottom[1], product_bottom[2]);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       row_valid <= 1'b0;
@@ -273,8 +330,9 @@ module address_generator
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      row_index_top <= TILE_INDEX_BITS'(product_low_top) + (TILE_INDEX_BITS'(product_high_top) << 6);
-      row_index_bottom <= TILE_INDEX_BITS'(product_low_bottom) + (TILE_INDEX_BITS'(product_high_bottom) << 6);
+      row_index_top <= TILE_INDEX_BITS'(prefix_add(TILE_ADDR_BITS'(sum_top[0]), TILE_ADDR_BITS'(sum_top[1]), 1'b0));
+      row_index_bottom <= TILE_INDEX_BITS'(prefix_add(TILE_ADDR_BITS'(sum_bottom[0]), TILE_ADDR_BITS'(sum_bottom[1]),
+                                                      1'b0));
       row_step_x <= product_step_x;
       row_step_y <= product_step_y;
       row_tile_x_low <= product_tile_x_low;
@@ -288,29 +346,24 @@ module address_generator
   end
 
   // tile addresses
-  // The step to the right tile rides in the carry of the base add. Where the step wraps the 22-bit index to zero, the
-  // address is the base itself.
-  assign wrap_top = row_step_x & (&row_index_top);
-  assign wrap_bottom = row_step_x & (&row_index_bottom);
-
+  // The indices go in slot order and the addresses in quadrant order, the order of the tag array's ports. The step to
+  // the right tile rides in the carry of the base add. Where the step wraps the 22-bit index to zero, the address is
+  // the base itself.
   assign tile_index[0] = row_index_top;
-  assign tile_index[1] = row_index_top + TILE_INDEX_BITS'(row_step_x);
+  assign tile_index[1] = TILE_INDEX_BITS'(prefix_add(TILE_ADDR_BITS'(row_index_top), '0, row_step_x));
   assign tile_index[2] = row_index_bottom;
-  assign tile_index[3] = row_index_bottom + TILE_INDEX_BITS'(row_step_x);
+  assign tile_index[3] = TILE_INDEX_BITS'(prefix_add(TILE_ADDR_BITS'(row_index_bottom), '0, row_step_x));
 
-  assign tile_addr[0] = row_base + TILE_ADDR_BITS'(row_index_top);
-  assign tile_addr[1] = wrap_top ? row_base
-                                 : row_base + TILE_ADDR_BITS'(row_index_top) + TILE_ADDR_BITS'(row_step_x);
-  assign tile_addr[2] = row_base + TILE_ADDR_BITS'(row_index_bottom);
-  assign tile_addr[3] = wrap_bottom ? row_base
-                                    : row_base + TILE_ADDR_BITS'(row_index_bottom) + TILE_ADDR_BITS'(row_step_x);
-
-  // subset of each quadrant's tile, one-hot for the tag array's way select
-  // A quadrant takes its column from the tile whose x[0] matches it, and its row likewise; the other tile stands in
-  // where the footprint has no tile in the quadrant, and the tag array ignores that port.
   always_comb begin
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      logic [1:0] slot;
+      logic [TILE_INDEX_BITS-1:0] index;
+      logic step;
       logic [1:0] subset;
+      slot = 2'(quadrant) ^ {row_tile_y_low[0][0], row_tile_x_low[0][0]};
+      index = slot[1] ? row_index_bottom : row_index_top;
+      step = slot[0] & row_step_x;
+      tile_addr[quadrant] = (step & (&index)) ? row_base : prefix_add(row_base, TILE_ADDR_BITS'(index), step);
       subset[0] = (row_tile_x_low[0][0] == quadrant[0]) ? row_tile_x_low[0][1] : row_tile_x_low[1][1];
       subset[1] = (row_tile_y_low[0][0] == quadrant[1]) ? row_tile_y_low[0][1] : row_tile_y_low[1][1];
       subset_select[quadrant] = 4'b0001 << subset;
@@ -326,6 +379,8 @@ module address_generator
   end
 
   // slot j is the tile of (x[j[0]], y[j[1]]), and a step flag clear means that its slots repeat the earlier ones
+  // Where the footprint has no tile in a quadrant, that quadrant's address and subset are of another tile, and the
+  // tag array ignores them.
   always_ff @(posedge clk) begin
     if (advance) begin
       lookup_step_x <= row_step_x;
@@ -334,7 +389,12 @@ module address_generator
       lookup_tile_addr <= tile_addr;
       lookup_tile_x_low <= row_tile_x_low;
       lookup_tile_y_low <= row_tile_y_low;
-      lookup_subset_select <= subset_select;
+      // one copy for each way, to keep the load on each register low
+      for (int quadrant = 0; quadrant < 4; quadrant++) begin
+        for (int way = 0; way < 4; way++) begin
+          lookup_subset_select[quadrant][way] <= subset_select[quadrant];
+        end
+      end
       lookup_texel_x <= row_texel_x;
       lookup_texel_y <= row_texel_y;
       lookup_surface <= row_surface;

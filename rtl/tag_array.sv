@@ -16,7 +16,7 @@ module tag_array
   input  logic [3:0][TILE_INDEX_BITS-1:0]      lookup_tile_index,
   input  logic [1:0][1:0]                      lookup_tile_x_low,
   input  logic [1:0][1:0]                      lookup_tile_y_low,
-  input  logic [3:0][3:0]                      lookup_subset_select,
+  input  logic [3:0][3:0][3:0]                 lookup_subset_select,
   input  logic [1:0][2:0]                      lookup_texel_x,
   input  logic [1:0][2:0]                      lookup_texel_y,
   input  logic [3:0]                           lookup_surface,
@@ -162,7 +162,7 @@ module tag_array
       quadrant_t slot;
       slot = quadrant_t'(quadrant) ^ lookup_quadrant;
       probe_valid[quadrant] = lookup_valid & (!slot[0] | lookup_step_x) & (!slot[1] | lookup_step_y);
-      probe_addr[quadrant] = lookup_tile_addr[slot];
+      probe_addr[quadrant] = lookup_tile_addr[quadrant];
       probe_subset[quadrant][0] = (lookup_tile_x_low[0][0] == quadrant[0]) ? lookup_tile_x_low[0][1]
                                                                             : lookup_tile_x_low[1][1];
       probe_subset[quadrant][1] = (lookup_tile_y_low[0][0] == quadrant[1]) ? lookup_tile_y_low[0][1]
@@ -177,9 +177,9 @@ module tag_array
           logic [LINE_BITS-1:0] line;
           line = line_number(quadrant_t'(quadrant), 2'(subset), 2'(way));
           probe_tag[quadrant][way] = probe_tag[quadrant][way]
-                                     | ({TILE_ADDR_BITS{lookup_subset_select[quadrant][subset]}} & line_tag[line]);
+                                     | ({TILE_ADDR_BITS{lookup_subset_select[quadrant][way][subset]}} & line_tag[line]);
           probe_present[quadrant][way] = probe_present[quadrant][way]
-                                         | (lookup_subset_select[quadrant][subset] & line_present[line]);
+                                         | (lookup_subset_select[quadrant][way][subset] & line_present[line]);
         end
         probe_way_hit[quadrant][way] = probe_present[quadrant][way]
                                        & (probe_tag[quadrant][way] == probe_addr[quadrant]);
