@@ -285,6 +285,14 @@ footprint fall into different sets. The tag is the full 32-bit tile address.
 Surfaces that share tile addresses share lines; such surfaces must also share
 their metadata and their clear color.
 
+The multiply takes two edges. For both rows the first reduces the twelve
+partial products of ty x PITCH and tx to three vectors of 22 bits, and the
+second adds the three. The sets fall into four quadrants by {ty[0], tx[0]},
+each with one lookup port in the tag array. The address generator registers
+the tile addresses in quadrant order, and for each quadrant the set bits
+{ty[1], tx[1]} of the footprint's tile in it as a one-hot select, so that the
+tag compare takes its address and its four ways straight from registers.
+
 Tag array and references
 ------------------------
 
@@ -338,46 +346,49 @@ Edge      Stage
 ========= =============================================
 0         request register (the accepting edge)
 1         descriptor read, clamp, tile coordinates
-2, 3      pitch multiply, tile addresses
-4         tag compare
-5         resolve, allocate, references
-6         FIFO write
-7         FIFO read
-8         head check, bank addresses
-9         bank read
-10        crossbar, response register (``rsp_valid``)
+2         pitch multiply, carry-save partial products
+3         pitch multiply, row indices
+4         tile addresses, one-hot set selects
+5         tag compare
+6         resolve, allocate, references
+7         FIFO write
+8         FIFO read
+9         head check, bank addresses
+10        bank read
+11        crossbar, response register (``rsp_valid``)
 ========= =============================================
 
-A hit is answered ten edges after it is accepted, against the specification's
-limit of 14, which leaves four stages for timing repair. Hits sustain one
-footprint per clock, because the FIFO is written and read every cycle and a
-footprint reads exactly four banks, or fewer where clamping repeats a texel.
-The FIFO has no bypass, because a bypass taken while the last entry is still
-leaving the read port reorders or loses a footprint.
+A hit is answered eleven edges after it is accepted, against the
+specification's limit of 14, which leaves three stages for timing repair. Hits
+sustain one footprint per clock, because the FIFO is written and read every
+cycle and a footprint reads exactly four banks, or fewer where clamping
+repeats a texel. The FIFO has no bypass, because a bypass taken while the last
+entry is still leaving the read port reorders or loses a footprint.
 
 Repair stages
 ~~~~~~~~~~~~~
 
-The routed design uses none of the four spare stages. Where one is needed, it
-goes between tag compare and resolve (``COMPARE_STAGES`` of ``tag_array``),
-where the forwarding above covers it. Victim choice, the tag write and the
-references that hits and allocations take stay together in the resolve stage.
-A footprint ahead has therefore written every reference it takes, hits
-included, before a footprint behind it chooses a victim, and a line with a
-reference in flight is never chosen. A stage between victim choice and the tag
-write would break this: the references taken by hits would then have to be
-forwarded to every younger victim choice, with such a line counted as not
-allocatable.
+The design uses one of the four spare stages, at edge 3, because the pitch
+multiply and the add of tx together leave too little margin at 800 ps. Where
+another is needed, it goes between tag compare and resolve (``COMPARE_STAGES``
+of ``tag_array``), where the forwarding above covers it. Victim choice, the
+tag write and the references that hits and allocations take stay together in
+the resolve stage. A footprint ahead has therefore written every reference it
+takes, hits included, before a footprint behind it chooses a victim, and a
+line with a reference in flight is never chosen. A stage between victim choice
+and the tag write would break this: the references taken by hits would then
+have to be forwarded to every younger victim choice, with such a line counted
+as not allocatable.
 
 A younger fill cannot delay a hit's bank read. A fill's first write beat
 reaches the banks at least 14 edges after the allocation that started it (miss
 queue entry, metadata lookup with the macro read, four decoder stages and the
-bank write register). A hit resolved one edge earlier reads
-the banks four edges after its resolve. Stages added between resolve and the
-bank read keep the hit ahead as long as there are fewer than 11, so the four
-spare stages fit. A change that shortens the fill path below that must give
-bank reads priority over cleared and raw write beats, with write priority kept
-for compressed beats only, because only those carry the decode latency limit.
+bank write register). A hit resolved one edge earlier reads the banks four
+edges after its resolve. Stages added between resolve and the bank read keep
+the hit ahead as long as there are fewer than 11, so the three remaining spare
+stages fit. A change that shortens the fill path below that must give bank
+reads priority over cleared and raw write beats, with write priority kept for
+compressed beats only, because only those carry the decode latency limit.
 
 Both rules are watched inside the design by a monitor bound into the
 testbench (``make monitor``): on every allocation of every bench run the

@@ -1,4 +1,5 @@
 # testbench runs on the tag array with one repair stage between tag compare and resolve
+# Each run's hit latency is the design's added stages and this one more.
 # BENCH_RUNS, BENCH_FILES and BENCH_PERIOD are shared with the monitor runs of the own checks.
 DEPTH := build/depth
 DEPTH_STAGES := 1
@@ -15,7 +16,9 @@ bench-depth:
 	@[ -n "$(strip $(BENCH_RUNS))" ] || { echo "FAIL no bench runs in $(DESIGN)"; exit 1; }
 	@for run in $(BENCH_RUNS); do \
 	  log=$(DEPTH)/runs/$$(echo $$run | tr -d +).log; \
-	  $(call simulate,$(DEPTH)/files.f,texel_cache_tb,$$log,$(GATE_MODEL),$$(echo $$run | tr , ' ') +added_stages=$(DEPTH_STAGES) $(BENCH_PERIOD)); \
+	  stages=$$(echo $$run | sed -n 's/.*+added_stages=\([0-9]*\).*/\1/p'); \
+	  plusargs=$$(echo $$run | tr , '\n' | grep -v '^+added_stages=' | tr '\n' ' '); \
+	  $(call simulate,$(DEPTH)/files.f,texel_cache_tb,$$log,$(GATE_MODEL),$$plusargs +added_stages=$$(($${stages:-0} + $(DEPTH_STAGES))) $(BENCH_PERIOD)); \
 	  echo $$? > $$log.status; \
 	done
 	@passed=0; failed=0; \
