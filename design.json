@@ -61,18 +61,18 @@
     ],
     "seconds": 12,
     "plusargs": [
-      "+test=workload +added_stages=1",
-      "+test=fills +added_stages=1",
-      "+test=footprints +added_stages=1",
-      "+test=backpressure +added_stages=1",
-      "+test=l2 +added_stages=1",
-      "+test=ring +added_stages=1",
-      "+test=resets +added_stages=1",
-      "+test=sets +added_stages=1",
-      "+test=random +seed=1 +added_stages=1",
-      "+test=random +seed=2 +added_stages=1",
-      "+test=surfaces +added_stages=1",
-      "+test=rebind +added_stages=1"
+      "+test=workload +added_stages=2",
+      "+test=fills +added_stages=2",
+      "+test=footprints +added_stages=2",
+      "+test=backpressure +added_stages=2",
+      "+test=l2 +added_stages=2",
+      "+test=ring +added_stages=2",
+      "+test=resets +added_stages=2",
+      "+test=sets +added_stages=2",
+      "+test=random +seed=1 +added_stages=2",
+      "+test=random +seed=2 +added_stages=2",
+      "+test=surfaces +added_stages=2",
+      "+test=rebind +added_stages=2"
     ]
   },
   "spec": "doc/plan.rst",
