@@ -25,8 +25,10 @@ set l_share [expr {1 - $notch_width_share * $notch_height_share}]
 set width [expr {sqrt(($cell_area * $placement_growth + $macro_area) / $utilization / ($aspect * $l_share))}]
 set width [expr {ceil($width / $grid) * $grid}]
 set height [expr {ceil($aspect * $width / $grid) * $grid}]
-set notch_width [expr {round($notch_width_share * $width / $grid) * $grid}]
-set notch_height [expr {round($notch_height_share * $height / $grid) * $grid}]
+# The notch counts whole grid steps, as the floorplan check does, so a share half way between two steps
+# rounds alike in both.
+set notch_width [expr {round($notch_width_share * round($width / $grid)) * $grid}]
+set notch_height [expr {round($notch_height_share * round($height / $grid)) * $grid}]
 set notch_bottom [expr {$height - $notch_height}]
 puts [format "outline %.2f x %.2f um, notch %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
   $width $height $notch_width $notch_height $cell_area $macro_area]

@@ -74,12 +74,13 @@ item settings $faults
 
 # outline and notch
 # The notch is a third of the width and a quarter of the height, rounded to the 1.08 um grid as the floorplan does.
+# Both count in whole grid steps, so a share that falls half way between two steps rounds alike in each.
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
 set grid 1.08
-set notch [list 0 [expr {$height - round($notch_height_share * $height / $grid) * $grid}] \
-  [expr {round($notch_width_share * $width / $grid) * $grid}] $height]
+set notch [list 0 [expr {$height - round($notch_height_share * round($height / $grid)) * $grid}] \
+  [expr {round($notch_width_share * round($width / $grid)) * $grid}] $height]
 lassign $notch - notch_bottom notch_right -
 set faults {}
 if {abs($height / $width - $aspect) > 0.02} {
