@@ -586,11 +586,12 @@ The outline is an L: a bounding box 1.6 high by 1 wide with a notch a third of
 the width by a quarter of the height at the northwest corner, where the address
 unit sits. The outline is sized for 53% utilization over the L from the
 synthesized cell area, grown by 17% for the scan flops and repair buffers that
-placement adds, plus 7,455 um2 of macros. With 7,657 um2 of synthesized cells
-(8 texels a decode beat) the box is 145.80 x 233.28 um and the notch 48.60 x
-58.32 um, every edge on a 1.08 um grid of 20 sites and four rows. The placed
-design then fills 52.9% of the L. Hold buffers added after the clock tree
-bring the routed design to about 55%.
+placement adds, plus 7,455 um2 of macros. With 7,831 um2 of synthesized cells
+the box is 146.88 x 235.44 um and the notch 48.60 x 59.40 um, every edge on a
+1.08 um grid of 20 sites and four rows. Placement at 800 ps grows the cells to
+9,195 um2 (a factor of 1.174), and the placed design fills 52.5% of the L. In
+release 1.1, hold buffers added after the clock tree brought the routed design
+to about 55%.
 
 - Banks: two columns of four ``fakeram_256x64`` (16.72 x 42.0 um) from the
   south edge with 2 um gaps, in the full-height part east of the notch. Column
@@ -598,21 +599,42 @@ bring the routed design to about 55%.
   Column B stands about 25 um further east, pins facing west. The channel
   between them holds the bank reader, the write registers, the read capture
   and the response crossbar.
-- West part, under the notch: request registers along the notch faces, address
-  generator, descriptor table, tag array, the FIFO macro beside column A, and
-  the response registers along the west edge. The crossbar output crosses
-  column A on M6, the only east-west layer above a bank's M1 to M4
-  obstruction.
-- East part: L2 interface, sector staging, decoder and fill sequencer, with the
-  staging flops spread through the decoder. The decoder's write data crosses
-  column B on M6.
+- West part, under the notch: address generator along the notch faces by the
+  request pins, tag array, the FIFO macro beside column A, and the response
+  tag register along the west edge. The texel response and skid registers
+  stay in the channel with the crossbar, and their output crosses column A on
+  M6, the only east-west layer above a bank's M1 to M4 obstruction.
+- East part: L2 interface, sector staging and decoder, with the staging flops
+  spread through the decoder. The decoder's write data crosses column B on M6.
 - Metadata macro: in the northeast corner above column B, upright with its
-  pins facing west toward the fill sequencer. Turned to face south, its M4
-  pins would stand across the horizontal M4 tracks at the track pitch, and the
-  router found no access point for any of them.
+  pins facing west toward its tags. Turned to face south, its M4 pins would
+  stand across the horizontal M4 tracks at the track pitch, and the router
+  found no access point for any of them.
+- North band above the columns: the metadata cache's tags and control beside
+  the macro's pins, and the ``config_registers`` descriptor table around the
+  inner corner and down the top of the bank channel.
 - Ring and scan pins: a narrow column in the east two thirds, input registers
   at the south edge, output registers and lockup latches at the north edge,
-  ``*_in`` and ``*_out`` of each signal at the same x.
+  ``*_in`` and ``*_out`` of each signal at the same x. The ring node stands in
+  this column, between its pins and ``config_registers``.
+
+Each unit is placed between its sources and sinks. The address generator
+takes the request pins and the descriptor table, and feeds the tag array
+below it. The fill sequencer's control stands by the L2 request pins in the
+northeast, next to the metadata lookup, the staging slots and the decoder.
+Its miss queue stands beside the tag array, because the miss bus from the tag
+array (about 250 bits, registered at the source) is far wider than the queue's
+read side toward the lookup and the L2 requests.
+
+The placer finds these places unguided, so the floorplan sets no placement
+region. A region keeps every other cell out of its boxes, and synthesis names
+only the registers of a unit, so a region must also take the logic in front of
+them. Such a region for the fill sequencer, east of column B below the
+metadata macro, gathered the whole sequencer there. It pushed the descriptor
+table and part of the address generator into the bank channel, and left the
+placed slack 2 ps lower with twice as many endpoints below +50 ps. A region for
+the fill sequencer and the metadata cache over the north band also covered the
+scan output column and cost 9 ps at the lockup latches.
 
 Macros keep 2 um halos, and every row beside a macro is at least 14 um long or
 blocked, because shorter rows get no well taps. The clock enters at the notch's

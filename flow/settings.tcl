@@ -37,7 +37,7 @@ set slvt_share_limit 0.32
 
 # floorplan
 set utilization 0.53
-# Scan flops and repair buffers grew the synthesized cell area by 17% at the first placement.
+# Scan flops and repair buffers grow the synthesized cell area by 17% at 800 ps (7,831 to 9,195 um2).
 set placement_growth 1.17
 set aspect 1.6
 set notch_width_share [expr {1.0 / 3}]
