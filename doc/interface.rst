@@ -66,7 +66,7 @@ way, while a ring packet waits to be applied, and in reset.
 
 With ``rsp_ready`` high and every tile resident, one footprint is accepted and
 answered every cycle. A hit accepted at edge 0 with nothing older outstanding
-and ``rsp_ready`` high has ``rsp_valid`` loaded at edge 10.
+and ``rsp_ready`` high has ``rsp_valid`` loaded at edge 12.
 
 The texel value of tile (tx, ty) at (x, y) inside it comes from memory at the
 tile address BASE + ty x PITCH + tx, as the specification's fill formats say.
@@ -128,7 +128,7 @@ of that surface, on cached and uncached tiles alike, provided that no other
 surface shares its tiles. In 1.1 a line belongs to the surface whose footprint
 missed on it, and a hit from another surface does not change that. A write to
 another surface, or to this surface's SIZE or PITCH, leaves its tiles cached,
-and their hits keep the 10-edge latency. Surfaces over the same tiles must
+and their hits keep the 12-edge latency. Surfaces over the same tiles must
 change BASE, META and CLEAR together: after a write to one of them the same
 register of every other must be written, or an invalidate sent, before any of
 them is read again.
@@ -225,7 +225,7 @@ resident before the write unless stated.
 Case                                         Outcome
 ============================================ =================================
 Write to BASE, META or CLEAR of T            S's tiles stay cached: their next
-                                             hits answer in 10 edges
+                                             hits answer in 12 edges
 Write to SIZE or PITCH of S                  S's tiles stay cached; later
                                              footprints are clamped and mapped
                                              with the new values
@@ -271,7 +271,7 @@ Performance and figures
 
 The specification's limits are 14 cycles from request to response on a hit,
 and seven cycles plus one per decode beat from the last compressed sector to
-the last bank write. The design's own figures are 10 and five plus one per
+the last bank write. The design's own figures are 12 and five plus one per
 beat.
 
 The last bank write is inside the block. When the footprint waiting for a tile

@@ -247,13 +247,13 @@ invalidate.
 
 The cost of the rule on the rebind workload (a hit stream on one surface and
 a rebind of another, five register writes, every 10,000 cycles) is the drain
-before each packet. Each packet holds ``req_ready`` low for about 14 edges
-(the synchronizer, the 10-edge drain of the hit path and the acknowledge), so
-a rebind costs about 70 cycles in 10,000 and the stream keeps about 3,972
-texels per kcycle, against 4,000 without rebinds and the goal of 3,950. Each
-of the four repair stages that the hit path may still take adds five cycles
-a rebind. In 1.0 every surface's tiles are refetched after each packet as
-well.
+before each packet. Each packet holds ``req_ready`` low for about 16 edges
+(the synchronizer, the 12-edge drain of the hit path and the acknowledge), so
+a rebind costs about 80 cycles in 10,000 and the stream keeps about 3,968
+texels per kcycle (3,972 with release 1.1's 10-edge hit path), against 4,000
+without rebinds and the goal of 3,950. Each of the two repair stages that the
+hit path may still take adds five cycles a rebind. In 1.0 every surface's
+tiles are refetched after each packet as well.
 
 In the RTL, ``config_registers`` pulses ``cfg_invalidate`` for an invalidate
 packet and the flush, and ``cfg_drop`` with the surface number in
