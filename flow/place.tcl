@@ -9,6 +9,7 @@ save_stage global
 
 # scan chains
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 # repair and legalization
 estimate_parasitics -placement

@@ -69,6 +69,27 @@ set max_routing_layer M7
 # placement
 set placement_density 0.62
 
+# spare cells
+# The mix follows the 1,729 cells of release 1.1's functional ECO. Its 649 AND-OR gates count as an AOI and an
+# inverter each, its 126 OR-AND gates as an OAI and an inverter, and its 11 small AND, OR and NOR gates are split
+# over NAND2 and NOR2. That ECO took no XOR2 or MUX2, and every kind still gets at least one cell a cluster.
+# The platform has no MUX2 cell, so AO22 stands in for it with a cluster inverter on the select.
+set spare_share 0.01
+set spare_pitch 30.0
+set spare_cluster_width 4.0
+set spare_kinds {
+  inv INVx1_ASAP7_75t_R 1194
+  buf BUFx3_ASAP7_75t_R 263
+  aoi AOI221x1_ASAP7_75t_R 649
+  oai OAI22x1_ASAP7_75t_R 126
+  nand2 NAND2x1_ASAP7_75t_R 6
+  nor2 NOR2x1_ASAP7_75t_R 5
+  xor2 XOR2x1_ASAP7_75t_R 0
+  mux2 AO22x1_ASAP7_75t_R 0
+  sdf SDFHx1_ASAP7_75t_R 261
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
