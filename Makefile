@@ -9,6 +9,7 @@ include tools/tools.mk
 include tests/checks.mk
 include tests/depth.mk
 include tests/proofs.mk
+include tests/spares.mk
 .DEFAULT_GOAL := layout
 
 # A stage that fails leaves no output behind for the next one to take.
