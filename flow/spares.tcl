@@ -42,11 +42,11 @@ proc spare_row {x y} {
 # A grid point in a keep-out moves out of it, so the sites along the macros and the notch keep a cluster near.
 proc free_point {x y} {
   set reach [dbu [expr {$::spare_pitch / 2}]]
+  set half [dbu [expr {$::spare_cluster_width / 2}]]
   for {set distance 0} {$distance <= $reach} {incr distance [dbu 0.54]} {
     foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 1 1 -1 1 1 -1 -1 -1} {
       set point_x [expr {$x + $dx * $distance}]
       set point_y [expr {$y + $dy * $distance}]
-      set half [dbu [expr {$::spare_cluster_width / 2}]]
       if {[spare_row [expr {$point_x - $half}] $point_y] ne "NULL" && [spare_row [expr {$point_x + $half}] $point_y] ne "NULL"} {
         return [list $point_x $point_y]
       }
