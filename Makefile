@@ -10,6 +10,7 @@ include tests/checks.mk
 include tests/depth.mk
 include tests/proofs.mk
 include tests/tag_unit.mk
+include tests/spares.mk
 .DEFAULT_GOAL := layout
 
 # A stage that fails leaves no output behind for the next one to take.
