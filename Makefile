@@ -55,7 +55,7 @@ LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl constraints/fu
 $(eval $(call content_sum,synth,$(DESIGN) $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc))
 $(eval $(call content_sum,floorplan,$(FLOW)/synth/$(TOP).v flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON),CELL_AREA=$(CELL_AREA)))
 $(eval $(call content_sum,power,$(FLOW)/floorplan/$(TOP).def flow/power.tcl $(LAYOUT_COMMON)))
-$(eval $(call content_sum,place,$(FLOW)/power/$(TOP).def flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)))
+$(eval $(call content_sum,place,$(FLOW)/power/$(TOP).def flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_COMMON)))
 $(eval $(call content_sum,cts,$(FLOW)/place/$(TOP).def flow/cts.tcl flow/scan_reorder.tcl $(LAYOUT_COMMON)))
 $(eval $(call content_sum,route,$(FLOW)/cts/$(TOP).def flow/route.tcl $(LAYOUT_COMMON)))
 $(eval $(call content_sum,eco,$(FLOW)/route/$(TOP).def flow/eco.tcl $(LAYOUT_COMMON)))
@@ -234,7 +234,7 @@ bench:
 early: $(FLOW)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
-ci: bench tag-unit tag-unit-catches ci-flow equiv early check-floorplan-catches check-floorplan check-clock-catches checks-catches checks
+ci: bench tag-unit tag-unit-catches ci-flow equiv early check-floorplan-catches check-floorplan check-spares-catches check-spares check-clock-catches checks-catches checks
 
 # the whole sign-off run on the routed layout, then the project's own checks on it
 # SIGNOFF_ARGS=--release applies the release bars.

@@ -2,14 +2,6 @@
 
 SPARE_LIST := handoff/$(TOP)_spares.txt
 
-# Placement sources the spare script, so its content joins the inputs of that stage.
-$(FLOW)/spares.sum: flow/spares.tcl FORCE
-	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FLOW)/place/$(TOP).def: $(FLOW)/spares.sum
-
 # count, kinds, ties and spread of the spare cells in the latest layout
 check-spares:
 	@mkdir -p $(CHECKS)
