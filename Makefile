@@ -16,7 +16,7 @@ include tests/spares.mk
 # A stage that fails leaves no output behind for the next one to take.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan power place ci-flow slack-table picture equiv check-floorplan check-floorplan-catches FORCE
+.PHONY: synth floorplan power place ci-flow slack-table slack-table-cts picture equiv check-floorplan check-floorplan-catches FORCE
 .PHONY: cts route gds eco views handoff handoff-netlist handoff-spef handoff-sdc layout
 .PHONY: check-clock check-clock-catches check-views check-views-catches
 
@@ -40,6 +40,12 @@ slack-table: $(FLOW)/place/$(TOP).def
 	$(call layout,scripts/slack_table.tcl,$(FLOW)/slack_table.log,FLOW_BUILD=$(FLOW) FLOW_DB=$(FLOW)/place/$(TOP).odb \
 	  FLOW_MARGIN=$(SLACK_MARGIN) FLOW_TABLE=$(FLOW)/place/slack_table.txt)
 	@cat $(FLOW)/place/slack_table.txt
+
+# the same after the clock tree, with propagated clocks
+slack-table-cts: $(FLOW)/cts/$(TOP).def
+	$(call layout,scripts/slack_table.tcl,$(FLOW)/slack_table_cts.log,FLOW_BUILD=$(FLOW) FLOW_DB=$(FLOW)/cts/$(TOP).odb \
+	  FLOW_MARGIN=$(SLACK_MARGIN) FLOW_TABLE=$(FLOW)/cts/slack_table.txt FLOW_PROPAGATED=1)
+	@cat $(FLOW)/cts/slack_table.txt
 
 # Each stage hashes its inputs and rewrites the sum only when the content changes,
 # so a stage is redone after an edit and not after a touch or a fresh checkout.

@@ -1,5 +1,13 @@
 source flow/setup.tcl
+
 estimate_parasitics -placement
+
+# after the tree, budgets follow the built clocks, so they are read once the clocks are propagated
+if {[info exists ::env(FLOW_PROPAGATED)]} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints constraints/func.sdc
+}
 
 set margin $::env(FLOW_MARGIN)
 set output $::env(FLOW_TABLE)
