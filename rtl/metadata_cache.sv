@@ -33,11 +33,12 @@ module metadata_cache
     META_CAPTURE,
     META_SELECT,
     META_FETCH,
-    META_LAND,
-    META_WRITE
+    META_LAND
   } meta_state_t;
 
   meta_state_t                    state;
+  meta_state_t                    state_next;
+  logic                           land_armed;
   logic [SET_BITS-1:0]            lookup_set;
   logic [TAG_BITS-1:0]            lookup_tag;
   logic [ENTRIES-1:0]             entry_valid;
@@ -57,6 +58,7 @@ module metadata_cache
   logic [SET_BITS+WAY_BITS-1:0]   buffer_entry;
 
   logic                           ram_enable;
+  logic                           ram_read;
   logic                           ram_write;
   logic [SET_BITS+WAY_BITS-1:0]   ram_address;
   logic [SECTOR_BITS-1:0]         ram_read_data;
@@ -118,68 +120,74 @@ module metadata_cache
     end
   end
 
-  // control
+  // transitions decided from registers
+  always_comb begin
+    state_next = state;
+    case (state)
+      META_IDLE: begin
+        if (lookup_valid) begin
+          state_next = META_COMPARE;
+        end
+      end
+      META_COMPARE: begin
+        if (buffer_hit) begin
+          state_next = META_SELECT;
+        end else if (hit) begin
+          state_next = META_READ;
+        end else begin
+          state_next = META_FETCH;
+        end
+      end
+      META_READ: begin
+        state_next = META_CAPTURE;
+      end
+      META_CAPTURE: begin
+        state_next = META_SELECT;
+      end
+      META_SELECT: begin
+        state_next = META_IDLE;
+      end
+      META_FETCH: begin
+        if (fetch_grant) begin
+          state_next = META_LAND;
+        end
+      end
+      META_LAND: begin
+        if (ram_write) begin
+          state_next = META_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // The write cycle is marked by the write strobe alone, with the state still
+  // in META_LAND, so the late response valid meets only registered terms in
+  // one gate before the strobe.
+  assign land_armed = state == META_LAND && landing_meta && !ram_write;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= META_IDLE;
-      ram_enable <= 1'b0;
+      ram_read <= 1'b0;
       ram_write <= 1'b0;
       result_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      buffer_capture <= 1'b0;
       buffer_entry <= '0;
     end else begin
-      result_valid <= 1'b0;
-      case (state)
-        META_IDLE: begin
-          if (lookup_valid) begin
-            state <= META_COMPARE;
-          end
-        end
-        META_COMPARE: begin
-          ram_enable <= hit & ~buffer_hit;
-          if (buffer_hit) begin
-            state <= META_SELECT;
-          end else if (hit) begin
-            state <= META_READ;
-          end else begin
-            state <= META_FETCH;
-          end
-        end
-        META_READ: begin
-          ram_enable <= 1'b0;
-          state <= META_CAPTURE;
-        end
-        META_CAPTURE: begin
-          buffer_entry <= {lookup_set, way_q};
-          state <= META_SELECT;
-        end
-        META_SELECT: begin
-          result_valid <= 1'b1;
-          state <= META_IDLE;
-        end
-        META_FETCH: begin
-          if (fetch_grant) begin
-            state <= META_LAND;
-          end
-        end
-        META_LAND: begin
-          if (buffer_land) begin
-            ram_enable <= 1'b1;
-            ram_write <= 1'b1;
-            buffer_entry <= {lookup_set, way_q};
-            state <= META_WRITE;
-          end
-        end
-        META_WRITE: begin
-          ram_enable <= 1'b0;
-          ram_write <= 1'b0;
-          result_valid <= 1'b1;
-          state <= META_IDLE;
-        end
-      endcase
+      state <= state_next;
+      ram_read <= state_next == META_READ;
+      ram_write <= l2_rsp_valid && land_armed;
+      result_valid <= state == META_SELECT || ram_write;
+      fetch_valid <= state_next == META_FETCH;
+      buffer_capture <= state == META_READ;
+      if (buffer_capture || state == META_LAND) begin
+        buffer_entry <= {lookup_set, way_q};
+      end
     end
   end
 
-  assign fetch_valid = state == META_FETCH;
+  assign ram_enable = ram_read | ram_write;
 
   // way and address of the lookup
   always_ff @(posedge clk) begin
@@ -190,7 +198,7 @@ module metadata_cache
   end
 
   // valid bits and replacement state
-  assign tag_write = state == META_WRITE;
+  assign tag_write = ram_write;
 
   always_ff @(posedge clk) begin
     if (reset || cfg_invalidate) begin
@@ -233,7 +241,6 @@ module metadata_cache
   end
 
   // line buffer for a fetched sector and for a read
-  assign buffer_capture = state == META_CAPTURE;
   assign buffer_land = l2_rsp_valid & landing_meta;
 
   clock_gate u_buffer_gate (

@@ -222,9 +222,11 @@ module metadata_lookup_proof
   always_comb begin
     if (first) begin
       assume (u_mutant.state == u_original.state);
-      assume (u_mutant.ram_enable == u_original.ram_enable);
+      assume (u_mutant.ram_read == u_original.ram_read);
       assume (u_mutant.ram_write == u_original.ram_write);
       assume (u_mutant.result_valid == u_original.result_valid);
+      assume (u_mutant.fetch_valid == u_original.fetch_valid);
+      assume (u_mutant.buffer_capture == u_original.buffer_capture);
       assume (u_mutant.buffer_entry == u_original.buffer_entry);
       assume (u_mutant.entry_valid == u_original.entry_valid);
       assume (u_mutant.plru == u_original.plru);
@@ -276,7 +278,9 @@ module metadata_lookup_proof
   always_comb begin
     if (start_steps >= START_STEPS) begin
       assert (u_mutant.state == u_original.state);
+      assert (u_mutant.ram_read == u_original.ram_read);
       assert (u_mutant.ram_write == u_original.ram_write);
+      assert (u_mutant.buffer_capture == u_original.buffer_capture);
       assert (u_mutant.buffer_entry == u_original.buffer_entry);
       assert (u_mutant.entry_valid == u_original.entry_valid);
       assert (u_mutant.plru == u_original.plru);
@@ -285,9 +289,11 @@ module metadata_lookup_proof
       assert (u_mutant.set_plru == u_original.set_plru);
       assert (u_mutant.line_buffer == u_original.line_buffer);
 
-      // macro accesses in the read and write states alone
-      if (u_original.ram_enable) assert (u_original.state == 3'd2 || u_original.state == 3'd7);
-      if (u_original.ram_write) assert (u_original.state == 3'd7);
+      // macro reads in the read state, writes in the landing state
+      if (u_original.ram_read) assert (u_original.state == 3'd2);
+      if (u_original.ram_write) assert (u_original.state == 3'd6);
+      assert (u_original.buffer_capture == (u_original.state == 3'd3));
+      assert (u_original.fetch_valid == (u_original.state == 3'd5));
 
       // the way and address hold still from the compare to the end of the lookup
       if (!original_idle && !original_compare) begin
