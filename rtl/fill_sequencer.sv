@@ -77,8 +77,7 @@ module fill_sequencer
   logic [POINTER_BITS-1:0]                   issue_pointer;
   logic [POINTER_BITS-1:0]                   write_pointer;
   logic [POINTER_BITS-1:0]                   tail_next;
-  logic [POINTER_BITS-1:0]                   write_pointer_next;
-  logic [POINTER_BITS-1:0]                   count_next;
+  logic [POINTER_BITS-1:0]                   count_kept;
 
   // lookup
   logic                                      lookup_start;
@@ -87,6 +86,8 @@ module fill_sequencer
   logic [INDEX_BITS-1:0]                     lookup_entry;
   logic [31:0]                               meta_base;
   logic [TILE_INDEX_BITS-1:0]                lookup_tile_index;
+  logic [16:0]                               sector_low;
+  logic [18:0]                               base_high_next;
 
   // issue
   logic [INDEX_BITS-1:0]                     issue_entry;
@@ -108,10 +109,12 @@ module fill_sequencer
   logic                                      sector_request;
   logic                                      meta_request;
   logic                                      issue_step;
+  logic                                      request_spend;
 
   // landing order
   logic [PLACES:0]                           landing_entry [LANDING_DEPTH];
   logic [INDEX_BITS-1:0]                     landing_head;
+  logic [INDEX_BITS-1:0]                     landing_index;
   logic [INDEX_BITS-1:0]                     landing_tail;
   logic [PLACES:0]                           request_entry;
   logic                                      response_taken;
@@ -128,7 +131,12 @@ module fill_sequencer
   logic                                      write_raw;
   logic                                      write_compressed;
   logic [2:0]                                write_beat;
+  logic [2:0]                                write_beat_q;
   logic                                      decoding;
+  logic                                      decoding_q;
+  logic                                      decode_first;
+  logic                                      continued_valid;
+  logic                                      continued_decode;
   logic [2:0]                                raw_write_slot;
   logic [2:0]                                raw_pending;
   logic                                      raw_write;
@@ -136,7 +144,6 @@ module fill_sequencer
   logic                                      last_beat;
   logic                                      decode_start;
   logic                                      beat_continue;
-  logic                                      beat_go;
   logic                                      write_retire;
 
   // queue push in slot order
@@ -202,8 +209,7 @@ module fill_sequencer
 
   // queue pointers and occupancy
   assign tail_next = tail + POINTER_BITS'(push_count);
-  assign write_pointer_next = write_pointer + POINTER_BITS'(write_retire);
-  assign count_next = tail_next - write_pointer_next;
+  assign count_kept = tail_next - write_pointer;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -213,9 +219,15 @@ module fill_sequencer
       fill_idle <= 1'b1;
     end else begin
       tail <= tail_next;
-      write_pointer <= write_pointer_next;
-      miss_ready <= count_next <= POINTER_BITS'(QUEUE_DEPTH - MISS_SLOTS);
-      fill_idle <= count_next == '0 && !beat_go && !beat_valid && !decoder_busy;
+      if (write_retire) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+
+      // The retiring tile is decided late, so it only widens the room
+      // compare, and it never meets an empty queue.
+      miss_ready <= count_kept <= POINTER_BITS'(QUEUE_DEPTH - MISS_SLOTS)
+                    || (write_retire && count_kept == POINTER_BITS'(QUEUE_DEPTH - MISS_SLOTS + 1));
+      fill_idle <= count_kept == '0 && !beat_continue && !beat_valid && !decoder_busy;
     end
   end
 
@@ -241,12 +253,15 @@ module fill_sequencer
     end
   end
 
-  // metadata sector address
+  // metadata sector address, upper bits by carry select
+  assign sector_low = {1'b0, meta_base[12:0], 3'b000} + 17'(lookup_tile_index[TILE_INDEX_BITS-1:6]);
+  assign base_high_next = meta_base[31:13] + 1'b1;
+
   always_ff @(posedge clk) begin
     meta_base <= cfg_meta[entry_surface[lookup_entry]];
     lookup_tile_index <= entry_tile_index[lookup_entry];
     if (lookup_base) begin
-      lookup_sector <= {meta_base, 3'b000} + SECTOR_ADDR_BITS'(lookup_tile_index[TILE_INDEX_BITS-1:6]);
+      lookup_sector <= {sector_low[16] ? base_high_next : meta_base[31:13], sector_low[15:0]};
       lookup_nibble <= lookup_tile_index[5:0];
     end
     if (result_valid) begin
@@ -278,6 +293,7 @@ module fill_sequencer
                           && |(slot_free & issue_slot_select)
                           && (!issue_compressed || !issue_at_last || earlier_written);
   assign meta_request = fetch_valid && credit_available && !sector_request;
+  assign request_spend = sector_request || meta_request;
   assign issue_step = issue_ready && (issue_cleared || (sector_request && issue_at_last));
 
   assign slot_reserve = sector_request ? issue_slot_select : '0;
@@ -301,7 +317,11 @@ module fill_sequencer
       if (sector_request && issue_raw) begin
         raw_issue_slot <= raw_issue_slot == LAST_SLOT ? 3'd0 : raw_issue_slot + 3'd1;
       end
-      credits <= credits - CREDIT_BITS'(sector_request || meta_request) + CREDIT_BITS'(credit_return);
+      if (request_spend && !credit_return) begin
+        credits <= credits - 1'b1;
+      end else if (credit_return && !request_spend) begin
+        credits <= credits + 1'b1;
+      end
       credit_return <= l2_req_credit;
       l2_req_valid <= sector_request || meta_request;
     end
@@ -321,9 +341,7 @@ module fill_sequencer
       landing_tail <= '0;
       response_taken <= 1'b0;
     end else begin
-      if (l2_rsp_valid) begin
-        landing_head <= landing_head + 1'b1;
-      end
+      landing_head <= landing_index;
       if (sector_request || meta_request) begin
         landing_tail <= landing_tail + 1'b1;
       end
@@ -333,13 +351,16 @@ module fill_sequencer
 
   // The response valid arrives late in the cycle and is only registered here.
   // The head entry and the one after it are read a cycle early, and the
-  // registered valid picks the one that applies now.
+  // registered valid picks the one that applies now. The head pointer also
+  // takes the registered valid, a cycle late.
+  assign landing_index = landing_head + INDEX_BITS'(response_taken);
+
   always_ff @(posedge clk) begin
     if (sector_request || meta_request) begin
       landing_entry[landing_tail] <= request_entry;
     end
-    head_entry <= landing_entry[landing_head];
-    following_entry <= landing_entry[landing_head + 1'b1];
+    head_entry <= landing_entry[landing_index];
+    following_entry <= landing_entry[landing_index + 1'b1];
   end
 
   assign current_entry = response_taken ? following_entry : head_entry;
@@ -357,42 +378,53 @@ module fill_sequencer
   assign raw_write_select = STAGING_SLOTS'(1 << raw_write_slot);
   assign last_beat = write_beat == (write_raw ? 3'(RAW_SECTORS - 1) : 3'(DECODE_BEATS - 1));
 
-  // The last sector of a compressed tile is flagged in the landing order. The
-  // tile is then at the head and the decoder is empty, so its arrival starts
-  // the decode at once. A first decode beat is never the last one, which keeps
-  // this late input away from the queue pointers.
-  assign decode_start = l2_rsp_valid && landing_decode;
-
   // A full slot holds the next raw row only once that row has been requested,
   // because the slots of the tile before can still be full.
   assign raw_write = write_ready && write_raw && raw_pending != '0 && |(slot_full & raw_write_select);
   assign beat_continue = raw_write || (write_ready && (write_cleared || (write_compressed && decoding)));
-  assign beat_go = beat_continue || decode_start;
   assign write_retire = beat_continue && last_beat;
+
+  // The last sector of a compressed tile is flagged in the landing order. The
+  // tile is then at the head, no beat is running and the decoder is empty, so
+  // its arrival starts the decode at once. The response valid arrives late,
+  // so the first decode beat has a register of its own, and the beat count
+  // and decoding flag take it in a cycle later. A first decode beat is never
+  // the last one, which keeps this input away from the queue pointers.
+  assign decode_start = l2_rsp_valid && landing_decode;
+  assign write_beat = write_beat_q | 3'(decode_first);
+  assign decoding = decoding_q | decode_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_beat <= '0;
-      decoding <= 1'b0;
+      write_beat_q <= '0;
+      decoding_q <= 1'b0;
+      decode_first <= 1'b0;
       raw_write_slot <= '0;
       raw_pending <= '0;
-      beat_valid <= 1'b0;
+      continued_valid <= 1'b0;
+      continued_decode <= 1'b0;
       beat_raw <= 1'b0;
-      beat_decode <= 1'b0;
     end else begin
-      if (beat_go) begin
-        write_beat <= last_beat ? 3'd0 : write_beat + 3'd1;
-        decoding <= write_compressed && !last_beat;
+      if (beat_continue) begin
+        write_beat_q <= last_beat ? 3'd0 : write_beat + 3'd1;
+        decoding_q <= write_compressed && !last_beat;
+      end else begin
+        write_beat_q <= write_beat;
+        decoding_q <= decoding;
       end
+      decode_first <= decode_start;
       if (raw_write) begin
         raw_write_slot <= raw_write_slot == LAST_SLOT ? 3'd0 : raw_write_slot + 3'd1;
       end
       raw_pending <= raw_pending + 3'(sector_request && issue_raw) - 3'(raw_write);
-      beat_valid <= beat_go;
-      beat_raw <= beat_go && write_raw;
-      beat_decode <= beat_go && write_compressed;
+      continued_valid <= beat_continue;
+      continued_decode <= beat_continue && write_compressed;
+      beat_raw <= beat_continue && write_raw;
     end
   end
+
+  assign beat_valid = continued_valid | decode_first;
+  assign beat_decode = continued_decode | decode_first;
 
   always_ff @(posedge clk) begin
     beat_first <= !decoding;
