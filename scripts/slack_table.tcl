@@ -1,8 +1,11 @@
 source flow/setup.tcl
 
+# after the tree, clock wires are estimated as the tree stage estimates them, and the budgets are read once
+# the clocks are propagated
+if {[info exists ::env(FLOW_PROPAGATED)]} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 estimate_parasitics -placement
-
-# after the tree, budgets follow the built clocks, so they are read once the clocks are propagated
 if {[info exists ::env(FLOW_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
