@@ -101,8 +101,7 @@ module tag_array
   logic [3:0]                         probe_valid;
   logic [3:0][TILE_ADDR_BITS-1:0]     probe_addr;
   logic [3:0][1:0]                    probe_subset;
-  logic [3:0][3:0][TILE_ADDR_BITS-1:0] probe_tag;
-  logic [3:0][3:0]                    probe_present;
+  logic [3:0][3:0][3:0]               probe_line_hit;
   logic [3:0][3:0]                    probe_way_hit;
   logic [3:0]                         probe_hit;
   logic [3:0][1:0]                    probe_way;
@@ -167,22 +166,18 @@ module tag_array
                                                                             : lookup_tile_x_low[1][1];
       probe_subset[quadrant][1] = (lookup_tile_y_low[0][0] == quadrant[1]) ? lookup_tile_y_low[0][1]
                                                                             : lookup_tile_y_low[1][1];
-      // The ways of the set are selected by the registered one-hot subset, and the binary one above only feeds the
-      // compares with the footprints ahead.
+      // Every line of the quadrant is compared with the probe, and the registered one-hot subset picks the four ways
+      // from the results. The select then drives one gate per line in place of every tag bit. The binary subset
+      // above only feeds the compares with the footprints ahead.
       probe_way[quadrant] = '0;
       for (int way = 0; way < 4; way++) begin
-        probe_tag[quadrant][way] = '0;
-        probe_present[quadrant][way] = 1'b0;
         for (int subset = 0; subset < 4; subset++) begin
           logic [LINE_BITS-1:0] line;
           line = line_number(quadrant_t'(quadrant), 2'(subset), 2'(way));
-          probe_tag[quadrant][way] = probe_tag[quadrant][way]
-                                     | ({TILE_ADDR_BITS{lookup_subset_select[quadrant][way][subset]}} & line_tag[line]);
-          probe_present[quadrant][way] = probe_present[quadrant][way]
-                                         | (lookup_subset_select[quadrant][way][subset] & line_present[line]);
+          probe_line_hit[quadrant][way][subset] = lookup_subset_select[quadrant][way][subset] & line_present[line]
+                                                  & (line_tag[line] == probe_addr[quadrant]);
         end
-        probe_way_hit[quadrant][way] = probe_present[quadrant][way]
-                                       & (probe_tag[quadrant][way] == probe_addr[quadrant]);
+        probe_way_hit[quadrant][way] = |probe_line_hit[quadrant][way];
         if (probe_way_hit[quadrant][way]) begin
           probe_way[quadrant] = 2'(way);
         end
