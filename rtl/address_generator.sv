@@ -33,7 +33,7 @@ module address_generator
   output logic [3:0][TILE_INDEX_BITS-1:0]            lookup_tile_index,
   output logic [1:0][1:0]                            lookup_tile_x_low,
   output logic [1:0][1:0]                            lookup_tile_y_low,
-  output logic [3:0][3:0][3:0]                       lookup_subset_select,
+  output logic [3:0][3:0]                            lookup_subset_select,
   output logic [1:0][2:0]                            lookup_texel_x,
   output logic [1:0][2:0]                            lookup_texel_y,
   output logic [3:0]                                 lookup_surface,
@@ -389,12 +389,7 @@ module address_generator
       lookup_tile_addr <= tile_addr;
       lookup_tile_x_low <= row_tile_x_low;
       lookup_tile_y_low <= row_tile_y_low;
-      // one copy for each way, to keep the load on each register low
-      for (int quadrant = 0; quadrant < 4; quadrant++) begin
-        for (int way = 0; way < 4; way++) begin
-          lookup_subset_select[quadrant][way] <= subset_select[quadrant];
-        end
-      end
+      lookup_subset_select <= subset_select;
       lookup_texel_x <= row_texel_x;
       lookup_texel_y <= row_texel_y;
       lookup_surface <= row_surface;

@@ -16,7 +16,7 @@ module tag_array
   input  logic [3:0][TILE_INDEX_BITS-1:0]      lookup_tile_index,
   input  logic [1:0][1:0]                      lookup_tile_x_low,
   input  logic [1:0][1:0]                      lookup_tile_y_low,
-  input  logic [3:0][3:0][3:0]                 lookup_subset_select,
+  input  logic [3:0][3:0]                      lookup_subset_select,
   input  logic [1:0][2:0]                      lookup_texel_x,
   input  logic [1:0][2:0]                      lookup_texel_y,
   input  logic [3:0]                           lookup_surface,
@@ -174,7 +174,7 @@ module tag_array
         for (int subset = 0; subset < 4; subset++) begin
           logic [LINE_BITS-1:0] line;
           line = line_number(quadrant_t'(quadrant), 2'(subset), 2'(way));
-          probe_line_hit[quadrant][way][subset] = lookup_subset_select[quadrant][way][subset] & line_present[line]
+          probe_line_hit[quadrant][way][subset] = lookup_subset_select[quadrant][subset] & line_present[line]
                                                   & (line_tag[line] == probe_addr[quadrant]);
         end
         probe_way_hit[quadrant][way] = |probe_line_hit[quadrant][way];

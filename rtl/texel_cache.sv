@@ -77,7 +77,7 @@ module texel_cache
   logic [3:0][TILE_INDEX_BITS-1:0] lookup_tile_index;
   logic [1:0][1:0] lookup_tile_x_low;
   logic [1:0][1:0] lookup_tile_y_low;
-  logic [3:0][3:0][3:0] lookup_subset_select;
+  logic [3:0][3:0] lookup_subset_select;
   logic [1:0][2:0] lookup_texel_x;
   logic [1:0][2:0] lookup_texel_y;
   logic [3:0] lookup_surface;

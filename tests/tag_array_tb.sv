@@ -63,7 +63,7 @@ module tag_array_bench
   logic [3:0][TILE_INDEX_BITS-1:0]      lookup_tile_index = '0;
   logic [1:0][1:0]                      lookup_tile_x_low = '0;
   logic [1:0][1:0]                      lookup_tile_y_low = '0;
-  logic [3:0][3:0][3:0]                 lookup_subset_select = '0;
+  logic [3:0][3:0]                      lookup_subset_select = '0;
   logic [1:0][2:0]                      lookup_texel_x = '0;
   logic [1:0][2:0]                      lookup_texel_y = '0;
   logic [3:0]                           lookup_surface = '0;
@@ -219,9 +219,7 @@ module tag_array_bench
       column_used = (column[0] % 2 == quadrant % 2) ? column[0] : column[1];
       row_used = (row[0] % 2 == quadrant / 2) ? row[0] : row[1];
       lookup_tile_addr[quadrant] = footprint.tile[slot];
-      for (int way = 0; way < 4; way++) begin
-        lookup_subset_select[quadrant][way] = 4'b0001 << ((row_used / 2) % 2 * 2 + (column_used / 2) % 2);
-      end
+      lookup_subset_select[quadrant] = 4'b0001 << ((row_used / 2) % 2 * 2 + (column_used / 2) % 2);
     end
     lookup_texel_x = footprint.texel_x;
     lookup_texel_y = footprint.texel_y;

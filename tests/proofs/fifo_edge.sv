@@ -62,6 +62,18 @@ module fifo_edge_proof
   logic                                fifo_read_valid;
   logic [WORD_BITS-1:0]                mutant_read_data;
 
+  // one-hot set select of each quadrant, as the address generator registers it with the low tile bits
+  logic [3:0][3:0] lookup_subset_select;
+
+  always_comb begin
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      logic [1:0] subset;
+      subset[0] = (lookup_tile_x_low[0][0] == quadrant[0]) ? lookup_tile_x_low[0][1] : lookup_tile_x_low[1][1];
+      subset[1] = (lookup_tile_y_low[0][0] == quadrant[1]) ? lookup_tile_y_low[0][1] : lookup_tile_y_low[1][1];
+      lookup_subset_select[quadrant] = 4'b0001 << subset;
+    end
+  end
+
   address_generator u_address_generator (
     .clk(clk),
     .reset(core_reset),
@@ -87,6 +99,7 @@ module fifo_edge_proof
     .lookup_tile_index(),
     .lookup_tile_x_low(),
     .lookup_tile_y_low(),
+    .lookup_subset_select(),
     .lookup_texel_x(),
     .lookup_texel_y(),
     .lookup_surface(),
@@ -103,6 +116,7 @@ module fifo_edge_proof
     .lookup_tile_index(lookup_tile_index),
     .lookup_tile_x_low(lookup_tile_x_low),
     .lookup_tile_y_low(lookup_tile_y_low),
+    .lookup_subset_select(lookup_subset_select),
     .lookup_texel_x(lookup_texel_x),
     .lookup_texel_y(lookup_texel_y),
     .lookup_surface(lookup_surface),
