@@ -53,6 +53,7 @@ module bank_reader
   logic [1:0][2:0]                        head_texel_x;
   logic [1:0][2:0]                        head_texel_y;
   logic [REQ_TAG_BITS-1:0]                head_tag;
+  logic [SLOTS-1:0]                       slot_ready;
   logic                                   lines_ready;
   logic                                   room;
   logic                                   issue;
@@ -65,7 +66,12 @@ module bank_reader
 
   // reads issued and not yet taken at the response port
   logic [2:0]                             outstanding;
+  logic [2:0]                             outstanding_kept;
+  logic [2:0]                             outstanding_issued;
   logic                                   response_pop;
+
+  logic [1:0]                             waiting_kept;
+  logic [1:0]                             waiting_issued;
 
   // fifo read
   assign fifo_read_ready = (waiting == 2'd0) | (waiting == 2'd1) | ((waiting == 2'd2) & !fifo_read_valid);
@@ -99,8 +105,16 @@ module bank_reader
 
   assign head_present = waiting != 2'd0;
 
-  assign lines_ready = line_valid[head_line[0]] & line_valid[head_line[1]]
-                       & line_valid[head_line[2]] & line_valid[head_line[3]];
+  // Every slot looks up its own lines, and the head pointer picks one result after the lookups, which keeps the head
+  // select out of the line_valid path.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_ready[slot] = line_valid[slot_line[slot][0]] & line_valid[slot_line[slot][1]]
+                         & line_valid[slot_line[slot][2]] & line_valid[slot_line[slot][3]];
+    end
+  end
+
+  assign lines_ready = |(head_pointer & slot_ready);
 
   // The response side holds four footprints, the response register and three skid entries. A read issues only while
   // fewer than four are outstanding, so rsp_ready reaches no further than the counter.
@@ -110,6 +124,12 @@ module bank_reader
   // A fill beat sampled at this edge takes the banks at the next one, which is when this read would be captured.
   assign issue = head_present & lines_ready & !fill_write_valid & room;
 
+  // both outcomes of each counter come from registers, and the late issue picks one
+  assign waiting_kept = waiting + 2'(fifo_read_valid);
+  assign waiting_issued = fifo_read_valid ? waiting : waiting - 2'd1;
+  assign outstanding_kept = outstanding - 3'(response_pop);
+  assign outstanding_issued = response_pop ? outstanding : outstanding + 3'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= 2'd0;
@@ -117,14 +137,14 @@ module bank_reader
       tail_pointer <= SLOTS'(1);
       outstanding <= 3'd0;
     end else begin
-      waiting <= waiting + 2'(fifo_read_valid) - 2'(issue);
+      waiting <= issue ? waiting_issued : waiting_kept;
       if (issue) begin
         head_pointer <= {head_pointer[SLOTS-2:0], head_pointer[SLOTS-1]};
       end
       if (fifo_read_valid) begin
         tail_pointer <= {tail_pointer[SLOTS-2:0], tail_pointer[SLOTS-1]};
       end
-      outstanding <= outstanding + 3'(issue) - 3'(response_pop);
+      outstanding <= issue ? outstanding_issued : outstanding_kept;
     end
   end
 
