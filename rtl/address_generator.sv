@@ -107,10 +107,12 @@ module address_generator
   // request register and skid
   logic                      request_valid;
   logic [3:0]                request_surface;
+  logic [SURFACES-1:0]       request_select;
   logic [COORD_BITS-1:0]     request_u;
   logic [COORD_BITS-1:0]     request_v;
   logic [REQ_TAG_BITS-1:0]   request_tag;
   logic                      request_free;
+  logic [3:0]                next_surface;
   logic                      skid_valid;
   logic [3:0]                skid_surface;
   logic [COORD_BITS-1:0]     skid_u;
@@ -201,9 +203,13 @@ module address_generator
     end
   end
 
+  // The surface is also kept one-hot, so the descriptor read behind this register is a plain and-or.
+  assign next_surface = skid_valid ? skid_surface : req_surface;
+
   always_ff @(posedge clk) begin
     if (request_free & (skid_valid | accept)) begin
-      request_surface <= skid_valid ? skid_surface : req_surface;
+      request_surface <= next_surface;
+      request_select <= SURFACES'(1) << next_surface;
       request_u <= skid_valid ? skid_u : req_u;
       request_v <= skid_valid ? skid_v : req_v;
       request_tag <= skid_valid ? skid_tag : req_tag;
@@ -255,10 +261,20 @@ module address_generator
   end
 
   // descriptor read and clamp
-  assign base = cfg_base[request_surface];
-  assign width_m1 = cfg_width_m1[request_surface];
-  assign height_m1 = cfg_height_m1[request_surface];
-  assign pitch = cfg_pitch[request_surface];
+  always_comb begin
+    base = '0;
+    width_m1 = '0;
+    height_m1 = '0;
+    pitch = '0;
+    for (int surface = 0; surface < SURFACES; surface++) begin
+      if (request_select[surface]) begin
+        base = base | cfg_base[surface];
+        width_m1 = width_m1 | cfg_width_m1[surface];
+        height_m1 = height_m1 | cfg_height_m1[surface];
+        pitch = pitch | cfg_pitch[surface];
+      end
+    end
+  end
 
   // x1 keeps five bits, because the right tile is the left one plus a step and only its set bits are needed
   assign x0 = (request_u > width_m1) ? width_m1 : request_u;
