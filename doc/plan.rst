@@ -290,8 +290,10 @@ partial products of ty x PITCH and tx to three vectors of 22 bits, and the
 second adds the three. The sets fall into four quadrants by {ty[0], tx[0]},
 each with one lookup port in the tag array. The address generator registers
 the tile addresses in quadrant order, and for each quadrant the set bits
-{ty[1], tx[1]} of the footprint's tile in it as a one-hot select, so that the
-tag compare takes its address and its four ways straight from registers.
+{ty[1], tx[1]} of the footprint's tile in it as a one-hot select. The tag
+compare matches each quadrant's address against all sixteen lines of the
+quadrant and applies the select to the sixteen results, so that no select
+stands in front of the 32-bit compares.
 
 Tag array and references
 ------------------------
@@ -564,6 +566,28 @@ source unless marked. Arrays are packed, index 0 first.
 ==================== ====== ===================================================
 Signal               Dir.   Meaning
 ==================== ====== ===================================================
+lookup_valid         addr   a footprint at the tag compare
+                     to tag
+lookup_step_x               the right tiles differ from the left ones; when
+                            clear, slots 1 and 3 repeat slots 0 and 2
+lookup_step_y               the bottom tiles differ from the top ones; when
+                            clear, slots 2 and 3 repeat slots 0 and 1
+lookup_tile_addr            [3:0][31:0], tile address by quadrant {ty[0],
+                            tx[0]}; a quadrant that holds none of the
+                            footprint's tiles carries another tile's address,
+                            which the tag array ignores
+lookup_tile_index           [3:0][21:0], tile index by slot, slot j the tile
+                            of (x[j[0]], y[j[1]])
+lookup_tile_x_low           [1:0][1:0], tx[1:0] of x0 and of x1
+lookup_tile_y_low           [1:0][1:0], ty[1:0] of y0 and of y1
+lookup_subset_select        [3:0][3:0], for each quadrant the set {ty[1],
+                            tx[1]} of the footprint's tile in it, one-hot
+lookup_texel_x              [1:0][2:0], x[2:0] of x0 and of x1
+lookup_texel_y              [1:0][2:0], y[2:0] of y0 and of y1
+lookup_surface              [3:0], surface of the footprint
+lookup_tag                  [15:0], request tag
+tag_stall            tag to hold the footprint at the tag compare this cycle
+                     addr   (combinational), and every stage before it
 miss_valid[3:0]      tag    miss issue, one bit per tile slot, slot order is
                      to     allocation order within the footprint
                      fill
@@ -571,8 +595,9 @@ miss_line[3:0][5:0]         allocated line, set x 4 + way
 miss_tile_addr               tile address, [3:0][31:0]
 miss_tile_index              tile index, [3:0][21:0]
 miss_surface[3:0]            surface of the footprint
-miss_ready           fill   the miss queue can take four misses this cycle
-                     to tag
+miss_ready           fill   the misses shown on miss_valid in this cycle and
+                     to tag the next together fit, up to four (see "Tag
+                            array and references")
 fill_write_valid     fill   one write beat
                      to
                      banks
