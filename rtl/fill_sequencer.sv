@@ -113,9 +113,12 @@ module fill_sequencer
 
   // landing order
   logic [PLACES:0]                           landing_entry [LANDING_DEPTH];
-  logic [INDEX_BITS-1:0]                     landing_head;
-  logic [INDEX_BITS-1:0]                     landing_index;
-  logic [INDEX_BITS-1:0]                     landing_tail;
+  logic [POINTER_BITS-1:0]                   landing_head;
+  logic [POINTER_BITS-1:0]                   landing_index;
+  logic [POINTER_BITS-1:0]                   landing_tail;
+  logic [POINTER_BITS-1:0]                   landing_pending;
+  logic [INDEX_BITS-1:0]                     head_place;
+  logic [INDEX_BITS-1:0]                     following_place;
   logic [PLACES:0]                           request_entry;
   logic                                      response_taken;
   logic [PLACES:0]                           head_entry;
@@ -353,14 +356,21 @@ module fill_sequencer
   // The head entry and the one after it are read a cycle early, and the
   // registered valid picks the one that applies now. The head pointer also
   // takes the registered valid, a cycle late.
-  assign landing_index = landing_head + INDEX_BITS'(response_taken);
+  assign landing_index = landing_head + POINTER_BITS'(response_taken);
+  assign landing_pending = landing_tail - landing_index;
+  assign head_place = landing_index[INDEX_BITS-1:0];
+  assign following_place = head_place + 1'b1;
 
+  // The staging slots open their clock gates on the landing place alone, so
+  // an entry with no request in flight reads as zero rather than as the stale
+  // place of an older request. The pointers carry a wrap bit because the
+  // seven slots and the metadata buffer allow eight requests in flight.
   always_ff @(posedge clk) begin
     if (sector_request || meta_request) begin
-      landing_entry[landing_tail] <= request_entry;
+      landing_entry[landing_tail[INDEX_BITS-1:0]] <= request_entry;
     end
-    head_entry <= landing_entry[landing_index];
-    following_entry <= landing_entry[landing_index + 1'b1];
+    head_entry <= landing_pending != '0 ? landing_entry[head_place] : '0;
+    following_entry <= landing_pending > POINTER_BITS'(1) ? landing_entry[following_place] : '0;
   end
 
   assign current_entry = response_taken ? following_entry : head_entry;

@@ -19,19 +19,20 @@ module sector_staging
   output logic [STAGING_SLOTS-1:0][SECTOR_BITS-1:0] staging_window
 );
 
-  logic [STAGING_SLOTS-1:0] slot_load;
+  logic [STAGING_SLOTS-1:0] slot_land;
   logic [STAGING_SLOTS-1:0] slot_clk;
   logic [STAGING_SLOTS-1:0] slot_busy;
 
-  // slot data
-  assign slot_load = landing_slot & {STAGING_SLOTS{l2_rsp_valid}};
-
+  // The response valid arrives too late for a clock gate, so the slot that
+  // the next beat will land in takes the bus at every edge until the beat
+  // comes. That slot is reserved and holds nothing yet, and only its full
+  // flag waits for the valid.
   for (genvar s = 0; s < STAGING_SLOTS; s++) begin : g_slot
     logic [SECTOR_BITS-1:0] slot_data;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_load[s]),
+      .enable      (landing_slot[s]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[s])
     );
@@ -44,13 +45,15 @@ module sector_staging
   end
 
   // slot state
+  assign slot_land = landing_slot & {STAGING_SLOTS{l2_rsp_valid}};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_busy <= '0;
       slot_full <= '0;
     end else begin
       slot_busy <= (slot_busy | slot_reserve) & ~slot_release;
-      slot_full <= (slot_full | slot_load) & ~slot_release;
+      slot_full <= (slot_full | slot_land) & ~slot_release;
     end
   end
 
