@@ -458,6 +458,13 @@ read. Sector s of a compressed tile lands in staging slot s, and a raw tile's
 sectors take the slots in turn. A raw sector frees its slot with its own bank
 write, and a compressed tile frees slots 0 to n - 1 with its last beat.
 
+``l2_rsp_valid`` arrives too late for a clock gate's enable, so a staging slot's
+clock gate is enabled from registered state alone: while the slot is the
+landing place of the oldest request in flight. That slot was reserved free
+when its request was issued, and it loads the response bus at every edge until
+its beat lands. Only its full flag waits for ``l2_rsp_valid``. At most one slot
+is clocked in this way at a time.
+
 Metadata
 ~~~~~~~~
 
