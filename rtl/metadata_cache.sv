@@ -64,7 +64,6 @@ module metadata_cache
   logic [SECTOR_BITS-1:0]         ram_read_data;
 
   logic                           buffer_capture;
-  logic                           buffer_land;
   logic                           buffer_clk;
   logic [SECTOR_BITS-1:0]         line_buffer;
   logic                           tag_write;
@@ -241,11 +240,12 @@ module metadata_cache
   end
 
   // line buffer for a fetched sector and for a read
-  assign buffer_land = l2_rsp_valid & landing_meta;
-
+  // While the fetched sector is awaited the buffer loads the bus at every edge, so the late response valid never
+  // reaches the gate's enable. Nothing reads the buffer then, and the load after the beat is shut off by the write
+  // strobe.
   clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (buffer_capture | buffer_land),
+    .enable      (buffer_capture | land_armed),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
