@@ -46,6 +46,32 @@ module tile_decoder
     return bits;
   endfunction
 
+  // 8-bit Kogge-Stone add
+  // Written out because synthesis builds a plain + as a ripple of full adders, too deep for these stages.
+  function automatic logic [7:0] prefix_add(input logic [7:0] a, input logic [7:0] b, input logic carry_in);
+    logic [7:0] half_sum;
+    logic [7:0] carry_generate;
+    logic [7:0] carry_propagate;
+    half_sum = a ^ b;
+    carry_generate = (a & b) | {7'd0, half_sum[0] & carry_in};
+    carry_propagate = half_sum;
+    for (int level = 0; level < 3; level++) begin
+      for (int position = 7; position >= (1 << level); position--) begin
+        carry_generate[position] = carry_generate[position]
+                                   | (carry_propagate[position] & carry_generate[position - (1 << level)]);
+        carry_propagate[position] = carry_propagate[position] & carry_propagate[position - (1 << level)];
+      end
+    end
+    return half_sum ^ {carry_generate[6:0], carry_in};
+  endfunction
+
+  // three operands to a sum and a carry word
+  function automatic logic [1:0][7:0] carry_save(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c);
+    logic [6:0] carry;
+    carry = 7'((a & b) | (a & c) | (b & c));
+    return {carry, 1'b0, a ^ b ^ c};
+  endfunction
+
   localparam int CHANNELS = 4;
   localparam int TILE_WIDTH = 8;
   localparam int ROWS_PER_BEAT = DECODE_TEXELS / TILE_WIDTH;
@@ -148,9 +174,9 @@ module tile_decoder
       base_q[c] <= header_word[c][7:0];
       y_gradient_q[c] <= header_word[c][27] ? header_word[c][23:16] : 8'd0;
       x_gradient_q[c] <= x_gradient_now[c];
-      x_times3_q[c] <= x_gradient_now[c] + (x_gradient_now[c] << 1);
-      x_times5_q[c] <= x_gradient_now[c] + (x_gradient_now[c] << 2);
-      x_times7_q[c] <= (x_gradient_now[c] << 3) - x_gradient_now[c];
+      x_times3_q[c] <= prefix_add(x_gradient_now[c], x_gradient_now[c] << 1, 1'b0);
+      x_times5_q[c] <= prefix_add(x_gradient_now[c], x_gradient_now[c] << 2, 1'b0);
+      x_times7_q[c] <= prefix_add(x_gradient_now[c] << 3, ~x_gradient_now[c], 1'b1);
     end
   end
 
@@ -292,11 +318,22 @@ module tile_decoder
       end
     end
 
-    // base of each row of the beat
+    // base of each row of the beat, a + c * y from the three partial products of c * y
     for (genvar r = 0; r < ROWS_PER_BEAT; r++) begin : g_row
-      logic [2:0] row_y;
+      logic [2:0]      row_y;
+      logic [2:0][7:0] row_product;
+      logic [1:0][7:0] row_partial;
+      logic [1:0][7:0] row_saved;
+
       assign row_y = 3'(ROWS_PER_BEAT * int'(field_beat) + r);
-      assign row_base_d[r] = field_decode ? 8'(base_q[c] + y_gradient_q[c] * row_y) : 8'd0;
+
+      for (genvar k = 0; k < 3; k++) begin : g_product
+        assign row_product[k] = (y_gradient_q[c] << k) & {8{row_y[k] & field_decode}};
+      end
+
+      assign row_partial = carry_save(base_q[c] & {8{field_decode}}, row_product[0], row_product[1]);
+      assign row_saved = carry_save(row_partial[0], row_partial[1], row_product[2]);
+      assign row_base_d[r] = prefix_add(row_saved[0], row_saved[1], 1'b0);
     end
 
     always_ff @(posedge residual_clk) begin
@@ -316,8 +353,11 @@ module tile_decoder
 
     // reconstruct
     for (genvar t = 0; t < DECODE_TEXELS; t++) begin : g_value
-      assign texel_value[c][t] = residual_q[t] + row_base_q[t / TILE_WIDTH]
-                                 + (residual_decode ? x_term[t % TILE_WIDTH] : 8'd0);
+      logic [1:0][7:0] value_saved;
+
+      assign value_saved = carry_save(residual_q[t], row_base_q[t / TILE_WIDTH],
+                                      x_term[t % TILE_WIDTH] & {8{residual_decode}});
+      assign texel_value[c][t] = prefix_add(value_saved[0], value_saved[1], 1'b0);
     end
   end
 
