@@ -64,10 +64,10 @@ module bank_reader
   logic [BANKS-1:0]                       bank_used;
   logic [BANKS-1:0][7:0]                  bank_row;
 
-  // reads issued and not yet taken at the response port
+  // reads issued and reads taken at the response port, counted apart
+  logic [2:0]                             issued_count;
+  logic [2:0]                             taken_count;
   logic [2:0]                             outstanding;
-  logic [2:0]                             outstanding_kept;
-  logic [2:0]                             outstanding_issued;
   logic                                   response_pop;
 
   logic [1:0]                             waiting_kept;
@@ -117,25 +117,26 @@ module bank_reader
   assign lines_ready = |(head_pointer & slot_ready);
 
   // The response side holds four footprints, the response register and three skid entries. A read issues only while
-  // fewer than four are outstanding, so rsp_ready reaches no further than the counter.
+  // fewer than four are outstanding. Issued and taken reads are counted in two registers, so rsp_ready reaches only
+  // the taken count's enable, and the late issue only the issued count's.
   assign response_pop = rsp_valid & rsp_ready;
+  assign outstanding = issued_count - taken_count;
   assign room = !outstanding[2];
 
   // A fill beat sampled at this edge takes the banks at the next one, which is when this read would be captured.
   assign issue = head_present & lines_ready & !fill_write_valid & room;
 
-  // both outcomes of each counter come from registers, and the late issue picks one
+  // both outcomes of the waiting count come from registers, and the late issue picks one
   assign waiting_kept = waiting + 2'(fifo_read_valid);
   assign waiting_issued = fifo_read_valid ? waiting : waiting - 2'd1;
-  assign outstanding_kept = outstanding - 3'(response_pop);
-  assign outstanding_issued = response_pop ? outstanding : outstanding + 3'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= 2'd0;
       head_pointer <= SLOTS'(1);
       tail_pointer <= SLOTS'(1);
-      outstanding <= 3'd0;
+      issued_count <= 3'd0;
+      taken_count <= 3'd0;
     end else begin
       waiting <= issue ? waiting_issued : waiting_kept;
       if (issue) begin
@@ -144,7 +145,12 @@ module bank_reader
       if (fifo_read_valid) begin
         tail_pointer <= {tail_pointer[SLOTS-2:0], tail_pointer[SLOTS-1]};
       end
-      outstanding <= issue ? outstanding_issued : outstanding_kept;
+      if (issue) begin
+        issued_count <= issued_count + 3'd1;
+      end
+      if (response_pop) begin
+        taken_count <= taken_count + 3'd1;
+      end
     end
   end
 
