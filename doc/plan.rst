@@ -263,6 +263,76 @@ the present and filled bits of every line whose owner equals
 its valid bits on either pulse. The owners add 256 registers (4 bits for each
 of 64 lines) and the surface number five more.
 
+Release 2.0: the 1.25 GHz grade
+-------------------------------
+
+Release 2.0 is release 1.1's function for the GPU's faster bin, at 800 ps.
+Ports, pin edges, outline shape, macros and level are unchanged. The port
+budgets keep their values in picoseconds (request 320, response 365, L2 500,
+ring 2,500), so every port path has 109 ps less of its cycle than at 909 ps,
+and the latency limits keep their values in cycles.
+
+The RTL was changed only at the causes that placement showed. The first
+800 ps placement of release 1.1's RTL, with scan flops, clock gates, OCV and
+uncertainty in, met timing at +25.6 ps, with 50 endpoints below +50 ps.
+Routing and sign-off cost release 1.0 between 23.5 and 51.5 ps against
+placement, so every such endpoint had its logic depth cut, or has a physical
+cause given below. The first clock tree then showed port paths that ideal
+clocks hide, and those were cut too. The last three rows of the table were
+found after the first changes.
+
+====================================== ========== ===========================================
+Path                                    Slack ps   Change
+====================================== ========== ===========================================
+``req_valid`` to the occupancy counts   +30.2      both outcomes of each count computed from
+                                                   registers, the accept picks one
+``l2_rsp_valid`` to the metadata        +30.8      the valid sets only the write strobe, the
+cache's state and RAM controls                     state waits in META_LAND
+FIFO read data to the head check        +31.9      FIFO read register (edge 9), every head
+                                                   checked from registers; one hit edge
+``l2_rsp_valid`` to the decode start    +33.1      first-beat register, beat flags as ORs of
+                                                   registers
+pitch multiply and tile index           +36.5      two edges (edges 2 and 3) with carry-save
+                                                   partial products; one hit edge
+tile bits to the tag compare            +44.5      registered one-hot set select, compare
+                                                   against all sixteen lines of a quadrant
+metadata state to the credit count      +47.9      registered fetch strobe
+``rsp_ready`` to the bank reader's      +42.6      response skid of four places, issued and
+issue                                              taken reads counted in two registers
+``l2_rsp_valid`` to the staging slots'  -67.4      slot gates enabled from the registered
+clock gates (after the clock tree)      (tree)     landing order; likewise the metadata line
+                                                   buffer's gate
+plane reconstruction adders             +31.5      carry-save forms and 8-bit prefix adders
+descriptor read and clamp               +27.6      one-hot surface select registered with the
+                                                   request
+====================================== ========== ===========================================
+
+The hit path has two added stages and answers in 12 edges against the limit of
+14. The decode path keeps its timing (five edges plus one per beat, 13 with
+eight beats, against 7 + 8). The rebind figure falls by five cycles a rebind
+for each added stage, to 3,968 texels per kcycle against the goal of 3,950.
+The tag array's span between compare and tag write is unchanged, so the
+forwarding needs no new case; the tag array's unit testbench still runs the
+two cases of finding G1 at one and two compare stages.
+
+The endpoints still below +50 ps at placement, and their causes:
+
+- The scan lockup latches to ``scan_out`` (+25 ps). The latch opens on the
+  falling edge, and the functional scan hop budget (the output valid 0.35 of
+  a period before the next copy's edge) leaves it 90 ps after that edge. It is
+  a matter of place and drive, not depth: the latches stand at the north
+  pins, and closure can size them and their output buffers.
+- The bank reader's line checks (64-to-1 selects of ``line_valid`` for three
+  waiting footprints) and the descriptor read and clamp, each cut from about
+  19 to 13 to 15 gates and left within 15 ps of the margin.
+- ``l2_rsp_data`` to the staging slots and the metadata line buffer, one gate
+  after the pin buffers. The wire from the east pins to the line buffer in the
+  north band is the cause, and the capture registers' clock, derated early,
+  arrives before the mean arrival that the budget counts from.
+
+About 1% of the placed cells are spare cells for a metal-only ECO (see
+"Floorplan").
+
 Address generation
 ------------------
 
@@ -356,9 +426,9 @@ Edge      Stage
 7         FIFO write
 8         FIFO read
 9         FIFO read register
-9         head check, bank addresses
-10        bank read
-11        crossbar, response register (``rsp_valid``)
+10        head check, bank addresses
+11        bank read
+12        crossbar, response register (``rsp_valid``)
 ========= =============================================
 
 A hit is answered twelve edges after it is accepted, against the
@@ -695,6 +765,17 @@ table and part of the address generator into the bank channel, and left the
 placed slack 2 ps lower with twice as many endpoints below +50 ps. A region for
 the fill sequencer and the metadata cache over the north band also covered the
 scan output column and cost 9 ps at the lockup latches.
+
+Spare cells, about 1% of the placed cells, stand in clusters on a grid of
+about 30 um over the standard-cell rows. Each cluster holds five inverters,
+three AOI221 gates and one each of a buffer, OAI22, NAND2, NOR2, XOR2, AO22
+(the kit has no MUX2) and a scan flop, in the proportions of the cells that
+release 1.1's ECO added, with at least one of each kind. They are created
+after global placement with every input tied low through a tie cell of their
+own and outputs open. The gates are kept from repair, and the flops are
+clocked by ``clk`` so that the tree builder takes them as sinks. A grid point
+inside a macro's halo or the notch moves up to half a pitch to free rows.
+``handoff/texel_cache_spares.txt`` lists them by name, master and place.
 
 Macros keep 2 um halos, and every row beside a macro is at least 14 um long or
 blocked, because shorter rows get no well taps. The clock enters at the notch's
