@@ -144,7 +144,7 @@ HANDOFF := build/handoff
 HANDOFF_RUNS := build/handoff-runs
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) \
-  $(TOP)_scan_chains.txt
+  $(TOP)_scan_chains.txt $(TOP)_spares.txt
 HANDOFF_COPIES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef
 HANDOFF_FILES := $(HANDOFF_COPIES) $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
@@ -164,6 +164,11 @@ $(HANDOFF_COPIES):
 $(HANDOFF)/$(TOP).lef: $(FLOW)/views/$(TOP).lef
 	@mkdir -p $(@D)
 	{ echo '# written by make handoff from the routed layout, do not edit'; sed '1{/^#/d}' $<; } > $@
+
+# spare cells of the routed layout
+$(HANDOFF)/$(TOP)_spares.txt: $(FLOW)/eco/$(TOP).def tests/spares.mk
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory spare-list CHECK_DEF=$< SPARE_LIST=$@
 
 # scan order: chain, position from scan_in, clock and flop, one flop a line
 $(HANDOFF)/$(TOP)_scan_chains.txt: $(FLOW)/cts/chains.txt
