@@ -115,7 +115,7 @@ design. The first round (E1 to E4) came before the work was asked for and
 changed the plan itself. The second round (E5 to E9) read the changed
 specification and interface and the RTL patch, and showed each fault with a
 directed simulation of the patched RTL; E5 and E6 pass on release 1.0's RTL,
-so they come from the change. The issue's rule that SIZE and PITCH writes drop
+so they come from the change. The change's own rule that SIZE and PITCH writes drop
 nothing stands, so E5 is fixed in the contract at the ring, not in the RTL.
 
 ==== ======== ============================================ ============================================ ==============================
@@ -130,9 +130,10 @@ E2   medium   About 1,000 nets are touched; a plain        Start cells locked ar
               incremental route and repair move            cells listed under the frozen table's        added, moved and nets rerouted
               neighbours and resize start cells, so bounds except, changed nets routed with the other   against the goals; the plain
               set from the touched set fail                wiring held, goals set before the first run  route of trial a missed them
-E3   medium   The ECO's bench could fall back to the       CI runs the ECO configuration's lock,        CI step bench-rebind
-              release run when CI time is short, so a      design, bench, coverage and mutant checks
-              landing of the patch goes untested           on every landing
+E3   medium   The ECO's bench could fall back to the       CI runs the ECO configuration's lock,        CI step bench-rebind in
+              release run when CI time is short, so a      design, bench, coverage and mutant checks    release 1.1; CI step bench in
+              landing of the patch goes untested           on every landing                             release 2.0, whose RTL holds
+                                                                                                        the change
 E4   low      On 1.0's RTL the rebind workload's model     RTL and bench are separate patches; the      make rebind-figure-1.0 (the
               expects hits and reads the refetches as late reference model has a switch for 1.0's rule  rebind run on 1.0's RTL with
               hits, so the run fails instead of measuring                                               +invalidate_all)
@@ -159,4 +160,61 @@ E8   low      Surfaces with BASE 0x600 pitch 2 and BASE    Specification: tiles 
 E9   low      The rebind figure had no definition; one RTL The interface defines the window (ten        rebind run (3,972 on 1.1,
               gave 3,860 to 3,986 over windows of 2,001 to rebind periods after a warm-up); the         3,218 on 1.0)
               20,001 cycles                                specification derives the budget (3,972)
+==== ======== ============================================ ============================================ ==============================
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (release 1.1's function at 800 ps) was reviewed
+before the work began (G1 to G3), and the changed specification and interface
+were reviewed again after the RTL was pipelined (G4 to G9), by a reviewer who
+read only the requirements, the release 2.0 plan, the specification and the
+interface. G4 and G5 describe behaviour that the RTL already had and the
+specification did not state. G6 is a floorplan fault that the first full pass
+does not yet fix.
+
+==== ======== ============================================ ============================================ ==============================
+No.  Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==============================
+G1   high     With a stage between tag compare and tag     The span stays as in release 1.1: victim     make tag-unit (both cases at
+              write, footprints A and B one clock apart    choice, tag write and the references of hits one and two compare stages;
+              miss on one cold tile and allocate it twice; and allocations stay in the resolve stage,   each fails on its bad tag
+              with a stage after resolve, A's hit on way 0 and a stage between compare and resolve is   array, tag_forward_cut and
+              of a full set is not yet counted when B, one covered by forwarding allocations and        tag_late_hit_reference); make
+              clock behind, evicts way 0                   evictions to the compares behind             bench-depth; tag pipeline
+                                                                                                        model
+G2   medium   A trial that lists only failing endpoints    The trial lists every endpoint below +50 ps  make slack-table; the release
+              misses paths placed at +20 ps, which routing by unit and start point, and each is cut in  2.0 trial record in runs/ and
+              and sign-off push 23.5 to 51.5 ps further    the RTL or given a physical cause            the first full pass's sign-off
+                                                                                                        slack
+G3   medium   A bare register at the L2 data pins removes  No pin register: the slot and line-buffer    first full pass: hold at FF
+              the slot path but, with a 0 ps minimum input loads are enabled from registers, and each   and the hold buffers on the L2
+              delay, needs hold delay cells on all 257     data bit passes one gate after the pin       inputs, against release 1.0's
+              inputs                                       buffers                                      550 on all inputs
+G4   high     The line buffer, which now loads the bus     None in the RTL: a buffer hit also needs the bench runs resets (core reset
+              while it awaits its beat, is said to skip    buffer's sector to be a valid entry of the   with fills outstanding) and
+              the macro read when it holds the sector;     tags, which reset, invalidate and drop       surfaces (metadata rewritten,
+              after a core reset or an invalidate in that  clear. The specification now says so         then a CLEAR write)
+              state a lookup could read a stale or
+              undriven sector
+G5   medium   The rebind figure holds only if the drain    The specification states that the            bench run rebind (3,968 texels
+              ends at the applying edge; held until the    acknowledge raised at the applying edge ends per kcycle)
+              four-phase handshake returns, each packet    the drain, as the RTL does
+              would cost 31 to 37 edges and the figure
+              would fall to about 3,930
+G6   medium   The response and skid registers stand in the Open: closure places the response register   not yet covered; listed open
+              bank channel, 70 to 90 um from the response  and skid by the west pins, with the crossing in the README
+              pins, so rsp_ready and rsp_texel cross       in the crossbar-to-response path; a third
+              column A inside the 365 ps port budgets      hit stage is the fallback (13 edges, rebind
+                                                           figure about 3,964)
+G7   low      The 14-edge minimum from allocation to first The specification gives the minimum as       make monitor (smallest gap 14
+              fill write was derived with the metadata     measured on every allocation, line-buffer    edges in seven runs)
+              macro read, which a line-buffer hit skips    hits included
+G8   low      A spare grid point in the middle of the      Such points are dropped; the count stays     make check-spares (count and
+              notch cannot move to free rows within half a near 1%                                      spread)
+              pitch, and the plan did not say what then
+G9   low      The interface's list of reasons for          Interface corrected                          the interface; the locked
+              req_ready low left out the miss queue, so a                                               testbench is unchanged
+              testbench written from it would flag a
+              correct stall
 ==== ======== ============================================ ============================================ ==============================

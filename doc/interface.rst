@@ -62,7 +62,8 @@ Every accepted request gets exactly one response, in acceptance order.
 ``rsp_valid``, ``rsp_texel`` and ``rsp_tag`` stay stable while ``rsp_valid`` is
 high and ``rsp_ready`` is low. ``req_ready`` does not depend on ``req_valid``.
 It is low while the FIFO could overflow, while the tag stage waits for a free
-way, while a ring packet waits to be applied, and in reset.
+way, while the miss queue cannot take the footprint's misses, while a ring
+packet waits to be applied, and in reset.
 
 With ``rsp_ready`` high and every tile resident, one footprint is accepted and
 answered every cycle. A hit accepted at edge 0 with nothing older outstanding

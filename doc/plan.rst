@@ -142,8 +142,11 @@ arrive while a packet is held are ignored.
 
 ``config_registers`` applies a packet only while the cache is idle: no request
 between the request register and the response register, the FIFO empty and no
-fill pending. From the moment a packet is seen it holds ``req_ready`` low, waits
-for idle, applies the packet and acknowledges. Every request therefore sees
+fill pending. From the moment a packet is seen (the synchronized request high
+and the acknowledge low) it holds ``req_ready`` low, waits for idle, applies
+the packet and raises the acknowledge at the applying edge. The raised
+acknowledge ends the drain at once, and the rest of the four-phase handshake
+runs while requests flow again. Every request therefore sees
 either the old or the new state. While the core is in reset the cache counts as
 idle. An invalidate makes every tag line and every metadata entry invalid. In
 release 1.0 so does every applied write. A cached line holds texels decoded
@@ -456,8 +459,9 @@ victim choice, with such a line counted as not allocatable.
 
 A younger fill cannot delay a hit's bank read. A fill's first write beat
 reaches the banks at least 14 edges after the allocation that started it (miss
-queue entry, metadata lookup with the macro read, four decoder stages and the
-bank write register). A hit resolved one edge earlier reads the banks five
+queue entry, metadata lookup, the fill's own stages and the bank write
+register), as the monitor below measures on every allocation of every bench
+run, metadata lookups that hit the line buffer included. A hit resolved one edge earlier reads the banks five
 edges after its resolve. Further stages between resolve and the bank read keep
 the hit ahead as long as there are fewer than 10, so the two remaining spare
 stages fit. A change that shortens the fill path below that must give bank
@@ -468,8 +472,8 @@ Both rules are watched inside the design by a monitor bound into the
 testbench (``make monitor``): on every allocation of every bench run the
 victim has no reference and is not pending, and every fill's first write beat
 comes at least 14 edges after its allocation. The smallest gap it reports is
-14 edges, in the runs ``fills``, ``footprints``, ``backpressure``, ``resets``
-and ``sets``.
+14 edges, in the runs ``fills``, ``footprints``, ``backpressure``, ``l2``,
+``resets``, ``sets`` and ``surfaces``.
 
 A FIFO entry is 64 bits: texel k in bits 12k + 11 to 12k as {line, y[2:0],
 x[2:0]}, and the 16-bit request tag in bits 63:48. Every entry read from the
@@ -526,7 +530,12 @@ The miss queue holds eight misses. Metadata is looked up one fill at a time, in
 queue order, ahead of the sector requests, with at most one metadata request
 outstanding. The metadata line buffer is also the landing place of a fetched
 metadata sector, and a lookup that hits the sector held there skips the macro
-read. Sector s of a compressed tile lands in staging slot s, and a raw tile's
+read. A lookup hits the buffer only where the buffer's sector is also a valid
+entry of the metadata tags, so a core reset, an invalidate or a drop, which
+clear the entries, end every buffer hit too. While a fetched sector is
+awaited, the buffer loads the response bus at every edge, because its clock
+gate cannot take the late response valid. Its entry is then the victim way,
+which no lookup reaches before the beat lands and the tag is written. Sector s of a compressed tile lands in staging slot s, and a raw tile's
 sectors take the slots in turn. A raw sector frees its slot with its own bank
 write, and a compressed tile frees slots 0 to n - 1 with its last beat.
 
@@ -774,7 +783,8 @@ release 1.1's ECO added, with at least one of each kind. They are created
 after global placement with every input tied low through a tie cell of their
 own and outputs open. The gates are kept from repair, and the flops are
 clocked by ``clk`` so that the tree builder takes them as sinks. A grid point
-inside a macro's halo or the notch moves up to half a pitch to free rows.
+inside a macro's halo or the notch moves up to half a pitch to free rows, and
+is dropped where no free row lies that close (the middle of the notch).
 ``handoff/texel_cache_spares.txt`` lists them by name, master and place.
 
 Macros keep 2 um halos, and every row beside a macro is at least 14 um long or
