@@ -129,8 +129,9 @@ detailed_placement
 
 # budgets against the built tree
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_budgets
 
 # clock latency
 # Mean register latency against each macro clock pin, at the slow corner.

@@ -8,6 +8,7 @@ file mkdir $build/eco
 # proc: extracted timing and limits of the routed block
 proc routed_figures {} {
   extract_parasitics -ext_model_file $::extraction_rules -for_timing
+  read_budgets
   dict create \
     setup [expr {1e12 * [sta::worst_slack_cmd max]}] \
     tns [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
@@ -18,7 +19,7 @@ proc routed_figures {} {
 
 set before [routed_figures]
 puts "routed: $before"
-set mend [expr {[dict get $before setup] < 0 || [dict get $before hold] < $eco_hold_margin ||
+set mend [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin ||
                 [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
 
 if {$mend} {
@@ -38,7 +39,7 @@ if {$mend} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold $eco_hold_margin
   detailed_placement
 
@@ -92,6 +93,7 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/eco/${top}_han
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/eco/$top.spef
 read_spef $build/eco/$top.spef
+read_budgets
 report_checks -path_delay max -fields {fanout capacitance slew} > $build/eco/setup.rpt
 report_checks -path_delay min -fields {fanout capacitance slew} > $build/eco/hold.rpt
 set cells 0

@@ -170,8 +170,9 @@ set column_a_right [expr {$column_a_x + $bank_width}]
 
 # clocks, resets and scan enable
 # They stand on the notch's east face just above column A's halo, the nearest free place to the inner corner.
+# Where the column ends below the notch, the face itself starts higher, at the inner corner.
 set clock_ports [ports {clk rst_n ring_clk ring_rst_n scan_en}]
-set clock_from [expr {$column_top + $macro_halo}]
+set clock_from [expr {max($column_top + $macro_halo, $notch_bottom + 1.0)}]
 set clock_to [expr {$clock_from + 2.0}]
 place_port_row $clock_ports $horizontal_pin_layer $notch_width 1 $clock_from $clock_to $pin_track_step
 

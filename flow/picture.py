@@ -24,13 +24,13 @@ units = [
                                       "u_ring_reset_synchronizer"], "#9c755f"),
 ]
 neutral = len(units)
-neutral_name = "clock tree and scan"
+neutral_name = "clock tree, scan, spares"
 neutral_color = "#4d4d4d"
 unit_of_prefix = {prefix: index for index, (_, prefixes, _) in enumerate(units) for prefix in prefixes}
 
-# Clock tree buffers and scan lockup latches serve every unit, so they are drawn neutral. Hold, repair
+# Clock tree buffers, scan lockup latches and spare cells serve every unit, so they are drawn neutral. Hold, repair
 # and remapped cells sit in a unit's data path and take the unit of their nets like the anonymous cells.
-neutral_cell = re.compile(r"clkbuf_|macro_clock_driver_|scan_lockup_|scan_in_buffer_")
+neutral_cell = re.compile(r"clkbuf_|macro_clock_driver_|scan_lockup_|scan_in_buffer_|spare_|tie_spare_")
 physical_master = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
 with open(def_path) as stream:

@@ -9,6 +9,7 @@ file mkdir $build/route
 # Without -allow_congestion the global route stops on any overflow, so the steps below see none.
 global_route -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing
+read_budgets
 puts [format "global route: setup wns %.1f tns %.1f, hold wns %.1f" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
   [expr {1e12 * [sta::worst_slack_cmd min]}]]
@@ -60,6 +61,7 @@ save_stage route
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/route/$top.spef
 read_spef $build/route/$top.spef
+read_budgets
 report_checks -path_delay max -fields {fanout capacitance slew} > $build/route/setup.rpt
 report_checks -path_delay min -fields {fanout capacitance slew} > $build/route/hold.rpt
 puts [format "routed: setup wns %.1f tns %.1f, hold wns %.1f" \

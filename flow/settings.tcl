@@ -122,3 +122,6 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # Extracted as sign-off extracts, hold came out at most 3.4 ps above sign-off's at the endpoints within
 # 25 ps of failing.
 set eco_hold_margin 3.5
+# Setup is mended too where it is under this margin. On run 23's layout the stage read the port paths up to
+# 3.5 ps better than sign-off did (l2_rsp_data to a staging slot: +2.0 ps here, -1.5 ps at sign-off).
+set eco_setup_margin 5.0

@@ -48,6 +48,17 @@ set_dont_use $dont_use_layout
 
 source flow/checks.tcl
 
+# proc: port budgets read again on the built tree
+# A budget counts from the mean clock arrival at the registers, and the reference register for it is chosen when
+# the constraints are read, so they are read again once the clocks are propagated and their wires are known.
+# Read earlier, every register has the same ideal arrival and the choice is arbitrary.
+proc read_budgets {} {
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  read_constraints constraints/func.sdc
+  set_propagated_clock [all_clocks]
+}
+
 # proc: hold repair, the only step that may take delay cells
 proc repair_hold {margin} {
   unset_dont_use $::hold_delay_cells

@@ -44,6 +44,16 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
                                                                                       both layouts, from an empty folder
 18   39e3208    8      release,     +23.9   0       +6.7       0         0     56,920 as run 17, with the bench cases for
                        both                                                           E5, E7 and E8: release 1.1
+19   151dc50    8      placement    +25.6   0       not judged not run   --    53,296 9,195 (52.5%), release 1.1's RTL at
+                                                                                      800 ps: 50 endpoints below +50 ps
+20   d7bdf5a    8      placement    +25.4   0       not judged not run   --    57,191 9,713 (52.6%), RTL cut at the
+                                                                                      trial's causes, hit latency 12, spares
+21   0399802    8      global route -55.4   -592.4  +9.2       0         --    --     stopped at the entry gate: the L2
+                                                                                      valid into the staging slots' clock
+                                                                                      gates (-67.4 after the tree)
+22   d7bdf5a    8      routed, ECO  +4.0    0       +8.6       0         0     59,901 10,070, 2,284 hold buffers
+23   cfa5336    8      routed, ECO  -12.1   -169.4  +6.4       0         0     61,261 10,158, 2,766 hold buffers; only
+                                                                                      the scan lockup ports fail
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -56,6 +66,8 @@ Records:
 - *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
 - *Release 1.0* (run 14): ``release_1_0.rst``
 - *Rebind ECO* (runs 15 to 18, and the trials): ``rebind_eco.rst``
+- *Release 2.0: the 800 ps trial and the first full pass* (runs 19 to 24):
+  ``release_2_0_first_pass.rst``
 
 ``signoff.csv`` holds the figures that run 13 recorded for release 1.0 and
 run 15 for the rebind configuration (``signoff run --record``); later runs

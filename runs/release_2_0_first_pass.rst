@@ -1,0 +1,128 @@
+Release 2.0: the 800 ps trial and the first full pass
+=====================================================
+
+Trial of release 1.1's RTL (run 19)
+-----------------------------------
+
+Release 1.1's RTL, with ``clk`` at 800 ps and nothing else changed, was
+synthesized and placed on release 1.0's floorplan scripts, with scan flops,
+clock gates, OCV derates and uncertainty in (commit 151dc50, ``make place``
+and ``make slack-table``). Synthesis alone, before any repair, read -357 ps
+on the metadata lookup. Placement with its repair met timing at +25.6 ps with
+no negative slack, 53,296 cells and 9,195 um2 of cells (52.5% over the L, 6.3%
+SLVT). Routing and sign-off cost release 1.0 between 23.5 and 51.5 ps, so
+every endpoint below +50 ps was listed, 50 in all:
+
+======================== ========================================= ========= =========
+Endpoint unit            Start point                               Endpoints Worst ps
+======================== ========================================= ========= =========
+ports ``scan_out[0:14]`` ``scan_lockup_*`` latches                 15        +25.6
+u_address_generator      ``req_valid``                             1         +30.2
+u_metadata_cache         ``l2_rsp_valid``                          11        +30.8
+u_bank_reader            FIFO macro read data                      4         +31.9
+u_fill_sequencer         ``l2_rsp_valid``                          5         +33.1
+u_address_generator      ``clamp_pitch``, ``clamp_tile_y0``        11        +36.5
+u_tag_array              ``lookup_tile_y_low``, ``lookup_tile_x_low`` 2      +44.5
+u_fill_sequencer         ``u_metadata_cache.state``                1         +47.9
+======================== ========================================= ========= =========
+
+Just above the margin, ``rsp_ready`` reached the bank reader's issue through
+ten gates (+42.6 ps) and ``l2_rsp_data`` the metadata line buffer through a
+buffer tree and one gate (+54.0 ps).
+
+RTL at the causes (runs 20 to 23)
+---------------------------------
+
+Each row was cut in the RTL, hardest first, and placed again after each batch.
+The specification's section *Release 2.0: the 1.25 GHz grade* gives each
+change. Two of them cost a hit stage each (the pitch multiply over two edges
+and the FIFO read register), so a hit now answers in 12 edges and every bench
+run carries ``+added_stages=2``.
+
+The first layout through the clock tree (run 21, commit 0399802) found what
+ideal clocks had hidden. After the tree the worst path was ``l2_rsp_valid``
+to the enables of the staging slots' clock gates, -67.4 ps, with 1,247
+endpoints below +50 ps. Each gate drives 256 registers, so it stands one or
+two buffer levels up the tree and sees its clock about 110 ps before the
+registers' mean, against which the 500 ps input budget counts, and the gate
+adds 75 ps of setup. Global routing then stood at -55.4 ps after repair, and
+the flow did not start detailed routing (its entry gate is -20 ps). The
+slot gates and the metadata line buffer's gate are now enabled from registered
+state alone.
+
+::
+
+  Startpoint: l2_rsp_valid (input port clocked by clk)
+  Endpoint: u_sector_staging.g_slot[1].u_gate.u_cell
+            (rising clock gating-check end-point clocked by clk)
+                          245.43  245.43   clock network delay (propagated)
+                          500.00  745.43 ^ input external delay
+                          133.22  933.22   clock network delay (propagated)
+                          -74.95  828.27   library setup time
+                                  -64.86   slack (VIOLATED)
+
+The placements of the final RTL (commit cfa5336) leave only the fifteen scan
+lockup ports below +50 ps:
+
+============================ ============ ============ =============
+Placement                    Run 19       Run 20       Run 23
+                             (151dc50)    (d7bdf5a)    (cfa5336)
+============================ ============ ============ =============
+WNS, TNS                     +25.6, 0     +25.4, 0     +24.4, 0
+Endpoints below +50 ps       50           22           15
+Cells, cell area             53,296,      57,191,      57,915,
+                             9,195 um2    9,713 um2    9,774 um2
+Utilization over the L, SLVT 52.5%, 6.3%  52.6%, 4.6%  52.8%, 5.5%
+Hit latency                  10 edges     12 edges     12 edges
+============================ ============ ============ =============
+
+The cell count includes the 555 to 570 spare cells, from run 20 on. The
+remaining fifteen endpoints run from the lockup latch at the end of each
+``clk`` chain to its ``scan_out`` pin. The latch opens on the falling edge,
+and the functional scan hop budget wants the pin settled 0.35 of a period
+before the next copy's edge, which leaves 90 ps after the falling edge for the
+latch, the port buffer and the clock's offset from the mean. It is a matter of
+place and drive, not logic depth.
+
+First full pass (runs 22 and 23)
+--------------------------------
+
+Run 22 (commit d7bdf5a, before the bank reader's counters were split) routed
+with +4.0 ps of setup and +8.6 ps of hold on the flow's own extraction, with
+2,284 hold buffers and 59,901 cells. Run 23 is the pass of the final RTL
+(commit cfa5336, flow of commit db8eec5), from synthesis to GDS in about five
+minutes of layout on eight threads:
+
+=================== ========== ========== ========== ========== =========
+Stage               Setup WNS  TNS        Hold WNS   Overflow   DRC
+=================== ========== ========== ========== ========== =========
+placement (ideal)   +24.4      0          --         --         --
+clock tree          -17.4      -249.0     +5.8       --         --
+global route        -11.5      -160.1     +8.9       0          --
+routed              -12.1      -170.0     +6.5       0          0
+ECO stage           -12.1      -169.4     +6.4       0          0
+=================== ========== ========== ========== ========== =========
+
+Every negative endpoint of the routed layout is a scan lockup latch to its
+``scan_out`` port in functional mode; the worst internal path has positive
+slack. The latch's clock arrives about 20 ps after the registers' mean, and
+the mean that the port budget counts from takes the early derate:
+
+::
+
+  Startpoint: scan_lockup_0 (negative level-sensitive latch clocked by clk)
+  Endpoint: scan_out[0] (output port clocked by clk)
+                          400.00  400.00   clock clk (fall edge)
+                          219.02  619.02   clock network delay (propagated)
+       1    0.56   12.48   41.25  660.27 v scan_lockup_0/Q (DLLx1_ASAP7_75t_SL)
+       1    4.21   21.41   25.77  686.04 v _092587_/Y (BUFx2_ASAP7_75t_SL)
+                          179.47  979.47   clock network delay (propagated)
+                         -280.00  674.47   output external delay
+                                  -12.10   slack (VIOLATED)
+
+Run 22 placed the same latches closer to their leaf and met +4.0 ps, so the
+loss moves with placement by about 15 ps between runs. The RTL did not change
+the latch paths between the two runs.
+
+Routed figures of run 23: 61,261 cells in the flow's count (10,158 um2,
+4.5% SLVT), 2,766 hold buffers, 570 spares, no slew or capacitance miss.
