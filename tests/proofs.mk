@@ -48,7 +48,8 @@ proofs-catches: proofs-tag-visible proofs-fifo-visible
 	$(call proof_run,descriptor_ring_reset,descriptor_edge,ring_reset,FAIL)
 
 # The tag array taking a hit of the footprint ahead in quadrant 0 for an allocation (mutant 99 of the second draw).
-# Every input of the unit is free, and every output is compared, the entry and miss fields with their valid bits.
+# Every input of the unit is free but for a fill done, which names a present line, and every output is compared, the
+# entry and miss fields with their valid bits.
 proofs-tag-stale:
 	$(call proof_copy,tag_stale,tests/cases/mutant_seed2_99.patch,tag_array)
 	$(call proof_run,tag_stale,tag_stale,stale,PASS)

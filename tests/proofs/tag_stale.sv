@@ -21,7 +21,9 @@ module tag_stale_proof
   input  logic [LINE_BITS-1:0]                 fill_done_line,
   input  logic [3:0]                           release_valid,
   input  logic [3:0][LINE_BITS-1:0]            release_line,
-  input  logic                                 cfg_invalidate
+  input  logic                                 cfg_invalidate,
+  input  logic                                 cfg_drop,
+  input  logic [3:0]                           cfg_drop_surface
 );
 
   // both copies
@@ -95,6 +97,8 @@ module tag_stale_proof
     .release_valid(release_valid),
     .release_line(release_line),
     .cfg_invalidate(cfg_invalidate),
+    .cfg_drop(cfg_drop),
+    .cfg_drop_surface(cfg_drop_surface),
     .line_valid(original_line_valid)
   );
 
@@ -130,6 +134,8 @@ module tag_stale_proof
     .release_valid(release_valid),
     .release_line(release_line),
     .cfg_invalidate(cfg_invalidate),
+    .cfg_drop(cfg_drop),
+    .cfg_drop_surface(cfg_drop_surface),
     .line_valid(mutant_line_valid)
   );
 
@@ -190,6 +196,7 @@ module tag_stale_proof
     always_comb begin
       if (first) begin
         assume (u_mutant.line_tag[line] == u_original.line_tag[line]);
+        assume (u_mutant.line_surface[line] == u_original.line_surface[line]);
         assume (u_mutant.line_count[line] == u_original.line_count[line]);
       end
     end
@@ -199,6 +206,14 @@ module tag_stale_proof
     always_comb begin
       if (first) assume (u_mutant.set_lru[set] == u_original.set_lru[set]);
     end
+  end
+
+  // fills finish only on present lines
+  // A reset edge can write a different owner into a line that it leaves invalid. A fill done on such a line, then a
+  // drop of that owner, would part the copies' line_valid. The fill sequencer finishes only lines that missed, and
+  // drops and invalidates come while the cache is idle, so every fill done names a present line.
+  always_comb begin
+    if (fill_done_valid) assume (u_original.line_present[fill_done_line]);
   end
 
   // what the hit FIFO and the fill sequencer see
@@ -263,11 +278,18 @@ module tag_stale_proof
     end
   end
 
-  // A reset edge can still write tags into lines that it leaves invalid, so tags are compared on present lines.
+  // A reset edge can still write tags and owners into lines that it leaves invalid, so tags are compared on present
+  // lines, and owners on lines that a drop or a fill done can still change.
   for (genvar line = 0; line < LINES; line++) begin : g_line
+    logic owned;
+
+    assign owned = u_original.line_present[line] | u_original.line_filled[line]
+                   | (u_original.done_valid & (u_original.done_line == LINE_BITS'(line)));
+
     always_comb begin
       if (steps >= START_STEPS) begin
         if (u_original.line_present[line]) assert (u_mutant.line_tag[line] == u_original.line_tag[line]);
+        if (owned) assert (u_mutant.line_surface[line] == u_original.line_surface[line]);
         assert (u_mutant.line_count[line] == u_original.line_count[line]);
       end
     end
