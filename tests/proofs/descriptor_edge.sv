@@ -334,7 +334,8 @@ module descriptor_edge_proof
 
       // a packet is applied only to an empty request register
       assert (u_original.in_flight == passed + 8'(u_original.request_valid) + 8'(u_original.skid_valid)
-              + 8'(u_original.clamp_valid) + 8'(u_original.row_valid) + 8'(u_original.lookup_valid));
+              + 8'(u_original.clamp_valid) + 8'(u_original.product_valid) + 8'(u_original.row_valid)
+              + 8'(u_original.lookup_valid));
       if (original_hit_idle) assert (u_original.in_flight == 8'd0);
 
       // the ring node is in reset until its synchronizer has seen ring_rst_n high
@@ -354,6 +355,9 @@ module descriptor_edge_proof
       if (u_ring_node.ring_out_valid) assert (u_ring_node.held && handshake == 6'b000000);
       if (u_original_config.g_surface[4].load[0] && !config_reset) assert (handshake == 6'b111000);
       if (u_original.skid_valid) assert (u_original.request_valid && !u_original.req_ready);
+
+      // the descriptor is read by the one-hot copy of the surface
+      if (u_original.request_valid) assert (u_original.request_select == SURFACES'(1) << u_original.request_surface);
     end
   end
 `endif
