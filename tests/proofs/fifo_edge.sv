@@ -19,6 +19,8 @@ module fifo_edge_proof
   input  logic [SURFACES-1:0][11:0]            cfg_pitch,
   input  logic                                 cfg_drain,
   input  logic                                 cfg_invalidate,
+  input  logic                                 cfg_drop,
+  input  logic [3:0]                           cfg_drop_surface,
 
   // lookup fields
   input  logic                                 lookup_step_x,
@@ -138,6 +140,8 @@ module fifo_edge_proof
     .release_valid(release_valid),
     .release_line(release_line),
     .cfg_invalidate(cfg_invalidate),
+    .cfg_drop(cfg_drop),
+    .cfg_drop_surface(cfg_drop_surface),
     .line_valid(line_valid)
   );
 
@@ -178,18 +182,19 @@ module fifo_edge_proof
   logic rising;
   logic [$bits(core_reset) + $bits(req_valid) + $bits(req_surface) + $bits(req_u) + $bits(req_v) + $bits(req_tag)
          + $bits(cfg_base) + $bits(cfg_width_m1) + $bits(cfg_height_m1) + $bits(cfg_pitch) + $bits(cfg_drain)
-         + $bits(cfg_invalidate) + $bits(response_taken) + $bits(fifo_read_ready) + $bits(miss_ready)
-         + $bits(fill_done_valid) + $bits(fill_done_line) + $bits(release_valid) + $bits(release_line)
-         + $bits(lookup_step_x) + $bits(lookup_step_y) + $bits(lookup_tile_addr) + $bits(lookup_tile_index)
-         + $bits(lookup_tile_x_low) + $bits(lookup_tile_y_low) + $bits(lookup_texel_x) + $bits(lookup_texel_y)
-         + $bits(lookup_surface) + $bits(lookup_tag) - 1:0]
+         + $bits(cfg_invalidate) + $bits(cfg_drop) + $bits(cfg_drop_surface) + $bits(response_taken)
+         + $bits(fifo_read_ready) + $bits(miss_ready) + $bits(fill_done_valid) + $bits(fill_done_line)
+         + $bits(release_valid) + $bits(release_line) + $bits(lookup_step_x) + $bits(lookup_step_y)
+         + $bits(lookup_tile_addr) + $bits(lookup_tile_index) + $bits(lookup_tile_x_low) + $bits(lookup_tile_y_low)
+         + $bits(lookup_texel_x) + $bits(lookup_texel_y) + $bits(lookup_surface) + $bits(lookup_tag) - 1:0]
     core_inputs, core_inputs_before;
 
   assign core_inputs = {core_reset, req_valid, req_surface, req_u, req_v, req_tag, cfg_base, cfg_width_m1,
-                        cfg_height_m1, cfg_pitch, cfg_drain, cfg_invalidate, response_taken, fifo_read_ready,
-                        miss_ready, fill_done_valid, fill_done_line, release_valid, release_line, lookup_step_x,
-                        lookup_step_y, lookup_tile_addr, lookup_tile_index, lookup_tile_x_low, lookup_tile_y_low,
-                        lookup_texel_x, lookup_texel_y, lookup_surface, lookup_tag};
+                        cfg_height_m1, cfg_pitch, cfg_drain, cfg_invalidate, cfg_drop, cfg_drop_surface,
+                        response_taken, fifo_read_ready, miss_ready, fill_done_valid, fill_done_line, release_valid,
+                        release_line, lookup_step_x, lookup_step_y, lookup_tile_addr, lookup_tile_index,
+                        lookup_tile_x_low, lookup_tile_y_low, lookup_texel_x, lookup_texel_y, lookup_surface,
+                        lookup_tag};
   assign rising = !first && clk && !clk_before;
 
   always_ff @(posedge formal_clock) begin
@@ -234,9 +239,9 @@ module fifo_edge_proof
 
   assign fifo_count = u_hit_fifo.write_pointer - u_hit_fifo.read_pointer;
   assign counted = 8'(u_address_generator.request_valid) + 8'(u_address_generator.skid_valid)
-                   + 8'(u_address_generator.clamp_valid) + 8'(u_address_generator.row_valid)
-                   + 8'(u_address_generator.lookup_valid) + 8'(u_tag_array.stage_valid[0]) + 8'(entry_valid)
-                   + 8'(fifo_count) + 8'(fifo_read_valid);
+                   + 8'(u_address_generator.clamp_valid) + 8'(u_address_generator.product_valid)
+                   + 8'(u_address_generator.row_valid) + 8'(u_address_generator.lookup_valid)
+                   + 8'(u_tag_array.stage_valid[0]) + 8'(entry_valid) + 8'(fifo_count) + 8'(fifo_read_valid);
   assign write_enable = u_hit_fifo.u_fifo_ram.write_enable;
   assign write_address = u_hit_fifo.u_fifo_ram.write_address;
   assign write_data = u_hit_fifo.u_fifo_ram.write_data;
