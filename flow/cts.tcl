@@ -114,10 +114,13 @@ estimate_parasitics -placement
 # port buffers
 # A port that meets logic directly gets a buffer of its own, and the repeaters on every port net are kept
 # through later repairs, which would otherwise remove some of them.
+# A scan output is launched by its lockup latch half a period late, so it gets a stronger buffer.
 set port_buffer_master BUFx2_ASAP7_75t_R
+set scan_port_buffer_master BUFx4_ASAP7_75t_R
 foreach port [unbuffered_ports] {
   set net [sta::find_net [[[$block findBTerm $port] getNet] getName]]
-  insert_buffer -buffer_cell $port_buffer_master -net $net -buffer_name port_buffer -net_name port_net
+  set master [expr {[string match scan_out* $port] ? $scan_port_buffer_master : $port_buffer_master}]
+  insert_buffer -buffer_cell $master -net $net -buffer_name port_buffer -net_name port_net
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [sta::is_clock [sta::find_pin [$bterm getName]]]} continue

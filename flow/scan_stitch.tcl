@@ -1,6 +1,6 @@
 set clock_chains 15
 set chain_band 2.16
-set lockup_master DLLx1_ASAP7_75t_R
+set lockup_master DLLx2_ASAP7_75t_R
 set port_buffer_master BUFx2_ASAP7_75t_R
 
 # proc: the clock port behind a clock pin, through buffers and clock gates
