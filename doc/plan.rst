@@ -725,10 +725,11 @@ The outline is an L: a bounding box 1.6 high by 1 wide with a notch a third of
 the width by a quarter of the height at the northwest corner, where the address
 unit sits. The outline is sized for 53% utilization over the L from the
 synthesized cell area, grown by 17% for the scan flops and repair buffers that
-placement adds, plus 7,455 um2 of macros. With 7,831 um2 of synthesized cells
-the box is 146.88 x 235.44 um and the notch 48.60 x 59.40 um, every edge on a
-1.08 um grid of 20 sites and four rows. Placement at 800 ps grows the cells to
-9,195 um2 (a factor of 1.174), and the placed design fills 52.5% of the L. In
+placement adds, plus 7,455 um2 of macros. With the frozen RTL's 8,293 um2 of
+synthesized cells the box is 149.04 x 238.68 um and the notch 49.68 x 59.40
+um, every edge on a 1.08 um grid of 20 sites and four rows. Placement at 800
+ps grows the cells to 9,774 um2 (a factor of 1.179, spares included), and the
+placed design fills 52.8% of the L. In
 release 1.1, hold buffers added after the clock tree brought the routed design
 to about 55%.
 
@@ -796,11 +797,14 @@ straps up to M7, with the block's supply pins on M7 straps.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 08cc1c2 (the units of aa242d6 with
-``DECODE_TEXELS`` 8 and one clock gate per descriptor register). The first
-sign-off run on its routed layout asked for no RTL change, and the testbench
-reaches 99.7% of its lines and 99.3% of its branches, which CI checks on every
-landing. A later RTL change needs a reason from a report, a review or a failing
-test. One has been made since: finding R14 of the design review (a cached
-cleared tile kept its old clear color) made ``config_registers`` clear the tags
-on every applied write and after a ring reset.
+Release 2.0's RTL is frozen as it stands at commit cfa5336. Its first full
+pass (run 23 in the run records) placed 57,915 cells in the flow's count,
+spares included, with 9,774 um2 of cells in a bounding box of 149.04 x 238.68
+um (35,573 um2, notch 49.68 x 59.40 um), 52.8% of the L. The sign-off
+configuration holds the die area to that box within 2%. A later RTL change
+needs a reason from a report, a review or a failing test.
+
+Release 1.0's RTL was frozen at commit 08cc1c2, and changed once after that
+for finding R14 of the design review (a cached cleared tile kept its old clear
+color), which made ``config_registers`` clear the tags on every applied write
+and after a ring reset. Release 1.1 changed it by an ECO on the routed layout.
