@@ -18,7 +18,7 @@ include tests/spares.mk
 
 .PHONY: synth floorplan power place ci-flow slack-table slack-table-cts picture equiv check-floorplan check-floorplan-catches FORCE
 .PHONY: cts route gds eco views handoff handoff-netlist handoff-spef handoff-sdc layout
-.PHONY: check-clock check-clock-catches check-views check-views-catches
+.PHONY: check-clock check-clock-catches check-views check-views-catches port-hold-buffers
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/floorplan/$(TOP).def
@@ -125,6 +125,10 @@ check-views-catches: $(FLOW)/views/$(TOP)_SS.lib
 	@grep -q '^FAIL SS' $(FLOW)/views/shifted.log && grep -q 'req_valid' $(FLOW)/views/shifted.log || \
 	  { cat $(FLOW)/views/shifted.log; echo "the view comparison missed the shifted arc"; exit 1; }
 	@grep '^FAIL\|req_valid' $(FLOW)/views/shifted.log
+
+# hold buffers behind the input ports of the latest layout
+port-hold-buffers:
+	@CHECK_DEF=$(CHECK_DEF) $(OPENROAD_CHECKS) scripts/port_hold_buffers.tcl 2>&1 | grep '^hold buffers'
 
 # clock insertion and skew at the slow corner
 check-clock: $(FLOW)/eco/$(TOP).def

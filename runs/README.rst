@@ -5,7 +5,9 @@ One row per layout run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with OCV derates and uncertainty, scan flops and clock
 gates in, and ideal clocks before the tree. Area is standard-cell area over the
 L outline, macros excluded. Figures rest on the typical-only SRAM views, so
-they are estimates.
+they are estimates. Runs 1 to 18 are release 1.0 and 1.1 at 909 ps, runs 19
+on release 2.0 at 800 ps. Slack of a routed run is the flow's own, of a
+sign-off run sign-off's.
 
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   Cells  Area um2 (util. over the L)
@@ -54,6 +56,14 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 22   d7bdf5a    8      routed, ECO  +4.0    0       +8.6       0         0     59,901 10,070, 2,284 hold buffers
 23   cfa5336    8      routed, ECO  -12.1   -169.4  +6.4       0         0     61,261 10,158, 2,766 hold buffers; only
                                                                                       the scan lockup ports fail
+24   cfa5336    8      sign-off     -1.5    -1.9    +8.6       0         0     61,895 SIGNOFF FAIL on slack alone: two L2
+                                                                                      data bits into a staging slot; 104.9
+                                                                                      mW, IR drop 1.82%
+25   5ab2c44    8      routed, ECO  -1.9    -26.0   +9.6       0         0     60,910 10,117, budgets read on the built
+                                                                                      tree; only scan lockup ports negative
+26   dc7cce8    8      routed, ECO  -3.4    -43.8   +8.7       0         0     60,871 10,138, lockup latches of drive 2;
+                                                                                      floorplan check passes; not signed
+                                                                                      off
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -66,10 +76,10 @@ Records:
 - *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
 - *Release 1.0* (run 14): ``release_1_0.rst``
 - *Rebind ECO* (runs 15 to 18, and the trials): ``rebind_eco.rst``
-- *Release 2.0: the 800 ps trial and the first full pass* (runs 19 to 24):
+- *Release 2.0: the 800 ps trial and the first full pass* (runs 19 to 26):
   ``release_2_0_first_pass.rst``
 
-``signoff.csv`` holds the figures that run 13 recorded for release 1.0 and
-run 15 for the rebind configuration (``signoff run --record``); later runs
-are held within 2% of them. Run 15's cells are placed cells, as sign-off
-counts them.
+``signoff.csv`` holds the figures that run 24 recorded for release 2.0 (and
+run 15's for the rebind configuration of release 1.1, which main no longer
+builds); later runs are held within 2% of them. Run 15's cells are placed
+cells, as sign-off counts them.

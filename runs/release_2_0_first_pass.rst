@@ -22,7 +22,7 @@ u_metadata_cache         ``l2_rsp_valid``                          11        +30
 u_bank_reader            FIFO macro read data                      4         +31.9
 u_fill_sequencer         ``l2_rsp_valid``                          5         +33.1
 u_address_generator      ``clamp_pitch``, ``clamp_tile_y0``        11        +36.5
-u_tag_array              ``lookup_tile_y_low``, ``lookup_tile_x_low`` 2      +44.5
+u_tag_array              ``lookup_tile_y_low`` and ``_x_low``      2         +44.5
 u_fill_sequencer         ``u_metadata_cache.state``                1         +47.9
 ======================== ========================================= ========= =========
 
@@ -126,3 +126,81 @@ the latch paths between the two runs.
 
 Routed figures of run 23: 61,261 cells in the flow's count (10,158 um2,
 4.5% SLVT), 2,766 hold buffers, 570 spares, no slew or capacitance miss.
+
+Sign-off of the first full pass (run 24)
+----------------------------------------
+
+The whole ``signoff run --record`` on run 23's layout, with its hand-off views
+committed, took 62 minutes on eight threads and ended SIGNOFF FAIL with 28
+checks passed and one failed, ``slack``:
+
+::
+
+  FAIL  slack        35 of 36 items passed, 711 s
+          fail setup/func/SS: -0.001509 ns (at least 0), l2_rsp_data[219] to
+          u_sector_staging.g_slot[5].slot_data[219]$_DFF_P_/D; 2 of 30055 endpoints miss,
+          by 0.001917 ns in all
+  PASS  clocks       16 of 16 items passed, 3698 s
+  PASS  ir           2 of 2 items passed, 3135 s
+  PASS  drc          3 of 3 items passed, 3062 s
+  SIGNOFF FAIL texel_cache (not signed off): 28 passed; failed: slack
+
+The two failing endpoints are L2 data bits into a staging slot. Each carries
+three hold delay cells (130 ps at the slow corner) that hold repair put on the
+input while the flow still read the budgets against an arbitrary register, and
+sign-off's own timing of the scan lockup ports, which the flow read at
+-12.1 ps, passes. Both faults come from the flow reading the constraints before
+the clocks were propagated; the flow now reads them again on the built tree
+(see *Closure after the first pass*). The own checks on the same layout passed
+except the floorplan check, which found the five clock pins 1.2 um below the
+notch's south face: column A ends below the notch with the frozen netlist's
+taller outline, and the pins stood just above it, off every face.
+
+============================== =================== ==================================
+Figure (run 24, sign-off)      Value               Limit
+============================== =================== ==================================
+Setup, func, SS / TT / FF      -1.5 / +37.4 /      at least 0
+                               +47.4 ps
+Hold, func, SS / TT / FF       +24.9 / +16.1 /     at least 0
+                               +8.6 ps
+Setup, shift, SS               +216.9 ps           at least 0
+Clock latency, skew            203.3 ps, 32.8 ps   350 ps, 80 ps
+Clock slew                     39.9 ps             60 ps
+Static IR drop                 1.82%               2%
+Power at TT, workload run      104.9 mW            110 mW
+Placed cells, cell area        61,895, 10,185 um2  about 50,000
+Die box                        149.04 x 238.68 um  L, 1.6 by 1
+Mutants caught (all, control)  29 of 30, 18 of 20  26 of 30, 14 of 20
+Coverage (lines, branches)     100%, 99.7%         90%
+DRC, LVS                       0 judged markers,   no class beyond a stock block's
+                               LVS clean
+============================== =================== ==================================
+
+Hold buffers (``make port-hold-buffers``): 2,766 in all, against 2,479 in
+release 1.0's signed-off layout. 794 of them sit in the repeater trees behind
+the 257 L2 response inputs and 34 behind the other inputs, 828 at the inputs
+in all against release 1.0's 550 (finding G3). The worst L2 data bit carries
+three.
+
+Not run on this layout: ``make proofs`` as one command (each proof target was
+run alone on the frozen RTL and passed, and ``make proofs-catches`` passed),
+the protocol models (the tag pipeline's span did not change), and the release
+bars.
+
+Closure after the first pass (runs 25 and 26)
+---------------------------------------------
+
+Three flow changes followed, each from a cause above: the budgets are read
+again once the clocks are propagated and their wires estimated or extracted,
+the clock pins start at the notch's inner corner when column A ends below it,
+and the ECO stage mends setup under a 5 ps margin, the gap between its
+extraction and sign-off's on run 23. Run 25 (commit 5ab2c44) routed at
+-3.9 ps and ended the ECO stage at -1.9 ps, hold +9.6 ps, 2,456 hold buffers;
+only the scan lockup ports were negative in the flow's own timing. Run 26
+(commit dc7cce8, lockup latches of drive 2 and scan output buffers of drive
+4) ended at -3.4 ps with the same ports alone negative, hold +8.7 ps, 2,519
+hold buffers (771 behind the L2 response inputs, 31 behind the others) and
+60,871 cells: repair sized the latches back to drive 1, and
+the flow's multi-corner timing reads those ports against another reference
+register than sign-off's single-corner timing does. The floorplan check passes
+on run 26. No sign-off run has been made on run 25 or 26.

@@ -15,28 +15,93 @@ at 1.1 GHz and stay buildable from their commits (see *Earlier releases*).
 
 ![routed layout](doc/layout.png)
 
-The picture (`doc/layout.png`, written by `make picture` from release 1.0's
-run 13 layout; release 2.0 has no routed layout yet) shows the L outline with the notch at the northwest, the two bank
-columns east of it, the FIFO macro beside column A and the metadata macro in
-the northeast corner, with the standard cells coloured by unit: tags in the
-southwest, staging and decoder against the L2 pins in the east, the bank
-reader and crossbar between the bank columns, and the ring and configuration
-registers along the ring and scan pin column.
+The picture (`doc/layout.png`, written by `make picture` from run 23, the
+first full pass of release 2.0) shows the L outline with the notch at the
+northwest, the two bank columns east of it, the FIFO macro beside column A and
+the metadata macro in the northeast corner, with the standard cells coloured by
+unit: tags and address generator in the southwest under the notch, staging and
+decoder against the L2 pins in the east, the metadata cache beside its macro,
+the bank reader and crossbar between the bank columns, and the configuration
+registers and ring node along the ring and scan pin column. Clock buffers,
+scan lockup latches and the spare clusters are drawn dark.
 
-Two releases stand. Release 1.0 drops every cached tile on each applied ring
-write. Release 1.1 is the same routed block with one functional change made
-as an ECO on it: a write to BASE, META or CLEAR drops only the tiles that its
-own surface allocated, and a SIZE or PITCH write drops nothing, so a core
-that rebinds one surface keeps the others' tiles.
+## Release 2.0 targets and results
+
+Release 2.0 is **not signed off**. Figures are from run 24, the whole
+`signoff run --record` on run 23's layout (RTL frozen at commit cfa5336, flow
+of commit db8eec5, hand-off views of commit a0c8d5f), and from the own checks
+on the same layout, unless another run is named. It ended SIGNOFF FAIL on one
+check: setup at SS misses by 1.5 ps on two L2 data bits. Timing and power
+that touch the SRAMs rest on their typical-only views, so they are estimates.
+
+| Target (the specification's) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock | 800 ps at SS with OCV | setup -1.5 ps at SS (2 endpoints), +37.4 TT, +47.4 FF | sign-off slack |
+| Hold, SS and FF | 10 ps uncertainty | +8.6 ps (FF) | sign-off slack |
+| Ring clock, shift | 5 ns asynchronous; 10 ns | met; shift setup +216.9 ps | sign-off slack, crossings |
+| Port budgets | request 320, response 365, L2 500 ps, ring 2.5 ns | all budgets as limited; L2 data misses by 1.5 ps | sign-off sdc and slack |
+| Clock insertion | at most 350 ps | 203.3 ps | sign-off clocks |
+| Clock skew | within 80 ps | 32.8 ps | sign-off clocks |
+| SLVT share | at most 32% of cells | 4.4% | `make check-slvt` |
+| Utilization over the L | 53% | 52.8% placed | flow figures, `make check-floorplan` |
+| Outline | L, 1.6 by 1, notch a third by a quarter | 149.04 by 238.68 um (35,573 um2 box), notch 49.68 by 59.40 um | sign-off goals |
+| Pins | request on the notch, response west, L2 east, ring and scan north and south at one x | clock pins off the notch face on run 23; passes on run 26 | `make check-floorplan` |
+| Routing layers | M1 to M7 | M2 to M7 used | sign-off routing |
+| Static IR drop | 2% per rail (4.6, 6.9, 3.5 mW macros) | 1.82% | sign-off ir |
+| Power | at most 110 mW at TT on the workload | 104.9 mW | sign-off power, goals |
+| Liberty arcs against the routed block | within 5 ps | -2.9, -1.5, -1.1 ps (SS, TT, FF) | `make check-views` |
+| Hit throughput | 4,000 texels per kcycle | 4,000 | testbench, workload run |
+| Rebind throughput | at least 3,950 texels per kcycle | 3,968 | testbench, rebind run |
+| Hit latency | at most 14 cycles | 12 | testbench, all runs |
+| Decode latency | 7 cycles + 1 per beat | 5 + 8 beats | testbench |
+| Size | about 50,000 placed cells | 57,915 placed (flow), 61,895 routed (sign-off), 570 of them spares | flow figures, sign-off |
+| Spare cells | about 1%, 30 um clusters | 570 (0.93%), every kind within 23.5 um of every site | `make check-spares` |
+| DRC and LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
+
+Hold buffers: 2,766 in all, 828 of them behind the input ports (794 behind the
+257 L2 response inputs), against release 1.0's 550 at all inputs
+(`make port-hold-buffers`).
 
 ## Release 2.0 status
 
-Release 2.0 is at its start: the sources are release 1.1's (RTL and bench
-patches applied), the constraints run `clk` at 800 ps, and the locked limits
-are 2.0's. Nothing of 2.0 is measured on a layout yet, and it is not signed
-off. The sign-off testbench passes on these sources at 800 ps (hit figure
-4,000 texels per kcycle, hit latency 10 cycles, decode 5 + 8 beats, rebind
-figure 3,972).
+Closed: the sources carry release 1.1's function at 800 ps; the first 800 ps
+placement was listed by endpoint and the RTL was changed at each cause (the
+specification's *Release 2.0* section, `runs/release_2_0_first_pass.rst`);
+placed slack of the frozen RTL is +24.4 ps with only the fifteen scan lockup
+ports below +50 ps; the tag array has a unit testbench for finding G1; the
+design review of the changed plan is recorded (`doc/design_review.rst`, G1 to
+G9); spare cells are placed and checked; the first full pass went from
+synthesis to GDS, hand-off views and a whole sign-off run with `--record`; the
+RTL is frozen at cfa5336 and the die box is a goal of the sign-off
+configuration.
+
+Open:
+
+- `signoff/pending`: setup at SS, -1.5 ps on two L2 data bits into a staging
+  slot (run 24). The flow read the port budgets before the clocks were
+  propagated, so the reference register was arbitrary, and hold repair put
+  three delay cells on each of those bits. The flow now reads the budgets on
+  the built tree (runs 25 and 26); no sign-off run has been made on them.
+- The flow's own timing reads the fifteen scan lockup ports at -1.9 to
+  -3.4 ps on runs 25 and 26, where sign-off's reads them met on run 24: the
+  flow times all corners in one session and sign-off one at a time, and they
+  take different reference registers.
+- Design review G6: the response register and skid stand in the bank channel,
+  not by the response pins as the plan for release 2.0 asks.
+- Mutant 96 of sign-off's draw survives: the lost reset of the pitch
+  multiply's valid register, which the stage before it clears during the
+  reset's four edges. No proof of it has been written. Mutants 9 and 109 are
+  the surviving mutants of release 1.0 that `make proofs` proves invisible
+  (descriptor clock gate, metadata address register).
+- `make proofs` was last run target by target on the frozen RTL, each passing;
+  not as one command.
+- The release 1.x weaknesses below still apply where they concern the same
+  function.
+
+CI runs the lock, design, testbench, coverage and mutant checks, the tag
+array's unit testbench and its bad inputs, the flow through placement with
+equivalence, the early sign-off run and the own checks with their bad inputs
+(`.ci/run`).
 
 ## Earlier releases
 
@@ -44,11 +109,13 @@ Release 1.0 is commit f37a5bf and release 1.1 is commit 39e3208, each with its
 own copy of the 1.1 GHz limits. To rebuild one, check the commit out as a
 worktree inside `build/` (beside this checkout its lock check would compare it
 with 2.0's lock), link its own `build/` folder, and run `make signoff` there,
-for example `git worktree add build/release-1.1 39e3208`.
+for example `git worktree add build/release-1.1 39e3208`. Release 1.0 drops
+every cached tile on each applied ring write; release 1.1 is the same routed
+block with one change made as an ECO on it, a write to BASE, META or CLEAR
+dropping only its own surface's tiles, which release 2.0 carries in its RTL.
 
-
-Figures in the next table are release 1.0's, at 909 ps. They come from run 13: the routed layout that the flow of commit a2ef7c2
-builds from the frozen RTL (`DECODE_TEXELS` 8), the whole sign-off run with
+Figures in the next table are release 1.0's, at 909 ps. They come from run
+13: the routed layout that the flow of commit a2ef7c2 builds from the frozen RTL (`DECODE_TEXELS` 8), the whole sign-off run with
 `--record` on it (`runs/signoff.csv`), and the own checks on the same layout.
 Timing and power that touch the SRAMs rest on their typical-only views, so
 they are estimates.
@@ -77,8 +144,8 @@ they are estimates.
 
 ### Release 1.1: the rebind ECO
 
-The RTL change is `eco/rebind_rtl.patch` and the bench change
-`eco/rebind_bench.patch`; make applies both to a copy of the frozen sources
+In commit 39e3208 the RTL change is `eco/rebind_rtl.patch` and the bench
+change `eco/rebind_bench.patch`; make applies both to a copy of the frozen sources
 (`make rebind-src`), synthesizes it as release 1.0 is synthesized, derives
 the netlist change from that synthesis (`eco/netlist_patch.py`) and makes it
 on release 1.0's routed database (`eco/rebind.tcl`): new cells beside their
@@ -141,9 +208,9 @@ gap to sign-off (8.5 ps on estimated wires, 3.5 ps extracted) in place of
 fell from 7,612 to 2,479 and routed cells from 60,604 to 55,454, at +6.5 ps
 hold and +16.5 ps setup in sign-off's timing.
 
-The hand-off views are committed in `handoff/` (LEF, Liberty at SS, TT and FF,
-an SDC per mode that needs no file of this machine, and the scan order), and
-sign-off proves them equal to the rebuilt ones. `doc/integration.rst` is the
+Release 1.0's hand-off views were committed in `handoff/` of its commit (LEF,
+Liberty at SS, TT and FF, an SDC per mode that needs no file of this machine,
+and the scan order), and sign-off proved them equal to the rebuilt ones. `doc/integration.rst` is the
 integrator's reference.
 
 **Release 1.1 is commit 39e3208.** `make signoff SIGNOFF_ARGS=--release` in a
@@ -156,11 +223,11 @@ equal to run 13's (`runs/rebind_eco.rst`, *Release run*). Run 17, the same
 at commit e8a7066 before the bench cases for findings E5, E7 and E8 were
 added, passed as well. Run 15, the whole `signoff run --record` of the
 rebind configuration, set its record.
-Release 1.1's hand-off views are in `handoff_1_1/`. The design review of the
-changed plan (E1 to E9) is in `doc/design_review.rst`.
+Release 1.1's hand-off views are in `handoff_1_1/` of that commit. The design
+review of the changed plan (E1 to E9) is in `doc/design_review.rst`.
 
-Open items stand in `signoff/pending`, which is empty. Weaknesses found so
-far, none of which fails a check:
+At release 1.1 `signoff/pending` was empty. Weaknesses found then, none of
+which failed a check:
 
 - Release 1.1's contract at the ring: memory rewritten under a tile needs a
   BASE, META or CLEAR write to every surface that has read the tile since the
@@ -234,8 +301,12 @@ command each:
 | `make bench` | sign-off lock, design, testbench, coverage and mutant checks |
 | `make ci` | what CI runs on every landing (`.ci/run`) |
 | `make checks` | the project's own checks (unknown outputs after reset, scan shift, SLVT share, the monitor and the bench with a repair stage) |
+| `make tag-unit` | the tag array's unit testbench for finding G1; `make tag-unit-catches` runs it on two bad tag arrays |
+| `make check-spares` | count, kinds, ties and spread of the spare cells; `make spare-list` lists them |
+| `make slack-table` | every placed endpoint below +50 ps by unit and start point; `make slack-table-cts` after the clock tree |
+| `make port-hold-buffers` | hold buffers behind the input ports of the latest layout |
 | `make proofs` | the proofs of the surviving mutants, about an hour with `proofs-catches` |
-| `make handoff` | the hand-off views into `build/handoff/`; `make handoff-commit` copies the committed ones into `handoff/` |
+| `make handoff` | the hand-off views and the spare list into `build/handoff/`; `make handoff-commit` copies the committed ones into `handoff/` |
 | `make model` | the two protocol models (needs the Debian package `rumur`), outside CI |
 | `make signoff` | the layout, its views and hand-off, the whole sign-off run (`SIGNOFF_ARGS=--release` for the release bars) and the own checks |
 
