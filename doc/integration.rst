@@ -4,116 +4,101 @@ Boomslang-TXC integration
 ``texel_cache`` is delivered to the shader core as a flat ASAP7 hard macro,
 and the GPU holds 96 copies. Copies are stacked north to south and abut, so
 that the ring and the scan chains pass straight from the north pins of one copy
-into the south pins of the next. The ports, the handshakes and the behaviour in
-and after reset are specified in *Boomslang-TXC interface*, and the floorplan
-and the clocking in *Boomslang-TXC texel cache*. Neither is repeated here.
+into the south pins of the next. Release 2.0 is release 1.1's function at
+800 ps (1.25 GHz), and this document describes it. The ports, the handshakes
+and the behaviour in and after reset are specified in *Boomslang-TXC
+interface*, and the floorplan and the clocking in *Boomslang-TXC texel cache*.
+Neither is repeated here.
 
-Figures come from run 13 in *Runs*, the routed layout that the flow of
-commit a2ef7c2 builds, and the whole sign-off run on it. Release 1.0 rebuilt
-the same layout from a clean checkout (see *Runs*, *Release 1.0*). Timing,
-power and IR drop that touch the SRAMs rest on their typical-only views, so
-those figures are estimates.
+Release 2.0 is not signed off (see *Not signed off*). Its figures come from two
+runs in *Runs*, both recorded in *Release 2.0: the 800 ps trial and the first
+full pass*:
 
-Release 1.1
------------
+- Pin places, the outline's corners and the clock pin positions are taken from
+  the routed DEF of run 26 (commit dc7cce8), which moved the clock pins onto
+  the notch's east face. Its hand-off views are being rebuilt and will replace
+  the committed ones.
+- Timing, clock, power and IR drop figures are those of run 24, the whole
+  sign-off run on run 23's layout (RTL frozen at commit cfa5336, flow of commit
+  db8eec5). Figures of the project's checks on that layout are given as run
+  23's. Run 26 has not been signed off.
 
-Release 1.1 is release 1.0 with one functional change, made as an ECO on its
-routed layout: a ring write to BASE, META or CLEAR drops only the tiles that
-its own surface allocated (and every metadata sector), and a write to SIZE or
-PITCH drops nothing. *Boomslang-TXC texel cache*, section *Release 1.1:
-invalidation by surface*, gives the rule and *Boomslang-TXC interface*,
-section *Ring and registers*, the outcome at the ports. The memory rule at the
-ring is the one that changes for the integrator:
-
-======== ==================================================================
-Release  Before a tile is read again after its memory (sectors or metadata)
-         was rewritten
-======== ==================================================================
-1.0      any applied ring packet
-1.1      a write to BASE, META or CLEAR (the same value will do) of every
-         surface that has read the tile since the last invalidate, or an
-         invalidate packet; surfaces over the same tiles change their
-         descriptors together
-======== ==================================================================
-
-The ports, pins, outline, clocks, modes and macros are those of release 1.0,
-and so is every start cell's place. Release 1.1's views are committed in
-``handoff_1_1/`` and written by ``make rebind-handoff`` into
-``build/handoff-rebind/``, in the same forms as the views below, with the
-same outline, pins and macros. Release 1.1 was rebuilt from a clean checkout
-and signed off again (run 18). Its figures come from run 15 in *Runs*
-(*Rebind ECO*), which gives them beside release 1.0's; the figures in the
-rest of this document are release 1.0's. Those that differ:
-
-================================== ============ ============
-Figure                             Release 1.0  Release 1.1
-================================== ============ ============
-Setup slack, SS, func              +16.5 ps     +23.9 ps
-Hold slack, FF                     +6.5 ps      +6.7 ps
-Clock, mean arrival at SS          194.7 ps     199.3 ps
-Clock, latest sink (own check)     213.1 ps     217.6 ps
-Clock skew (own check)             23.4 ps      23.5 ps
-Placed cells                       55,518       56,920
-Power, TT, workload                89.7 mW      90.2 mW
-Scan chains of ``clk``             913 flops    930 or 931
-================================== ============ ============
-
-The worst Liberty arcs (-4.0, -2.2 and -1.9 ps), the IR drop (1.27%) and the
-pins are release 1.0's.
+Timing, power and IR drop that touch the SRAMs rest on their typical-only
+views and are estimates.
 
 Views
 -----
 
 ``make handoff`` writes the views of the routed layout into
-``build/handoff/``. The LEF, the three Liberty models, the two SDC files and
-the scan order are committed in ``handoff/`` (``make handoff-commit``), and
-sign-off proves them equal to the rebuilt ones. The GDS, the netlist and the
-SPEF are not committed, and the release record gives the SHA-256 of each.
+``build/handoff/``. The LEF, the three Liberty models, the two SDC files, the
+scan order and the spare list are committed in ``handoff/`` by ``make
+handoff-commit``, and sign-off proves them equal to the rebuilt ones. The GDS,
+the netlist and the SPEF are not committed.
 
-======== =========================== =========================================== ============================================
-View     File                        Contents                                    Made by
-======== =========================== =========================================== ============================================
-GDS      ``texel_cache.gds``         the routed layout with the kit's cell       ``make gds``: the routed DEF streamed and
-                                     layouts, the ten SRAMs as empty cells, and  merged with the cell layouts in KLayout
-                                     the L outline in the top cell               (``flow/gds.py``)
-LEF      ``texel_cache.lef``         abstract of class ``BLOCK`` and size 145.8  ``make views``: ``write_abstract_lef`` on the
-                                     by 233.28 um, signal pins on M4 and M5,     routed database in the SS session, after the
-                                     ``VDD`` and ``VSS`` on M7, obstructions on  notch's routing obstructions are removed
-                                     M1 to M7 and the threshold implant layers
-Liberty  ``texel_cache_SS.lib``,     timing models, one for each corner          ``make views``: ``write_timing_model``, each
-         ``texel_cache_TT.lib``,                                                 corner in a separate session, on the routed
-         ``texel_cache_FF.lib``                                                  database with the extracted SPEF and the
-                                                                                 functional constraints less their driving
-                                                                                 cells, clocks propagated
-Netlist  ``texel_cache.v``           routed netlist without fill and tap cells   ECO stage, ``write_verilog``
-SPEF     ``texel_cache.spef``        parasitics of the routed block              ECO stage, ``extract_parasitics`` with the
-                                                                                 kit's rules
-SDC      ``texel_cache_func.sdc``,   the block's constraints in the functional   ``make handoff``: ``scripts/handoff_sdc.tcl``
-         ``texel_cache_shift.sdc``   and the shift mode, every port budget       reads ``constraints/`` on the routed netlist
-                                     resolved to a reference pin, nothing        and SPEF with all three corners loaded and
-                                     sourced                                     writes each command out resolved
-Scan     ``texel_cache_scan_chains`` each chain's flops in shift order, with     the cts stage (``flow/scan_reorder.tcl``)
-order    ``.txt``                    chain, position and clock
-======== =========================== =========================================== ============================================
+============ =========================== =========================================== ============================================
+View         File                        Contents                                    Made by
+============ =========================== =========================================== ============================================
+GDS          ``texel_cache.gds``         the routed layout with the kit's cell       ``make gds``, which streams the routed DEF
+                                         layouts, the ten SRAMs as empty cells, and  and merges it with the cell layouts in
+                                         the L outline in the top cell               KLayout (``flow/gds.py``)
+LEF          ``texel_cache.lef``         abstract of class ``BLOCK`` and size 149.04 ``write_abstract_lef`` on the routed
+                                         by 238.68 um, signal pins on M4 and M5,     database in the SS session of
+                                         ``VDD`` and ``VSS`` on M7, obstructions on  ``make views``, after the notch's
+                                         M1 to M7 and the threshold implant layers   routing obstructions are removed
+Liberty      ``texel_cache_SS.lib``,     timing models, one for each corner          ``write_timing_model`` in ``make views``, each
+             ``texel_cache_TT.lib``,                                                 corner in a separate session, on the routed
+             ``texel_cache_FF.lib``                                                  database with the extracted SPEF and the
+                                                                                     functional constraints less their driving
+                                                                                     cells, clocks propagated
+Netlist      ``texel_cache.v``           routed netlist without fill and tap cells,  ECO stage, ``write_verilog``
+                                         spare cells included
+SPEF         ``texel_cache.spef``        parasitics of the routed block              ECO stage, ``extract_parasitics`` with the
+                                                                                     kit's rules
+SDC          ``texel_cache_func.sdc``,   the block's constraints in the functional   ``scripts/handoff_sdc.tcl`` in ``make handoff``
+             ``texel_cache_shift.sdc``   and the shift mode, every port budget       reads ``constraints/`` on the routed netlist
+                                         resolved to a reference pin, nothing        and SPEF with all three corners loaded and
+                                         sourced                                     writes each command out resolved
+Scan order   ``texel_cache_scan_chains`` each chain's flops in shift order, with     the clock tree stage
+             ``.txt``                    chain, position and clock                   (``flow/scan_reorder.tcl``)
+Spare list   ``texel_cache_spares.txt``  every spare cell with its name, master and  ``make spare-list`` from the routed DEF of
+                                         lower left corner in um                     the ECO stage
+============ =========================== =========================================== ============================================
+
+``make check-views`` compares the Liberty models with the routed block (see
+*Timing models*). ``make check-handoff`` reads each hand-off SDC in a separate
+session with only the hand-off netlist, its SPEF and the kit's views, and
+fails on any error or warning.
+
+The views in ``handoff/`` are run 26's, the layout that the committed flow
+builds. Run 24's sign-off read run 23's views (commit a0c8d5f), which differ
+in the pins on the notch's east face: in run 23, ``clk``, ``rst_n``,
+``ring_clk``, ``ring_rst_n`` and ``scan_en`` stand at x 49.80 um and y
+177.660 to 178.428 um, below the notch's south face and so off every face.
+``make check-views``, ``make check-handoff`` and ``make check-spares`` pass on
+run 26's views; no sign-off run has read them.
 
 Outline
 -------
 
 The outline is an L. The DEF's die area is the bounding box, and the notch at
 the northwest corner is made of a placement blockage and of routing
-obstructions on M1 to M7. No row enters the notch.
+obstructions on M1 to M7. No row enters the notch. The corners below are
+those of run 26's DEF, and run 23's are the same.
 
 ===================================== =============================== ================
 Item                                  Corners (um)                    Size (um)
 ===================================== =============================== ================
-Die area, bounding box                (0, 0) to (145.80, 233.28)      145.80 x 233.28
-Notch, placement blockage             (0, 174.96) to (48.60, 233.28)  48.60 x 58.32
-Notch, routing obstructions M1 to M7  (0, 175.06) to (48.60, 233.28)  48.60 x 58.22
-L                                     die area less the notch         31,177.87 um2
+Die area, bounding box                (0, 0) to (149.04, 238.68)      149.04 x 238.68
+Notch, placement blockage             (0, 179.28) to (49.68, 238.68)  49.68 x 59.40
+Notch, routing obstructions M1 to M7  (0, 179.38) to (49.68, 238.68)  49.68 x 59.30
+L                                     die area less the notch         32,621.88 um2
 ===================================== =============================== ================
 
-The routing obstructions start 0.1 um above the notch's south face, so that
-the rail shared with the last row below it keeps its vias.
+The bounding box is 35,572.87 um2, and the sign-off configuration holds the die
+area to it within 2% (*Boomslang-TXC texel cache*, section *RTL freeze*). The
+routing obstructions start 0.1 um above the notch's south face, so that the
+rail shared with the last row below it keeps its vias. The inner corner of the
+L is at (49.68, 179.28).
 
 The LEF gives the bounding box only. LEF describes a macro that is not a
 rectangle by obstructions on a layer of type ``OVERLAP``, and the kit's
@@ -123,68 +108,73 @@ either. Given an L-shaped die area in a small trial, it obstructed the notch on
 every layer instead, which would bar the address unit from it. The block
 therefore keeps a rectangular die area, and its abstract holds no obstruction
 over the notch. The only obstruction shapes that reach into it are slivers of
-the block's wiring along the south face, at most 0.06 um above it. The
-notch's south and east faces carry the request pins, and its east face the
-clock, reset and scan enable pins (see *Pins*).
+the block's wiring along the south face, at most 0.06 um above it, in both the
+committed LEF and the one rebuilt from run 26. The notch's south and east
+faces carry the request pins, and its east face the clock, reset and scan
+enable pins (see *Pins*).
 
 A tool that reads only the LEF takes the whole box as the macro's. The core
 must keep other cells and wires out of the notch apart from the address
 unit, and the address unit's place in the notch must be given to the core's
 placer explicitly.
 
-The GDS carries the L as one polygon on the kit's ``BOUNDARY`` layer (100/0) in
-the top cell. The DEF reader also writes the die area as a box on 235/0, and
-the notch's placement blockage as a box on 31/0.
+The GDS carries the L as one polygon on the kit's ``BOUNDARY`` layer (100/0)
+in the top cell, with its corners at (0, 0), (0, 179.28), (49.68, 179.28),
+(49.68, 238.68), (149.04, 238.68) and (149.04, 0), as the stream of runs 23
+and 26 reports it.
 
 Pins
 ----
 
-The two tables below are generated from the routed DEF by
-``scripts/pin_table.py`` (``python3 scripts/pin_table.py
-build/flow/eco/texel_cache.def``) and were taken from run 13's layout,
-whose pins are those of run 11.
+The two tables below were generated from run 26's routed DEF by
+``scripts/pin_table.py``, which takes the DEF as its only argument.
 Positions are the pin centres along the edge, x on the south and north edges
 and on the notch's south face, y on the others. Each pin stands 0.072 um
-inside its face, the layer's spacing to wide metal, so a wire from outside enters the
-outline by that much.
+inside its face, the layer's spacing to wide metal, so a wire from outside
+enters the outline by that much.
 
 ======================= ====== ================ ===== ========= =======
 Port                    Dir.   Edge             Layer From (um) To (um)
 ======================= ====== ================ ===== ========= =======
-``ring_in_valid``       input  south edge       M5    76.716    76.716
-``ring_in_data[15:0]``  input  south edge       M5    76.908    79.788
-``scan_in[15:0]``       input  south edge       M5    79.980    82.860
-``l2_rsp_data[255:0]``  input  east edge        M4    7.836     154.716
-``l2_rsp_valid``        input  east edge        M4    155.292   155.292
-``l2_req_credit``       input  east edge        M4    155.868   155.868
-``l2_req_valid``        output east edge        M4    156.444   156.444
-``l2_req_addr[34:0]``   output east edge        M4    157.020   176.604
-``ring_out_valid``      output north edge       M5    76.716    76.716
-``ring_out_data[15:0]`` output north edge       M5    76.908    79.788
-``scan_out[15:0]``      output north edge       M5    79.980    82.860
-``clk``                 input  notch east face  M4    177.660   177.660
-``rst_n``               input  notch east face  M4    177.852   177.852
-``ring_clk``            input  notch east face  M4    178.044   178.044
-``ring_rst_n``          input  notch east face  M4    178.236   178.236
-``scan_en``             input  notch east face  M4    178.428   178.428
-``req_v[13:5]``         input  notch east face  M4    181.548   197.292
-``req_valid``           input  notch east face  M4    199.260   199.260
-``req_tag[15:0]``       input  notch east face  M4    201.228   230.748
-``req_ready``           output notch south face M5    4.284     4.284
-``req_surface[3:0]``    input  notch south face M5    6.060     11.388
-``req_u[13:0]``         input  notch south face M5    13.164    36.252
-``req_v[4:0]``          input  notch south face M5    38.028    45.132
-``rsp_texel[127:0]``    output west edge        M4    3.948     150.252
-``rsp_tag[15:0]``       output west edge        M4    151.404   168.684
-``rsp_valid``           output west edge        M4    169.836   169.836
-``rsp_ready``           input  west edge        M4    170.988   170.988
+``ring_in_valid``       input  south edge       M5    77.820    77.820
+``ring_in_data[15:0]``  input  south edge       M5    78.012    80.892
+``scan_in[15:0]``       input  south edge       M5    81.084    83.964
+``l2_rsp_data[255:0]``  input  east edge        M4    3.516     162.636
+``l2_rsp_valid``        input  east edge        M4    163.260   163.260
+``l2_req_credit``       input  east edge        M4    163.884   163.884
+``l2_req_valid``        output east edge        M4    164.508   164.508
+``l2_req_addr[34:0]``   output east edge        M4    165.132   186.348
+``ring_out_valid``      output north edge       M5    77.820    77.820
+``ring_out_data[15:0]`` output north edge       M5    78.012    80.892
+``scan_out[15:0]``      output north edge       M5    81.084    83.964
+``clk``                 input  notch east face  M4    180.876   180.876
+``rst_n``               input  notch east face  M4    181.068   181.068
+``ring_clk``            input  notch east face  M4    181.260   181.260
+``ring_rst_n``          input  notch east face  M4    181.452   181.452
+``scan_en``             input  notch east face  M4    181.644   181.644
+``req_v[13:5]``         input  notch east face  M4    184.620   201.132
+``req_valid``           input  notch east face  M4    203.196   203.196
+``req_tag[15:0]``       input  notch east face  M4    205.260   236.220
+``req_ready``           output notch south face M5    4.332     4.332
+``req_surface[3:0]``    input  notch south face M5    6.156     11.628
+``req_u[13:0]``         input  notch south face M5    13.452    37.164
+``req_v[4:0]``          input  notch south face M5    38.988    46.284
+``rsp_texel[127:0]``    output west edge        M4    2.652     155.052
+``rsp_tag[15:0]``       output west edge        M4    156.252   174.252
+``rsp_valid``           output west edge        M4    175.452   175.452
+``rsp_ready``           input  west edge        M4    176.652   176.652
 ``VDD``                 inout  14 straps, at x  M7    2.816     143.216
 ``VSS``                 inout  14 straps, at x  M7    2.080     142.480
 ======================= ====== ================ ===== ========= =======
 
-The supply pins are vertical M7 straps on a 10.8 um pitch. The five of each
-net that lie over the notch end at its south face, and the others run over the
-whole height.
+The five clock, reset and scan enable pins stand on the notch's east face at
+x 49.80 um, with ``clk`` at y 180.876 um, 1.6 um above the inner corner, as
+*Boomslang-TXC texel cache*, section *Floorplan*, asks. The request pins
+follow them up the same face.
+
+The supply pins are vertical M7 straps 0.544 um wide on a 10.8 um pitch. The
+five of each net that lie over the notch end at its south face (y 179.308 um),
+and the others run from y 1.071 to 237.609 um.
 
 Each ring and scan output leaves the north edge at exactly the x of its input
 on the south edge, so abutted copies connect without routing.
@@ -192,99 +182,152 @@ on the south edge, so abutted copies connect without routing.
 ==================== ===================== ===== ============ ============
 South input          North output          Layer x south (um) x north (um)
 ==================== ===================== ===== ============ ============
-``ring_in_valid``    ``ring_out_valid``    M5    76.716       76.716
-``ring_in_data[0]``  ``ring_out_data[0]``  M5    76.908       76.908
-``ring_in_data[1]``  ``ring_out_data[1]``  M5    77.100       77.100
-``ring_in_data[2]``  ``ring_out_data[2]``  M5    77.292       77.292
-``ring_in_data[3]``  ``ring_out_data[3]``  M5    77.484       77.484
-``ring_in_data[4]``  ``ring_out_data[4]``  M5    77.676       77.676
-``ring_in_data[5]``  ``ring_out_data[5]``  M5    77.868       77.868
-``ring_in_data[6]``  ``ring_out_data[6]``  M5    78.060       78.060
-``ring_in_data[7]``  ``ring_out_data[7]``  M5    78.252       78.252
-``ring_in_data[8]``  ``ring_out_data[8]``  M5    78.444       78.444
-``ring_in_data[9]``  ``ring_out_data[9]``  M5    78.636       78.636
-``ring_in_data[10]`` ``ring_out_data[10]`` M5    78.828       78.828
-``ring_in_data[11]`` ``ring_out_data[11]`` M5    79.020       79.020
-``ring_in_data[12]`` ``ring_out_data[12]`` M5    79.212       79.212
-``ring_in_data[13]`` ``ring_out_data[13]`` M5    79.404       79.404
-``ring_in_data[14]`` ``ring_out_data[14]`` M5    79.596       79.596
-``ring_in_data[15]`` ``ring_out_data[15]`` M5    79.788       79.788
-``scan_in[0]``       ``scan_out[0]``       M5    79.980       79.980
-``scan_in[1]``       ``scan_out[1]``       M5    80.172       80.172
-``scan_in[2]``       ``scan_out[2]``       M5    80.364       80.364
-``scan_in[3]``       ``scan_out[3]``       M5    80.556       80.556
-``scan_in[4]``       ``scan_out[4]``       M5    80.748       80.748
-``scan_in[5]``       ``scan_out[5]``       M5    80.940       80.940
-``scan_in[6]``       ``scan_out[6]``       M5    81.132       81.132
-``scan_in[7]``       ``scan_out[7]``       M5    81.324       81.324
-``scan_in[8]``       ``scan_out[8]``       M5    81.516       81.516
-``scan_in[9]``       ``scan_out[9]``       M5    81.708       81.708
-``scan_in[10]``      ``scan_out[10]``      M5    81.900       81.900
-``scan_in[11]``      ``scan_out[11]``      M5    82.092       82.092
-``scan_in[12]``      ``scan_out[12]``      M5    82.284       82.284
-``scan_in[13]``      ``scan_out[13]``      M5    82.476       82.476
-``scan_in[14]``      ``scan_out[14]``      M5    82.668       82.668
-``scan_in[15]``      ``scan_out[15]``      M5    82.860       82.860
+``ring_in_valid``    ``ring_out_valid``    M5    77.820       77.820
+``ring_in_data[0]``  ``ring_out_data[0]``  M5    78.012       78.012
+``ring_in_data[1]``  ``ring_out_data[1]``  M5    78.204       78.204
+``ring_in_data[2]``  ``ring_out_data[2]``  M5    78.396       78.396
+``ring_in_data[3]``  ``ring_out_data[3]``  M5    78.588       78.588
+``ring_in_data[4]``  ``ring_out_data[4]``  M5    78.780       78.780
+``ring_in_data[5]``  ``ring_out_data[5]``  M5    78.972       78.972
+``ring_in_data[6]``  ``ring_out_data[6]``  M5    79.164       79.164
+``ring_in_data[7]``  ``ring_out_data[7]``  M5    79.356       79.356
+``ring_in_data[8]``  ``ring_out_data[8]``  M5    79.548       79.548
+``ring_in_data[9]``  ``ring_out_data[9]``  M5    79.740       79.740
+``ring_in_data[10]`` ``ring_out_data[10]`` M5    79.932       79.932
+``ring_in_data[11]`` ``ring_out_data[11]`` M5    80.124       80.124
+``ring_in_data[12]`` ``ring_out_data[12]`` M5    80.316       80.316
+``ring_in_data[13]`` ``ring_out_data[13]`` M5    80.508       80.508
+``ring_in_data[14]`` ``ring_out_data[14]`` M5    80.700       80.700
+``ring_in_data[15]`` ``ring_out_data[15]`` M5    80.892       80.892
+``scan_in[0]``       ``scan_out[0]``       M5    81.084       81.084
+``scan_in[1]``       ``scan_out[1]``       M5    81.276       81.276
+``scan_in[2]``       ``scan_out[2]``       M5    81.468       81.468
+``scan_in[3]``       ``scan_out[3]``       M5    81.660       81.660
+``scan_in[4]``       ``scan_out[4]``       M5    81.852       81.852
+``scan_in[5]``       ``scan_out[5]``       M5    82.044       82.044
+``scan_in[6]``       ``scan_out[6]``       M5    82.236       82.236
+``scan_in[7]``       ``scan_out[7]``       M5    82.428       82.428
+``scan_in[8]``       ``scan_out[8]``       M5    82.620       82.620
+``scan_in[9]``       ``scan_out[9]``       M5    82.812       82.812
+``scan_in[10]``      ``scan_out[10]``      M5    83.004       83.004
+``scan_in[11]``      ``scan_out[11]``      M5    83.196       83.196
+``scan_in[12]``      ``scan_out[12]``      M5    83.388       83.388
+``scan_in[13]``      ``scan_out[13]``      M5    83.580       83.580
+``scan_in[14]``      ``scan_out[14]``      M5    83.772       83.772
+``scan_in[15]``      ``scan_out[15]``      M5    83.964       83.964
 ==================== ===================== ===== ============ ============
 
 Clocks
 ------
 
-``clk`` enters at the east face of the notch and drives a separate tree inside
-the block, and so does ``ring_clk`` for the ring node. The ``clk`` figures below
-are at the slow corner with the extracted parasitics and without derates
-(``make check-clock``), and each ``clk`` register, lockup latch and SRAM clock
-pin counts as a sink.
+========== ============================ ==================== ===========
+Mode       ``clk``                      ``ring_clk``         ``scan_en``
+========== ============================ ==================== ===========
+func       800 ps                       5 ns, asynchronous   0
+shift      10 ns from the tester        10 ns, in phase      1
+========== ============================ ==================== ===========
 
-===================================== ========= =====================
-Figure (``clk``, SS)                  Run 13    Limit
-===================================== ========= =====================
-Mean arrival at the sinks             201.1 ps  none
-Latest sink (metadata SRAM clock pin) 213.1 ps  350 ps insertion
-Earliest sink                         189.7 ps  none
-Skew                                  23.4 ps   80 ps
-===================================== ========= =====================
+``clk`` enters at the notch's east face and drives a separate tree inside the
+block, and so does ``ring_clk`` for the ring node. The figures below are
+sign-off's on run 24, with the extracted parasitics and the functional
+constraints. The port register figure is the largest gap between the clock
+arrival of a register at a port and sign-off's mean arrival.
 
-The limits are the specification's.
+========================================== ============ ============ ==========================
+Figure (run 24, sign-off)                  ``clk``      ``ring_clk`` Bound
+========================================== ============ ============ ==========================
+Mean arrival, SS                           203.3 ps     73.1 ps      350 ps insertion
+Mean arrival, TT and FF                    152.5 ps,    54.2 ps,     none
+                                           125.1 ps     44.0 ps
+Skew                                       32.8 ps      not reported 80 ps
+Port register furthest from the mean, SS   17.4 ps      1.5 ps       40 ps and 250 ps
+========================================== ============ ============ ==========================
+
+The insertion and skew bounds are the specification's, and the port register
+bounds are sign-off's. The worst clock slew of either tree is 39.9 ps at TT,
+against sign-off's bound of 60 ps. The project's clock check (``make
+check-clock``) on run 23's layout, at SS without derates, with 14,472
+registers and latches and the 11 SRAM clock pins of ``clk`` as sinks, reads
+the latest sink at 222.2 ps and the earliest at 189.0 ps.
 
 Port budgets count from the mean register clock arrival. The constraints take
 the reference of each port delay from ``at_mean_arrival``, which picks the
 register whose clock arrival, midway between early and late, lies nearest the
-mean of all registers at each corner. SRAMs and clock gates are left out of
-that mean. A request input with a 320 ps budget must therefore arrive within
-320 ps of the edge at an average register of the block, which at SS is about
-515 ps after the edge at the ``clk`` pin (run 13, mean register arrival
-195 ps as sign-off's clocks check reads it). For the budgets to hold, the
-core's tree must reach the ``clk`` pin earlier than the registers of the units
-that exchange data with the block, by the block's mean arrival.
-
-The table gives the share of the cycle taken outside the block, as the
-constraints' maximum and minimum port delays.
-
-=============== ================================ ================ ============ =============
-Interface       Ports                            Clock            Maximum      Minimum
-=============== ================================ ================ ============ =============
-Request         ``req_*``                        ``clk``          320 ps       0
-Response        ``rsp_*``                        ``clk``          365 ps       0
-L2              ``l2_*``                         ``clk``          500 ps       0
-Ring            ``ring_in_*``, ``ring_out_*``    ``ring_clk``     2.5 ns       0
-Scan in         ``scan_in``                      as its chain     0.65 period  0.35 period
-Scan out        ``scan_out``                     as its chain     0.35 period  -0.35 period
-Scan enable     ``scan_en``                      ``clk``          0.25 period  0
-=============== ================================ ================ ============ =============
-
-The budgets assume that each input is driven by an x4 buffer and each clock by
-an x8 buffer, and that each output sees 4 fF (about 15 um of wire and one pin),
-or 8 fF on ``l2_req_*`` (about 40 um). ``rst_n`` and ``ring_rst_n`` are
-bounded from the pins to their synchronizers at one ``clk`` period and carry no
-hold check, so they may change at any time against either clock.
+mean of all registers. SRAMs and clock gates are left out of that mean. The
+hand-off SDCs name the register they chose, and the mean arrival at each
+corner, in a comment. A request input with a 320 ps budget must therefore
+arrive within 320 ps of the edge at an average register of the block, which
+at SS is about 523 ps after the edge at the ``clk`` pin (run 24, mean arrival
+203.3 ps). For the budgets to hold, the core's tree must reach the ``clk`` pin
+earlier than the registers of the units that exchange data with the block, by
+the block's mean arrival.
 
 The ten SRAMs have eleven clock pins, because the FIFO has a write and a read
 clock. They leave the clock net while the tree is built. Each then gets a
-separate driver just outside the halo of its macro, a copy of the nearest ungated
-``clk`` leaf buffer that shares its input, so that the pin sees about the
-latency of the registers around it. These drivers are kept out of later
+separate driver just outside the halo of its macro, a copy of the nearest
+ungated ``clk`` leaf buffer that shares its input, so that the pin sees about
+the latency of the registers around it. These drivers are kept out of later
 repairs.
+
+Port budgets
+------------
+
+The budgets keep their release 1.x values in picoseconds (*Boomslang-TXC texel
+cache*, section *Release 2.0: the 1.25 GHz grade*). The block's share of each
+port path is therefore 109 ps shorter than at 909 ps. The table gives the share
+of the cycle taken outside the block, as the constraints' maximum and minimum
+port delays.
+
+=============== ================================ ============== ======================= =======================
+Interface       Ports                            Clock          Maximum                 Minimum
+=============== ================================ ============== ======================= =======================
+Request         ``req_*``                        ``clk``        320 ps                  0
+Response        ``rsp_*``                        ``clk``        365 ps                  0
+L2              ``l2_*``                         ``clk``        500 ps                  0
+Ring            ``ring_in_*``, ``ring_out_*``    ``ring_clk``   2.5 ns                  0
+Scan in         ``scan_in``                      as its chain   0.65 period (520 ps)    0.35 period (280 ps)
+Scan out        ``scan_out``                     as its chain   0.35 period (280 ps)    -0.35 period (-280 ps)
+Scan enable     ``scan_en``                      ``clk``        0.25 period (200 ps)    0
+=============== ================================ ============== ======================= =======================
+
+The values in parentheses are those of the ``clk`` chains in the functional
+mode. The budgets assume that each input is driven by an x4 buffer and each
+clock by an x8 buffer, and that each output sees 4 fF (about 15 um of wire and
+one pin), or 8 fF on ``l2_req_*`` (about 40 um). ``rst_n`` and
+``ring_rst_n`` are bounded from the pins to their synchronizers at 800 ps in
+both modes and carry no hold check, so they may change at any time against
+either clock.
+
+Timing models
+-------------
+
+================== ======== ====== =========== ===================================
+Model              Corner   Supply Temperature Worst gap to block, run 26
+================== ======== ====== =========== ===================================
+``texel_cache_SS`` slow     0.63 V 100 C       -1.0 ps (``rsp_texel[64]`` hold)
+``texel_cache_TT`` typical  0.70 V 25 C        -1.0 ps (``rsp_texel[64]`` hold)
+``texel_cache_FF`` fast     0.77 V 0 C         +0.9 ps (``rsp_texel[64]`` setup)
+================== ======== ====== =========== ===================================
+
+``make check-views`` compares each port of each model with the routed block.
+The model is timed in a wrapper with the same ports, the block with its SPEF,
+both under the functional constraints with the clocks timed from their ports,
+and each port's setup and hold slack must agree within 5 ps. On run 26's views
+it compared 1,114 port checks at each corner, the worst 1.0 ps apart
+(``rsp_texel[64]``); on run 23's the worst was -2.9 ps (``req_valid``). The
+resets are bounded by a
+maximum delay that ignores clock latency, which no Liberty arc can carry, so
+they are not compared.
+
+The models are written under the functional constraints' derates, 5% early and
+late on cells and nets and 10% on the SRAMs. The setup and hold arcs of the
+inputs include them, and a cell-delay derate leaves them unchanged. The
+clock-to-output arcs do not include them, and agree with the block only when
+the instance's cell delays are derated by 5% at the core level, as the
+comparison does. The core must therefore derate the instance with
+``set_timing_derate -cell_delay`` (0.95 early, 1.05 late) and leave its check
+arcs alone, because a derate that also covered the checks would count the
+block's derate twice on the inputs.
 
 Scan
 ----
@@ -292,21 +335,26 @@ Scan
 The 16 chains, their clocks and the lockup latch at the end of each are
 described in *Boomslang-TXC texel cache*, section *Clocks, resets and modes*.
 The shift runs with ``scan_en`` high and both clocks at 10 ns from the tester,
-in phase, as the shift constraints set them.
+in phase, as the shift constraints set them. The lengths are those of the
+committed scan order (run 23), and run 26's chains have the same lengths.
 
-============ ============ ================ ======================================
-Chains       Clock        Flops (run 13)   ``scan_out`` against ``scan_in``
-============ ============ ================ ======================================
-0 to 14      ``clk``      913 each         inverted
-15           ``ring_clk`` 58               true
-============ ============ ================ ======================================
+======================================= ============ ======== =============================
+Chains                                  Clock        Flops    ``scan_out`` against
+                                                              ``scan_in``
+======================================= ============ ======== =============================
+0, 2, 5, 7, 10, 12                      ``clk``      960 each true
+1, 3, 4, 6, 8, 9, 11, 13, 14            ``clk``      961 each inverted
+15                                      ``ring_clk`` 58       true
+======================================= ============ ======== =============================
 
-Scan stitching links the flops by location after placement, and once the
-clock tree is built each chain is put in order along it, so that neighbours
-share a clock leaf wherever they can. The final order is committed as
+The chains hold 14,467 flops, every register that sign-off counted on run 24,
+and no spare flop. Scan stitching links the flops by location after placement,
+and once the clock tree is built each chain is put in order along it, so that
+neighbours share a clock leaf wherever they can. The order is committed as
 ``handoff/texel_cache_scan_chains.txt``, one flop a line with its chain, its
 position (1 is next to ``scan_in``), its clock and its instance name in the
-hand-off netlist, brackets escaped with a backslash.
+hand-off netlist, brackets escaped with a backslash. The project's scan check
+shifted every chain of run 23's layout and passed.
 
 The ASAP7 scan flop (SDFH) has only an inverted output, and each flop's scan
 input takes the previous flop's QN. A bit shifted in is therefore inverted
@@ -318,20 +366,59 @@ odd length thus returns the complement of what entered it.
 Power
 -----
 
-The grid of the core must meet each ``VDD`` and ``VSS`` strap on M7.
+The grid of the core must meet each ``VDD`` and ``VSS`` strap on M7 (see
+*Pins*).
 
-======================================================= =========== ============================
-Figure                                                  Run 13      Source
-======================================================= =========== ============================
-Power at TT on the workload                             89.7 mW     sign-off power
-Static drop inside the block, with ideal supplies at    1.27%       sign-off IR drop
-the M7 pins, worst rail
-Left of the specification's 2% for the core's grid      0.73%       2% less the block's drop
-======================================================= =========== ============================
+======================================================= =========== ========================
+Figure                                                  Run 24      Bound
+======================================================= =========== ========================
+Power at TT on the workload run                         104.9 mW    110 mW
+Static drop inside the block, with ideal supplies at    1.82%       2%
+the M7 pins, ``VSS`` (12.7 mV)
+Static drop, ``VDD`` (10.6 mV)                          1.51%       2%
+Left of the specification's 2% for the core's grid      0.18%       none
+======================================================= =========== ========================
 
-The drop analysis takes the SRAM powers from the specification's limits
-(4.0 mW per bank, 6.0 mW for the metadata macro, 3.0 mW for the FIFO), so the
-drop is an estimate.
+Both bounds are the specification's. The worst drop of each rail lies at the
+FIFO macro. The drop analysis takes the SRAM powers as 4.6 mW per bank, 6.9 mW
+for the metadata macro and 3.5 mW for the FIFO, release 1.x's figures scaled
+by 1.25 / 1.1. The drop is therefore an estimate.
+
+Latency and throughput
+----------------------
+
+The testbench figures of run 24, against the specification's limits (defined
+in *Boomslang-TXC interface*, section *Performance and figures*):
+
+============================================== ======================== ==================
+Figure                                         Limit                    Run 24
+============================================== ======================== ==================
+Hit latency, acceptance to ``rsp_valid``       14 edges                 12 edges
+Decode latency, last compressed sector to      7 edges + 1 per beat     13 edges (5 + 8
+last bank write                                                         beats)
+Hit throughput                                 4,000 texels per kcycle  4,000
+Rebind throughput                              3,950 texels per kcycle  3,968
+============================================== ======================== ==================
+
+Release 2.0 adds two stages to the hit path (the pitch multiply over two edges
+and the FIFO read register), which is why a hit answers in 12 edges where
+release 1.x answered in 10.
+
+Ring and memory
+---------------
+
+Release 2.0 carries release 1.1's invalidation by surface (*Boomslang-TXC texel
+cache*, section *Release 1.1: invalidation by surface*), and release 1.1's
+contract at the ring applies. A ring write to BASE, META or CLEAR drops only
+the tiles that its own surface allocated, and every metadata sector. A write to
+SIZE or PITCH drops nothing. Memory rewritten under a tile (its sectors or its
+metadata) must therefore be followed, before the tile is read again, by a write
+to BASE, META or CLEAR (the same value will do) of every surface that has read
+the tile since the last invalidate, or by an invalidate packet. That includes
+surfaces that have since been narrowed, moved or retired. Surfaces over the
+same tiles must change their descriptors together. A driver that does not track
+which surfaces read a tile sends an invalidate. *Boomslang-TXC interface*,
+section *Ring and registers*, gives the outcome at the ports.
 
 Resets
 ------
@@ -340,46 +427,76 @@ The reset widths, the outcome of each reset and the first accepting edge are
 given in *Boomslang-TXC interface*, section *Resets*, and the reason for the
 synchronizers in *Boomslang-TXC texel cache*, section *Clocks, resets and
 modes*. Both resets are asynchronous at the pins and synchronized inside, so
-the core adds no synchronizer. Neither section sets an order
-between the release of ``rst_n`` and that of ``ring_rst_n``.
+the core adds no synchronizer. Neither section sets an order between the
+release of ``rst_n`` and that of ``ring_rst_n``.
 
 The L2 far end of each copy must be reset by that copy's ``rst_n`` and leave
 reset no later than the cache's first accepting edge, as *Boomslang-TXC
 interface*, section *Resets*, and *Boomslang-TXC texel cache*, section *L2
 port*, require.
 
-Timing models
--------------
+Spare cells
+-----------
 
-================== ======== ====== =========== ===========================
-Model              Corner   Supply Temperature Worst gap to block, run 13
-================== ======== ====== =========== ===========================
-``texel_cache_SS`` slow     0.63 V 100 C       -4.0 ps (``ring_in_valid``)
-``texel_cache_TT`` typical  0.70 V 25 C        -2.2 ps (``ring_out_data[8]``)
-``texel_cache_FF`` fast     0.77 V 0 C         -1.9 ps (``ring_out_data[8]``)
-================== ======== ====== =========== ===========================
+The block carries spare cells for metal-only ECOs, about 1% of the placed
+cells, in clusters on a grid of about 30 um over the standard-cell rows
+(*Boomslang-TXC texel cache*, section *Floorplan*). Run 23 has 570 of them,
+0.93% of its 61,261 placed cells in the flow's count, in 38 clusters of 15, and
+run 26 has the same 570 with the same masters.
 
-``make check-views`` compares each port of each model with the routed block.
-The model is timed in a wrapper with the same ports, the block with its SPEF,
-both under the functional constraints with the clocks timed from their ports,
-and each port's setup and hold slack must agree within 5 ps. The resets are
-bounded by a maximum delay that ignores clock latency, which no Liberty arc can
-carry, so they are not compared.
+================ ========================= =========== ===========
+Kind             Master                    Per cluster Run 23
+================ ========================= =========== ===========
+Inverter         ``INVx1_ASAP7_75t_R``     5           190
+AOI221           ``AOI221x1_ASAP7_75t_R``  3           114
+Buffer           ``BUFx3_ASAP7_75t_R``     1           38
+OAI22            ``OAI22x1_ASAP7_75t_R``   1           38
+NAND2            ``NAND2x1_ASAP7_75t_R``   1           38
+NOR2             ``NOR2x1_ASAP7_75t_R``    1           38
+XOR2             ``XOR2x1_ASAP7_75t_R``    1           38
+AO22             ``AO22x1_ASAP7_75t_R``    1           38
+Scan flop        ``SDFHx1_ASAP7_75t_R``    1           38
+================ ========================= =========== ===========
 
-The models are written under the functional constraints' derates: 5% early and
-late on cells and nets, and 10% on the SRAMs. The setup and hold arcs of the
-inputs include them, and a cell-delay derate leaves them unchanged. The
-clock-to-output arcs do not include them, and agree with the block only when
-the instance's cell delays are derated by 5% at the core level, as the
-comparison does. Timed without that derate, the outputs of the run 11 SS model
-had up to 23.9 ps more setup slack and up to 22.3 ps more hold slack than the
-block's paths, and with it they agreed within 2.7 ps. The core must therefore
-derate the instance with ``set_timing_derate -cell_delay`` (0.95 early, 1.05
-late) and leave its check arcs alone, because a derate that also covered the
-checks would count the block's derate twice on the inputs.
+AO22 stands in for a MUX2, which the kit lacks, and its instances carry
+``mux2`` in their names. The mix follows the cells that release 1.1's ECO
+added. Spares are named ``spare_<cluster>_<kind>_<n>``. Each input is tied low
+through a ``TIELOx1_ASAP7_75t_R`` cell of its own, named after its spare
+(``tie_spare_0_inv_0``, for example), and the outputs are left open. The gates
+are kept from repair. The spare flops are clocked by ``clk`` and were taken by
+the tree builder as sinks, and their data, scan input and scan enable are tied
+low like any other spare input. On run 23, ``make check-spares`` found every
+kind within 23.5 um of every site, against its bound of 27.5 um.
 
-Estimates and open items
-------------------------
+``handoff/texel_cache_spares.txt`` lists the spares one a line by name, master
+and lower left corner in um. ``make spare-list`` writes it from the routed DEF,
+and ``make handoff`` calls it for the hand-off. The committed list is run 23's.
+
+Not signed off
+--------------
+
+Release 2.0 has no SIGNOFF PASS, and the views in ``handoff/`` come from an
+unsigned layout. Run 24 ended SIGNOFF FAIL on one check, and the items below
+are open.
+
+- Setup at SS misses by 1.5 ps on two L2 data bits into a staging slot
+  (``l2_rsp_data[219]`` the worst, run 24). Each bit carries three hold delay
+  cells that hold repair put on it while the flow read the port budgets
+  against an arbitrary register. The flow now reads the budgets on the built
+  tree (runs 25 and 26), and no sign-off run has been made on either.
+- On runs 25 and 26 the flow's timing reads the fifteen scan lockup ports at
+  -1.9 to -3.4 ps, where sign-off read them met on run 24 (+23.1 ps at SS),
+  because the two take different reference registers.
+- Design review finding G6 is open. The response register and its skid stand
+  in the bank channel, not by the response pins. If closure cannot move them,
+  the fallback is a third hit stage, which would make the hit latency 13 edges.
+- Mutant 96 of sign-off's draw survives without a proof. It removes the reset
+  of the pitch multiply's valid register, which the stage before it clears
+  during the reset's four edges.
+- ``make proofs`` was last run target by target on the frozen RTL, each
+  passing, and not as one command.
+
+The following limits of releases 1.0 and 1.1 still hold for release 2.0.
 
 ============================================== ==========================================================
 Item                                           Effect
@@ -394,49 +511,39 @@ LEF is a rectangle                             The notch is the integrator's to 
                                                *Outline*).
 ``scan_out`` in functional mode                It follows chain-end registers without reset, so it can
                                                be unknown after reset. The next copy's ``scan_in``
-                                               reaches only scan inputs. The unknown-output check
-                                               watches the four functional control outputs only.
-Liberty arcs at SS                             Within 1.0 ps of the 5 ps limit (-4.0 ps at
-                                               ``ring_in_valid`` setup, run 13).
-Hand-off SDCs, one corner a session            Read one corner a session, as sign-off times, their
-                                               single reference pin gives slacks up to 2.2 ps apart
-                                               from sign-off's, which picks its reference register
-                                               at each corner. With the three corners in one session
-                                               they agree exactly.
-GDS layer 31/0                                 The notch's placement blockage lands on 31/0, a number
-                                               the stream reader chose, outside the kit's layer map.
-Surviving mutants                              Three mutants of sign-off's mutant check survive.
-                                               Two load the metadata cache's address and way registers
-                                               in every state, and ``make proofs`` proves that no port
-                                               sees them. One inverts the clock of a descriptor
-                                               register's clock gate. The proof shows no port sees it
-                                               while ``ring_rst_n`` stays high, and a footprint in
-                                               flight across a ring reset does see it, with texels
-                                               that the interface leaves unspecified. A second draw
-                                               left three more: two are proved invisible at their
-                                               unit's ports, and one delays a metadata lookup by two
-                                               edges, a latency no rule fixes (see *Runs*, *Release
-                                               1.0*).
-Invalidate on every ring write (1.0)           In release 1.0 every applied ring write invalidates the
-                                               whole cache. A rebind of another surface every 10,000
-                                               cycles takes the hit stream from 4,000 to 3,218 texels
-                                               per kcycle (``make rebind-figure-1.0``); release 1.1
-                                               keeps 3,972 (run 15).
-Ring contract (1.1)                            Rewritten memory needs a BASE, META or CLEAR write to
-                                               every surface that read the tile since the last
-                                               invalidate, or an invalidate (see *Release 1.1*). The
-                                               testbench follows it through a rewrite with CLEAR
+                                               reaches only scan inputs.
+Ring contract                                  The testbench follows it through a rewrite with CLEAR
                                                writes only, not with BASE, META or an invalidate.
 Compressed misses serialize                    A compressed tile's last sector waits for every earlier
                                                fill's last write, about one L2 round trip plus decode
                                                per compressed miss. No target measures the cost.
-Equivalence checking                           It runs with scan held off and without the pulse rule,
-                                               so glitches and crossings are left to the crossing check
-                                               and the testbench. Sign-off's RTL comparison rests 58 of
-                                               42,469 points of the pitch multiply on random cycles.
-Sector order within a fill                     Not checked by the testbench.
-DRC sampled                                    Sign-off DRC reads a sample of the die's windows (72 of
-                                               360). The 35,256 markers of run 13 that lie in 14 rules
-                                               that stock blocks break too are not judged. The release
-                                               run's extra draw read another sample.
+DRC sampled                                    Sign-off DRC on run 24 read 72 of the die's 360
+                                               windows, and the 35,786 markers that lie in 13 rules
+                                               that stock blocks break too were not judged.
 ============================================== ==========================================================
+
+Earlier releases
+----------------
+
+Release 1.0 is commit f37a5bf and release 1.1 is commit 39e3208. Each was
+signed off and holds its views, release 1.0's in ``handoff/`` of its
+commit and release 1.1's in ``handoff_1_1/`` of its commit. Either rebuilds
+from its commit checked out as a worktree inside ``build/`` (``git worktree
+add build/release-1.1 39e3208``, for example), with ``make signoff`` run
+there. They differ from release 2.0 as follows.
+
+=============================== ================================ ====================
+Item                            Releases 1.0 and 1.1             Release 2.0
+=============================== ================================ ====================
+``clk`` period                  909 ps (1.1 GHz)                 800 ps (1.25 GHz)
+Port budgets, request,          320, 365, 500 and 2,500 ps       unchanged
+response, L2 and ring
+Hit latency                     10 edges                         12 edges
+Bounding box                    145.80 x 233.28 um               149.04 x 238.68 um
+Applied ring write              drops every cached tile in 1.0,  as release 1.1
+                                only its surface's tiles in 1.1
+=============================== ================================ ====================
+
+Because the functional scan budgets scale with the period and the pin places
+differ with the outline, a release 2.0 copy does not replace a release 1.x
+copy without changes to the core's floorplan and constraints.

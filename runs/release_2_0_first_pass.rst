@@ -152,7 +152,7 @@ sign-off's own timing of the scan lockup ports, which the flow read at
 -12.1 ps, passes. Both faults come from the flow reading the constraints before
 the clocks were propagated; the flow now reads them again on the built tree
 (see *Closure after the first pass*). The own checks on the same layout passed
-except the floorplan check, which found the five clock pins 1.2 um below the
+except the floorplan check, which found the five clock pins 1.6 um below the
 notch's south face: column A ends below the notch with the frozen netlist's
 taller outline, and the pins stood just above it, off every face.
 
