@@ -98,10 +98,18 @@ Open:
 - The release 1.x weaknesses below still apply where they concern the same
   function.
 
+The hand-off views in `handoff/` are run 26's, the layout that the committed
+flow builds; the Liberty comparison (worst 1.0 ps), the hand-off SDC read, the
+spare check (570 spares, 0.94%), the clock check (238.1 ps latest sink, 27.2
+ps skew) and every own check of `make checks` pass on it.
+`doc/integration.rst` is the integrator's reference.
+
 CI runs the lock, design, testbench, coverage and mutant checks, the tag
 array's unit testbench and its bad inputs, the flow through placement with
 equivalence, the early sign-off run and the own checks with their bad inputs
-(`.ci/run`).
+(`.ci/run`). On a clean clone of commit adbb492 with an empty HOME it passed
+all 13 steps in 960 s, against its aim of 20 minutes, at lowered priority
+while the hand-off views of run 26 were built beside it.
 
 ## Earlier releases
 
