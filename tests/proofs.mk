@@ -5,6 +5,7 @@ PROOFS := build/proofs
 
 .PHONY: proofs proofs-catches proofs-equivalence
 .PHONY: proofs-tag-stale proofs-fifo-write proofs-tag-visible proofs-fifo-visible
+.PHONY: proofs-pitch-reset proofs-pitch-visible
 
 # $(call proof_copy,folder,patch,unit)
 # A copy of the RTL with the patch applied, and the changed unit renamed so that it can stand beside the original.
@@ -29,7 +30,7 @@ define proof_run
 	  fi
 endef
 
-proofs: proofs-tag-stale proofs-fifo-write
+proofs: proofs-tag-stale proofs-fifo-write proofs-pitch-reset
 	$(call proof_copy,metadata_address,tests/cases/mutant_metadata_address.patch,metadata_cache)
 	$(call proof_run,metadata_address,metadata_lookup,address,PASS)
 	$(call proof_copy,metadata_way,tests/cases/mutant_metadata_way.patch,metadata_cache)
@@ -39,7 +40,7 @@ proofs: proofs-tag-stale proofs-fifo-write
 
 # Each proof must fail on a change that the ports do show. The last run lets ring_rst_n fall after the start, and the
 # descriptor change then reaches a footprint.
-proofs-catches: proofs-tag-visible proofs-fifo-visible
+proofs-catches: proofs-tag-visible proofs-fifo-visible proofs-pitch-visible
 	$(call proof_copy,metadata_visible,tests/cases/mutant_metadata_nibble.patch,metadata_cache)
 	$(call proof_run,metadata_visible,metadata_lookup,visible,FAIL)
 	$(call proof_copy,descriptor_visible,tests/cases/mutant_apply_in_traffic.patch,config_registers)
@@ -60,6 +61,12 @@ proofs-fifo-write:
 	$(call proof_copy,fifo_write,tests/cases/mutant_seed2_17.patch,fifo_ram)
 	$(call proof_run,fifo_write,fifo_edge,write,PASS)
 
+# The pitch multiply's valid bit without the core reset (mutant 96 of the control draw). The stage before it is
+# reset and the tag stage's stall is low from the second reset edge, so it is flushed before the reset ends.
+proofs-pitch-reset:
+	$(call proof_copy,pitch_reset,tests/cases/mutant_product_valid_reset.patch,address_generator)
+	$(call proof_run,pitch_reset,pitch_reset,reset,PASS)
+
 # Both must fail on a change that the ports show: a stale check that ignores the way, and the falling-edge write with a
 # read address bit flipped.
 proofs-tag-visible:
@@ -69,6 +76,11 @@ proofs-tag-visible:
 proofs-fifo-visible:
 	$(call proof_copy,fifo_visible,tests/cases/mutant_fifo_read_address.patch,fifo_ram)
 	$(call proof_run,fifo_visible,fifo_edge,visible,FAIL)
+
+# The same valid bit held through the reset, which the next advance sends on as a footprint.
+proofs-pitch-visible:
+	$(call proof_copy,pitch_visible,tests/cases/mutant_product_valid_held.patch,address_generator)
+	$(call proof_run,pitch_visible,pitch_reset,visible,FAIL)
 
 # The equivalence checker on each changed unit alone, which finds the differences that the proofs above show
 # no port can see. Every run must end not equal.
