@@ -64,6 +64,9 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 26   dc7cce8    8      routed, ECO  -3.4    -43.8   +8.7       0         0     60,871 10,138, lockup latches of drive 2;
                                                                                       floorplan check passes; not signed
                                                                                       off
+27   dc7cce8    8      sign-off     +1.4    0       +8.6       0         0     61,505 every check's items pass; FAIL only
+                                                                                      because the pending row for run 24's
+                                                                                      slack no longer matched a failure
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -76,10 +79,10 @@ Records:
 - *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
 - *Release 1.0* (run 14): ``release_1_0.rst``
 - *Rebind ECO* (runs 15 to 18, and the trials): ``rebind_eco.rst``
-- *Release 2.0: the 800 ps trial and the first full pass* (runs 19 to 26):
+- *Release 2.0: the 800 ps trial and the first full pass* (runs 19 to 27):
   ``release_2_0_first_pass.rst``
 
-``signoff.csv`` holds the figures that run 24 recorded for release 2.0 (and
+``signoff.csv`` holds the figures that run 27 recorded for release 2.0 (and
 run 15's for the rebind configuration of release 1.1, which main no longer
 builds); later runs are held within 2% of them. Run 15's cells are placed
 cells, as sign-off counts them.

@@ -202,5 +202,45 @@ only the scan lockup ports were negative in the flow's own timing. Run 26
 hold buffers (771 behind the L2 response inputs, 31 behind the others) and
 60,871 cells: repair sized the latches back to drive 1, and
 the flow's multi-corner timing reads those ports against another reference
-register than sign-off's single-corner timing does. The floorplan check passes
-on run 26. No sign-off run has been made on run 25 or 26.
+register than sign-off's single-corner timing does. The floorplan check, the
+Liberty comparison (worst 1.0 ps), the hand-off SDC read, the spare and clock
+checks and every check of ``make checks`` pass on run 26.
+
+Sign-off of run 26 (run 27)
+---------------------------
+
+The whole ``signoff run --record`` on run 26's layout, with run 26's hand-off
+views committed, took 67 minutes. Every item of every check passed, and the
+verdict was SIGNOFF FAIL for one reason only: the pending row that run 24's
+slack miss had left no longer matched a failure, which sign-off counts as a
+fault of the list.
+
+::
+
+  FAIL  slack        36 of 37 items passed, 1136 s
+          fail pending/setup/func/SS: nothing fails under the pending row
+          texel_cache:slack:setup/func/SS: remove the row
+  SIGNOFF FAIL texel_cache (not signed off): 28 passed; failed: slack
+
+============================== =================== ===================
+Figure (sign-off)              Run 24 (run 23's    Run 27 (run 26's
+                               layout)             layout)
+============================== =================== ===================
+Setup, func, SS / TT / FF      -1.5 / +37.4 /      +1.4 / +43.2 /
+                               +47.4 ps            +51.2 ps
+Hold, func, FF                 +8.6 ps             +8.6 ps
+Setup, shift, SS               +216.9 ps           +214.2 ps
+Clock latency, skew            203.3, 32.8 ps      218.0, 22.7 ps
+Port register skew             17.4 ps             13.2 ps
+Static IR drop                 1.82%               1.82%
+Power at TT                    104.9 mW            104.7 mW
+Placed cells                   61,895              61,505
+Hold buffers, at the inputs    2,766, 828          2,519, 802
+Mutants (all, control)         29/30, 18/20        29/30, 18/20
+============================== =================== ===================
+
+The setup margin at SS is thin (+1.4 ps), on an L2 data bit into the
+metadata line buffer, which still carries three hold delay cells ahead of its
+port buffer: reading the budgets on the built tree moved the miss, but hold
+at FF still asks for delay on these inputs (finding G3). The row was
+removed.
