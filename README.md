@@ -27,40 +27,44 @@ scan lockup latches and the spare clusters are drawn dark.
 
 ## Release 2.0 targets and results
 
-Release 2.0 is **not signed off**. Figures are from run 24, the whole
-`signoff run --record` on run 23's layout (RTL frozen at commit cfa5336, flow
-of commit db8eec5, hand-off views of commit a0c8d5f), and from the own checks
-on the same layout, unless another run is named. It ended SIGNOFF FAIL on one
-check: setup at SS misses by 1.5 ps on two L2 data bits. Timing and power
-that touch the SRAMs rest on their typical-only views, so they are estimates.
+Release 2.0 is **not signed off**. Figures are from run 27, the whole
+`signoff run --record` on run 26's layout (RTL frozen at commit cfa5336, flow
+and hand-off views of commit aa29e6e), and from the own checks on the same
+layout, unless another run is named. Every item of every check passed; the
+verdict was SIGNOFF FAIL only because the pending row left by run 24's setup
+miss no longer matched a failure, and the row has since been removed. Timing
+and power that touch the SRAMs rest on their typical-only views, so they are
+estimates.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 800 ps at SS with OCV | setup -1.5 ps at SS (2 endpoints), +37.4 TT, +47.4 FF | sign-off slack |
+| Core clock | 800 ps at SS with OCV | setup +1.4 ps at SS, +43.2 TT, +51.2 FF | sign-off slack |
 | Hold, SS and FF | 10 ps uncertainty | +8.6 ps (FF) | sign-off slack |
-| Ring clock, shift | 5 ns asynchronous; 10 ns | met; shift setup +216.9 ps | sign-off slack, crossings |
-| Port budgets | request 320, response 365, L2 500 ps, ring 2.5 ns | all budgets as limited; L2 data misses by 1.5 ps | sign-off sdc and slack |
-| Clock insertion | at most 350 ps | 203.3 ps | sign-off clocks |
-| Clock skew | within 80 ps | 32.8 ps | sign-off clocks |
-| SLVT share | at most 32% of cells | 4.4% | `make check-slvt` |
-| Utilization over the L | 53% | 52.8% placed | flow figures, `make check-floorplan` |
-| Outline | L, 1.6 by 1, notch a third by a quarter | 149.04 by 238.68 um (35,573 um2 box), notch 49.68 by 59.40 um | sign-off goals |
-| Pins | request on the notch, response west, L2 east, ring and scan north and south at one x | clock pins off the notch face on run 23; passes on run 26 | `make check-floorplan` |
+| Ring clock, shift | 5 ns asynchronous; 10 ns | met; shift setup +214.2 ps | sign-off slack, crossings |
+| Port budgets | request 320, response 365, L2 500 ps, ring 2.5 ns | met | sign-off sdc and slack |
+| Clock insertion | at most 350 ps | 218.0 ps mean, 238.1 ps latest sink | sign-off clocks; `make check-clock` |
+| Clock skew | within 80 ps | 22.7 ps (sign-off), 27.2 ps (own check) | sign-off clocks; `make check-clock` |
+| SLVT share | at most 32% of cells | 4.9% | `make check-slvt` |
+| Utilization over the L | 53% | 52.8% placed (run 23) | flow figures, `make check-floorplan` |
+| Outline | L, 1.6 by 1, notch a third by a quarter | 149.04 by 238.68 um (35,573 um2 box), notch 49.68 by 59.40 um | sign-off goals, `make check-floorplan` |
+| Pins | request on the notch, response west, L2 east, ring and scan north and south at one x | met | `make check-floorplan` |
 | Routing layers | M1 to M7 | M2 to M7 used | sign-off routing |
 | Static IR drop | 2% per rail (4.6, 6.9, 3.5 mW macros) | 1.82% | sign-off ir |
-| Power | at most 110 mW at TT on the workload | 104.9 mW | sign-off power, goals |
-| Liberty arcs against the routed block | within 5 ps | -2.9, -1.5, -1.1 ps (SS, TT, FF) | `make check-views` |
+| Power | at most 110 mW at TT on the workload | 104.7 mW | sign-off power, goals |
+| Liberty arcs against the routed block | within 5 ps | worst 1.0 ps apart (SS, TT and FF) | `make check-views` |
 | Hit throughput | 4,000 texels per kcycle | 4,000 | testbench, workload run |
 | Rebind throughput | at least 3,950 texels per kcycle | 3,968 | testbench, rebind run |
 | Hit latency | at most 14 cycles | 12 | testbench, all runs |
 | Decode latency | 7 cycles + 1 per beat | 5 + 8 beats | testbench |
-| Size | about 50,000 placed cells | 57,915 placed (flow), 61,895 routed (sign-off), 570 of them spares | flow figures, sign-off |
-| Spare cells | about 1%, 30 um clusters | 570 (0.93%), every kind within 23.5 um of every site | `make check-spares` |
+| Size | about 50,000 placed cells | 57,915 placed (run 23, flow), 61,505 routed (sign-off), 570 of them spares | flow figures, sign-off |
+| Spare cells | about 1%, 30 um clusters | 570 (0.94%), every kind within 24.4 um of every site | `make check-spares` |
 | DRC and LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off drc, lvs |
 
-Hold buffers: 2,766 in all, 828 of them behind the input ports (794 behind the
+Hold buffers: 2,519 in all, 802 of them behind the input ports (771 behind the
 257 L2 response inputs), against release 1.0's 550 at all inputs
-(`make port-hold-buffers`).
+(`make port-hold-buffers`). The first full pass (run 23, sign-off run 24)
+missed setup by 1.5 ps on two L2 data bits and had its clock pins off the
+notch face; `runs/release_2_0_first_pass.rst` records both and their fixes.
 
 ## Release 2.0 status
 
@@ -77,24 +81,27 @@ configuration.
 
 Open:
 
-- `signoff/pending`: setup at SS, -1.5 ps on two L2 data bits into a staging
-  slot (run 24). The flow read the port budgets before the clocks were
-  propagated, so the reference register was arbitrary, and hold repair put
-  three delay cells on each of those bits. The flow now reads the budgets on
-  the built tree (runs 25 and 26); no sign-off run has been made on them.
+- The setup margin at SS is +1.4 ps (run 27), on L2 data bits into the
+  metadata line buffer and the staging slots, each behind hold delay cells
+  that hold at FF asks for. Routing and sign-off moved these paths by several
+  picoseconds between runs.
 - The flow's own timing reads the fifteen scan lockup ports at -1.9 to
-  -3.4 ps on runs 25 and 26, where sign-off's reads them met on run 24: the
-  flow times all corners in one session and sign-off one at a time, and they
-  take different reference registers.
+  -3.4 ps on runs 25 and 26, where sign-off reads them met: the flow times
+  all corners in one session and sign-off one at a time, and they take
+  different reference registers.
 - Design review G6: the response register and skid stand in the bank channel,
   not by the response pins as the plan for release 2.0 asks.
-- Mutant 96 of sign-off's draw survives: the lost reset of the pitch
-  multiply's valid register, which the stage before it clears during the
-  reset's four edges. No proof of it has been written. Mutants 9 and 109 are
-  the surviving mutants of release 1.0 that `make proofs` proves invisible
-  (descriptor clock gate, metadata address register).
-- `make proofs` was last run target by target on the frozen RTL, each passing;
-  not as one command.
+- Mutants 9, 96 and 109 of sign-off's draw survive (29 of 30 and 18 of 20
+  caught). `make proofs` proves each invisible at its unit's ports: the
+  descriptor clock gate (9) and the metadata address register (109), as in
+  release 1.0, and the pitch multiply's valid without its reset (96), which
+  the stage before it flushes during the reset's minimum of four edges. The
+  proof of 96 assumes the tag stage's stall low after each reset edge, as the
+  tag array's RTL gives it; that assumption is argued, not proved.
+- `make proofs` was last run target by target on the frozen RTL, each
+  passing, and `make proofs-catches` in full; not `make proofs` as one
+  command. The protocol models were not run again (the tag pipeline's span
+  did not change).
 - The release 1.x weaknesses below still apply where they concern the same
   function.
 
