@@ -15,8 +15,8 @@ at 1.1 GHz and stay buildable from their commits (see *Earlier releases*).
 
 ![routed layout](doc/layout.png)
 
-The picture (`doc/layout.png`, written by `make picture` from run 23, the
-first full pass of release 2.0) shows the L outline with the notch at the
+The picture (`doc/layout.png`, written by `make picture` from run 26, the
+layout that the committed flow builds) shows the L outline with the notch at the
 northwest, the two bank columns east of it, the FIFO macro beside column A and
 the metadata macro in the northeast corner, with the standard cells coloured by
 unit: tags and address generator in the southwest under the notch, staging and
