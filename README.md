@@ -98,10 +98,11 @@ Open:
   the stage before it flushes during the reset's minimum of four edges. The
   proof of 96 assumes the tag stage's stall low after each reset edge, as the
   tag array's RTL gives it; that assumption is argued, not proved.
-- `make proofs` was last run target by target on the frozen RTL, each
-  passing, and `make proofs-catches` in full; not `make proofs` as one
-  command. The protocol models were not run again (the tag pipeline's span
-  did not change).
+- `make proofs` passed in full as one command at commit 9eeee4a's sources
+  (six proofs, 56 minutes), and `make proofs-catches` earlier on the same RTL
+  without the new pitch proof's bad input, which passed on its own. The
+  protocol models were not run again (the tag pipeline's span did not
+  change).
 - The release 1.x weaknesses below still apply where they concern the same
   function.
 
