@@ -67,6 +67,8 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 27   dc7cce8    8      sign-off     +1.4    0       +8.6       0         0     61,505 every check's items pass; FAIL only
                                                                                       because the pending row for run 24's
                                                                                       slack no longer matched a failure
+28   dc7cce8    8      sign-off     +1.4    0       +8.6       0         0     61,505 SIGNOFF PASS, 30 checks, empty
+                                                                                      pending list, record within 2%
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -79,7 +81,7 @@ Records:
 - *Hold repair at its cause* (runs 12 and 13): ``hold_closure.rst``
 - *Release 1.0* (run 14): ``release_1_0.rst``
 - *Rebind ECO* (runs 15 to 18, and the trials): ``rebind_eco.rst``
-- *Release 2.0: the 800 ps trial and the first full pass* (runs 19 to 27):
+- *Release 2.0: the 800 ps trial and the first full pass* (runs 19 to 28):
   ``release_2_0_first_pass.rst``
 
 ``signoff.csv`` holds the figures that run 27 recorded for release 2.0 (and

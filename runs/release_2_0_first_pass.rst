@@ -244,3 +244,19 @@ metadata line buffer, which still carries three hold delay cells ahead of its
 port buffer: reading the budgets on the built tree moved the miss, but hold
 at FF still asks for delay on these inputs (finding G3). The row was
 removed.
+
+Sign-off of run 26 again (run 28)
+---------------------------------
+
+With the stale row removed and the pending list empty, the whole ``signoff
+run`` on the same layout and views took 74 minutes and ended SIGNOFF PASS:
+30 checks passed, and the record of run 27 held within 2%. The release
+bars (``--release``) were not run.
+
+::
+
+  PASS  slack        36 of 36 items passed, 1021 s
+  PASS  mutants      2 of 2 items passed, 2908 s
+  PASS  clocks       16 of 16 items passed, 4461 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS texel_cache: 30 passed; not applicable: frozen, antenna, levels, faults

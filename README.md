@@ -10,7 +10,8 @@ tiles, a 128x64 two-port FIFO keeps hits in order behind misses, and a 64x256
 macro caches the tile metadata.
 
 This branch carries release 2.0, the same block for the GPU's 1.25 GHz bin
-(800 ps), implemented anew from release 1.1's RTL. Releases 1.0 and 1.1 ran
+(800 ps), implemented anew from release 1.1's RTL; its layout gave SIGNOFF
+PASS (run 28), and the release bars have not been run. Releases 1.0 and 1.1 ran
 at 1.1 GHz and stay buildable from their commits (see *Earlier releases*).
 
 ![routed layout](doc/layout.png)
@@ -27,14 +28,15 @@ scan lockup latches and the spare clusters are drawn dark.
 
 ## Release 2.0 targets and results
 
-Release 2.0 is **not signed off**. Figures are from run 27, the whole
-`signoff run --record` on run 26's layout (RTL frozen at commit cfa5336, flow
-and hand-off views of commit aa29e6e), and from the own checks on the same
-layout, unless another run is named. Every item of every check passed; the
-verdict was SIGNOFF FAIL only because the pending row left by run 24's setup
-miss no longer matched a failure, and the row has since been removed. Timing
-and power that touch the SRAMs rest on their typical-only views, so they are
-estimates.
+**SIGNOFF PASS.** Run 28, the whole `signoff run` on run 26's layout (RTL
+frozen at commit cfa5336, flow and hand-off views of commit aa29e6e, empty
+pending list), passed 30 checks with the record of run 27 within 2%.
+Figures are from run 27, the whole `signoff run --record` on the same layout,
+in which every item of every check passed too and the verdict was FAIL only
+because the pending row left by run 24's setup miss no longer matched a
+failure; the row was removed for run 28. Figures of the own checks are on the
+same layout. Timing and power that touch the SRAMs rest on their typical-only
+views, so they are estimates. The release bars (`--release`) were not run.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
@@ -77,11 +79,11 @@ design review of the changed plan is recorded (`doc/design_review.rst`, G1 to
 G9); spare cells are placed and checked; the first full pass went from
 synthesis to GDS, hand-off views and a whole sign-off run with `--record`; the
 RTL is frozen at cfa5336 and the die box is a goal of the sign-off
-configuration.
+configuration; run 26's layout gave SIGNOFF PASS in run 28.
 
 Open:
 
-- The setup margin at SS is +1.4 ps (run 27), on L2 data bits into the
+- The setup margin at SS is +1.4 ps (runs 27 and 28), on L2 data bits into the
   metadata line buffer and the staging slots, each behind hold delay cells
   that hold at FF asks for. Routing and sign-off moved these paths by several
   picoseconds between runs.
