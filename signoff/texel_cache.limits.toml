@@ -87,3 +87,9 @@ min = 3950
 [[goal]]
 figure = "power_mw"
 max = 110
+
+# release 2.0's outline at its RTL freeze: the 149.04 x 238.68 um box (35,573 um2) of the first full pass, at 53% over the L, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 34861
+max = 36284

@@ -10,12 +10,6 @@ synth = "$flow/synth/texel_cache.v"
 def = "$flow/eco/texel_cache.def"
 gds = "$flow/gds/texel_cache.gds"
 
-# outline at 53% utilization over the L for the frozen RTL (149.04 x 238.68 um box), within 2%
-[[goal]]
-figure = "die_area_um2"
-min = 34861
-max = 36284
-
 # hand-off views under version control, equal to the ones make handoff writes
 [[rebuilt]]
 committed = "handoff/texel_cache.lef"

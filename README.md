@@ -78,8 +78,8 @@ ports below +50 ps; the tag array has a unit testbench for finding G1; the
 design review of the changed plan is recorded (`doc/design_review.rst`, G1 to
 G9); spare cells are placed and checked; the first full pass went from
 synthesis to GDS, hand-off views and a whole sign-off run with `--record`; the
-RTL is frozen at cfa5336 and the die box is a goal of the sign-off
-configuration; run 26's layout gave SIGNOFF PASS in run 28.
+RTL is frozen at cfa5336 and the die box is a goal of the specification's
+locked limits; run 26's layout gave SIGNOFF PASS in run 28.
 
 Open:
 
