@@ -5,7 +5,7 @@ PROOFS := build/proofs
 
 .PHONY: proofs proofs-catches proofs-equivalence
 .PHONY: proofs-tag-stale proofs-fifo-write proofs-tag-visible proofs-fifo-visible
-.PHONY: proofs-pitch-reset proofs-pitch-visible
+.PHONY: proofs-pitch-reset proofs-pitch-visible proofs-tag-stall
 
 # $(call proof_copy,folder,patch,unit)
 # A copy of the RTL with the patch applied, and the changed unit renamed so that it can stand beside the original.
@@ -30,7 +30,7 @@ define proof_run
 	  fi
 endef
 
-proofs: proofs-tag-stale proofs-fifo-write proofs-pitch-reset
+proofs: proofs-tag-stale proofs-fifo-write proofs-tag-stall proofs-pitch-reset
 	$(call proof_copy,metadata_address,tests/cases/mutant_metadata_address.patch,metadata_cache)
 	$(call proof_run,metadata_address,metadata_lookup,address,PASS)
 	$(call proof_copy,metadata_way,tests/cases/mutant_metadata_way.patch,metadata_cache)
@@ -60,6 +60,11 @@ proofs-tag-stale:
 proofs-fifo-write:
 	$(call proof_copy,fifo_write,tests/cases/mutant_seed2_17.patch,fifo_ram)
 	$(call proof_run,fifo_write,fifo_edge,write,PASS)
+
+# The tag array's stall is low at each edge after one that sampled the core reset, which the pitch reset proof
+# assumes. Every input of the unit is free, and the reset is held from power-up and for three edges at least.
+proofs-tag-stall:
+	$(call proof_run,tag_stall,tag_stall_reset,stall,PASS)
 
 # The pitch multiply's valid bit without the core reset (mutant 96 of the control draw). The stage before it is
 # reset and the tag stage's stall is low from the second reset edge, so it is flushed before the reset ends.
