@@ -5,7 +5,7 @@ PROOFS := build/proofs
 
 .PHONY: proofs proofs-catches proofs-equivalence
 .PHONY: proofs-tag-stale proofs-fifo-write proofs-tag-visible proofs-fifo-visible
-.PHONY: proofs-pitch-reset proofs-pitch-visible proofs-tag-stall
+.PHONY: proofs-pitch-reset proofs-pitch-visible proofs-tag-stall proofs-tag-stall-visible
 
 # $(call proof_copy,folder,patch,unit)
 # A copy of the RTL with the patch applied, and the changed unit renamed so that it can stand beside the original.
@@ -40,7 +40,7 @@ proofs: proofs-tag-stale proofs-fifo-write proofs-tag-stall proofs-pitch-reset
 
 # Each proof must fail on a change that the ports do show. The last run lets ring_rst_n fall after the start, and the
 # descriptor change then reaches a footprint.
-proofs-catches: proofs-tag-visible proofs-fifo-visible proofs-pitch-visible
+proofs-catches: proofs-tag-visible proofs-fifo-visible proofs-tag-stall-visible proofs-pitch-visible
 	$(call proof_copy,metadata_visible,tests/cases/mutant_metadata_nibble.patch,metadata_cache)
 	$(call proof_run,metadata_visible,metadata_lookup,visible,FAIL)
 	$(call proof_copy,descriptor_visible,tests/cases/mutant_apply_in_traffic.patch,config_registers)
@@ -81,6 +81,12 @@ proofs-tag-visible:
 proofs-fifo-visible:
 	$(call proof_copy,fifo_visible,tests/cases/mutant_fifo_read_address.patch,fifo_ram)
 	$(call proof_run,fifo_visible,fifo_edge,visible,FAIL)
+
+# The compare stages' valid bits without the core reset: a lookup taken in at the first reset edge misses while the
+# miss queue is not ready, and stalls at the next edge.
+proofs-tag-stall-visible:
+	$(call proof_copy,tag_stall_visible,tests/cases/mutant_tag_stall_no_reset.patch,tag_array)
+	$(call proof_run,tag_stall_visible,tag_stall_reset,visible,FAIL)
 
 # The same valid bit held through the reset, which the next advance sends on as a footprint.
 proofs-pitch-visible:
