@@ -67,7 +67,8 @@ proofs-tag-stall:
 	$(call proof_run,tag_stall,tag_stall_reset,stall,PASS)
 
 # The pitch multiply's valid bit without the core reset (mutant 96 of the control draw). The stage before it is
-# reset and the tag stage's stall is low from the second reset edge, so it is flushed before the reset ends.
+# reset, and the tag stage's stall is low from the second reset edge, as proofs-tag-stall proves, so it is flushed
+# before the reset ends.
 proofs-pitch-reset:
 	$(call proof_copy,pitch_reset,tests/cases/mutant_product_valid_reset.patch,address_generator)
 	$(call proof_run,pitch_reset,pitch_reset,reset,PASS)

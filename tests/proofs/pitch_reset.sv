@@ -155,8 +155,8 @@ module pitch_reset_proof
     if (first || (reset_edges != '0 && reset_edges != RESET_EDGES)) assume (reset);
   end
 
-  // The tag array's stall comes only from a footprint in its last compare stage, and every edge of the core reset
-  // empties those stages, so the stall is low at each edge after one that sampled the reset.
+  // the tag array's stall is low at each edge after one that sampled the reset, as tag_stall_reset.sv proves on the
+  // tag array with every input free
   always_comb begin
     if (reset_edges != '0) assume (!tag_stall);
   end
