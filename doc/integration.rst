@@ -4,24 +4,26 @@ Boomslang-TXC integration
 ``texel_cache`` is delivered to the shader core as a flat ASAP7 hard macro,
 and the GPU holds 96 copies. Copies are stacked north to south and abut, so
 that the ring and the scan chains pass straight from the north pins of one copy
-into the south pins of the next. Release 2.0 is release 1.1's function at
-800 ps (1.25 GHz), and this document describes it. The ports, the handshakes
-and the behaviour in and after reset are specified in *Boomslang-TXC
-interface*, and the floorplan and the clocking in *Boomslang-TXC texel cache*.
-Neither is repeated here.
+into the south pins of the next. This document describes release 2.0, which
+is release 1.1's function with ``clk`` at 800 ps (1.25 GHz). The ports, the
+handshakes and the behaviour in and after reset are specified in
+*Boomslang-TXC interface*, and the floorplan and the clocking in
+*Boomslang-TXC texel cache*. Neither is repeated here.
 
-Release 2.0 is not signed off (see *Not signed off*). Its figures come from two
-runs in *Runs*, both recorded in *Release 2.0: the 800 ps trial and the first
-full pass*:
+Release 2.0's layout is run 26 (RTL frozen at commit cfa5336, layout of
+commit dc7cce8). Run 28, the whole sign-off run on it with an empty pending
+list, gave SIGNOFF PASS. Every figure below names its run, and the runs are
+recorded in *Runs*, section *Release 2.0: the 800 ps trial and the first full
+pass*:
 
 - Pin places, the outline's corners and the clock pin positions are taken from
-  the routed DEF of run 26 (commit dc7cce8), which moved the clock pins onto
-  the notch's east face. Its hand-off views are being rebuilt and will replace
-  the committed ones.
-- Timing, clock, power and IR drop figures are those of run 24, the whole
-  sign-off run on run 23's layout (RTL frozen at commit cfa5336, flow of commit
-  db8eec5). Figures of the project's checks on that layout are given as run
-  23's. Run 26 has not been signed off.
+  run 26's routed DEF, which moved the clock pins onto the notch's east face.
+- Sign-off figures of run 26's layout come from run 27, the whole sign-off run
+  with ``--record`` on it, in which every item passed. Where run 27's record
+  gives no figure, run 24's is given and named. Run 24 is the whole sign-off
+  run on run 23's layout (flow of commit db8eec5).
+- Figures of the project's checks name the layout they were made on, run 23's
+  or run 26's.
 
 Timing, power and IR drop that touch the SRAMs rest on their typical-only
 views and are estimates.
@@ -70,12 +72,12 @@ session with only the hand-off netlist, its SPEF and the kit's views, and
 fails on any error or warning.
 
 The views in ``handoff/`` are run 26's, the layout that the committed flow
-builds. Run 24's sign-off read run 23's views (commit a0c8d5f), which differ
-in the pins on the notch's east face: in run 23, ``clk``, ``rst_n``,
-``ring_clk``, ``ring_rst_n`` and ``scan_en`` stand at x 49.80 um and y
-177.660 to 178.428 um, below the notch's south face and so off every face.
-``make check-views``, ``make check-handoff`` and ``make check-spares`` pass on
-run 26's views; no sign-off run has read them.
+builds, and runs 27 and 28 signed off with them committed. ``make
+check-views``, ``make check-handoff`` and ``make check-spares`` pass on them.
+Run 24's sign-off read run 23's views (commit a0c8d5f), which differ in the
+pins on the notch's east face. In run 23, ``clk``, ``rst_n``, ``ring_clk``,
+``ring_rst_n`` and ``scan_en`` stand at x 49.80 um and y 177.660 to
+178.428 um, below the notch's south face and so off every face.
 
 Outline
 -------
@@ -244,11 +246,16 @@ Port register furthest from the mean, SS   17.4 ps      1.5 ps       40 ps and 2
 ========================================== ============ ============ ==========================
 
 The insertion and skew bounds are the specification's, and the port register
-bounds are sign-off's. The worst clock slew of either tree is 39.9 ps at TT,
-against sign-off's bound of 60 ps. The project's clock check (``make
-check-clock``) on run 23's layout, at SS without derates, with 14,472
+bounds are sign-off's. The worst clock slew of either tree is 39.9 ps at TT
+(run 24), against sign-off's bound of 60 ps. The project's clock check
+(``make check-clock``) on run 23's layout, at SS without derates, with 14,472
 registers and latches and the 11 SRAM clock pins of ``clk`` as sinks, reads
 the latest sink at 222.2 ps and the earliest at 189.0 ps.
+
+On run 26's layout, run 27 reads the mean ``clk`` arrival at SS at 218.0 ps,
+the skew at 22.7 ps and the port register furthest from the mean at 13.2 ps.
+The project's clock check reads the latest sink at 238.1 ps and the skew at
+27.2 ps. The run record gives no TT, FF or ``ring_clk`` figures for run 27.
 
 Port budgets count from the mean register clock arrival. The constraints take
 the reference of each port delay from ``at_mean_arrival``, which picks the
@@ -298,6 +305,33 @@ one pin), or 8 fF on ``l2_req_*`` (about 40 um). ``rst_n`` and
 both modes and carry no hold check, so they may change at any time against
 either clock.
 
+L2 port as built
+~~~~~~~~~~~~~~~~
+
+The table gives the L2 port's slack on the signed-off layout, against the
+specification's budget of 500 ps outside the block in both directions. The
+minimum port delay of every group is 0, and the outputs drive 8 fF.
+
+====================== ============== ==================== ==================== ==============================
+Port group             Budget from    Setup slack, SS      Hold slack, FF       Source run
+                       the
+                       specification
+====================== ============== ==================== ==================== ==============================
+``l2_rsp_data[255:0]`` 500 ps, input  +1.4 ps              from the release run run 27 (setup), release run
+                                                                                (hold)
+``l2_rsp_valid``       500 ps, input  from the release run from the release run release run
+``l2_req_credit``      500 ps, input  from the release run from the release run release run
+``l2_req_valid``       500 ps, output from the release run from the release run release run
+``l2_req_addr[34:0]``  500 ps, output from the release run from the release run release run
+====================== ============== ==================== ==================== ==============================
+
+The setup slack of ``l2_rsp_data`` is the block's worst at SS, on a bit into
+the metadata line buffer that carries hold delay cells ahead of its port buffer
+(see *Open items*). Every other L2 port therefore has at least +1.4 ps of
+setup at SS, and every L2 port has at least the block's worst functional hold
+slack at FF, +8.6 ps (run 27). On run 23's layout, run 24 read -1.5 ps of
+setup at SS on ``l2_rsp_data[219]`` into a staging slot.
+
 Timing models
 -------------
 
@@ -336,7 +370,7 @@ The 16 chains, their clocks and the lockup latch at the end of each are
 described in *Boomslang-TXC texel cache*, section *Clocks, resets and modes*.
 The shift runs with ``scan_en`` high and both clocks at 10 ns from the tester,
 in phase, as the shift constraints set them. The lengths are those of the
-committed scan order (run 23), and run 26's chains have the same lengths.
+committed scan order (run 26), and run 23's chains have the same lengths.
 
 ======================================= ============ ======== =============================
 Chains                                  Clock        Flops    ``scan_out`` against
@@ -369,40 +403,46 @@ Power
 The grid of the core must meet each ``VDD`` and ``VSS`` strap on M7 (see
 *Pins*).
 
-======================================================= =========== ========================
-Figure                                                  Run 24      Bound
-======================================================= =========== ========================
-Power at TT on the workload run                         104.9 mW    110 mW
-Static drop inside the block, with ideal supplies at    1.82%       2%
-the M7 pins, ``VSS`` (12.7 mV)
-Static drop, ``VDD`` (10.6 mV)                          1.51%       2%
-Left of the specification's 2% for the core's grid      0.18%       none
-======================================================= =========== ========================
+================================== ======================== ===================== ========
+Figure                             Run 24                   Run 27                Bound
+================================== ======================== ===================== ========
+Power at TT on the workload run    104.9 mW                 104.7 mW              110 mW
+Static drop, worst rail            1.82% (``VSS``, 12.7 mV) 1.82%                 2%
+Static drop, ``VDD``               1.51% (10.6 mV)          not in the run record 2%
+Left of the 2% for the core's grid 0.18%                    0.18%                 none
+================================== ======================== ===================== ========
 
-Both bounds are the specification's. The worst drop of each rail lies at the
-FIFO macro. The drop analysis takes the SRAM powers as 4.6 mW per bank, 6.9 mW
+Both bounds are the specification's, and the drops are static, with ideal
+supplies at the M7 pins. On run 23's layout the worst drop of each rail lies at
+the FIFO macro. The drop analysis takes the SRAM powers as 4.6 mW per bank, 6.9 mW
 for the metadata macro and 3.5 mW for the FIFO, release 1.x's figures scaled
 by 1.25 / 1.1. The drop is therefore an estimate.
 
 Latency and throughput
 ----------------------
 
-The testbench figures of run 24, against the specification's limits (defined
-in *Boomslang-TXC interface*, section *Performance and figures*):
+Latencies are counted in ``clk`` cycles and defined in *Boomslang-TXC
+interface*, section *Performance and figures*. A hit is counted from the
+accepting edge to the edge that loads ``rsp_valid``, and a decode from the
+edge that samples a compressed tile's last sector to its last bank write. The
+limits are the specification's, and the design's own figures are given in
+*Boomslang-TXC texel cache*, sections *Hit path* and *Release 2.0: the
+1.25 GHz grade*. The measured figures are the testbench's in run 27.
 
-============================================== ======================== ==================
-Figure                                         Limit                    Run 24
-============================================== ======================== ==================
-Hit latency, acceptance to ``rsp_valid``       14 edges                 12 edges
-Decode latency, last compressed sector to      7 edges + 1 per beat     13 edges (5 + 8
-last bank write                                                         beats)
-Hit throughput                                 4,000 texels per kcycle  4,000
-Rebind throughput                              3,950 texels per kcycle  3,968
-============================================== ======================== ==================
+===================== ======================= ====================================== ================
+Figure                Limit                   Release 2.0 design                     Run 27
+===================== ======================= ====================================== ================
+Hit latency           14 cycles               12 cycles                              12
+Decode latency        7 cycles + 1 per beat   5 cycles + 1 per beat, 13 with 8 beats 13 (5 + 8 beats)
+Decode beats per tile not bounded             8 (64 / ``DECODE_TEXELS``)             8
+Hit throughput        4,000 texels per kcycle one footprint per clock                4,000
+Rebind throughput     3,950 texels per kcycle 3,968 texels per kcycle                3,968
+===================== ======================= ====================================== ================
 
 Release 2.0 adds two stages to the hit path (the pitch multiply over two edges
-and the FIFO read register), which is why a hit answers in 12 edges where
-release 1.x answered in 10.
+and the FIFO read register), so a hit answers in 12 cycles where release 1.x
+answered in 10. The decode path keeps its timing. The decoder takes a tile in
+8 beats of 8 texels, because ``DECODE_TEXELS`` is 8.
 
 Ring and memory
 ---------------
@@ -438,63 +478,91 @@ port*, require.
 Spare cells
 -----------
 
-The block carries spare cells for metal-only ECOs, about 1% of the placed
-cells, in clusters on a grid of about 30 um over the standard-cell rows
-(*Boomslang-TXC texel cache*, section *Floorplan*). Run 23 has 570 of them,
-0.93% of its 61,261 placed cells in the flow's count, in 38 clusters of 15, and
-run 26 has the same 570 with the same masters.
+The block carries 570 spare cells for metal-only ECOs, 0.94% of run 26's
+placed cells, against the specification's share of about 1% (*Boomslang-TXC
+texel cache*, section *Floorplan*). They stand in 38 clusters of 15, one at
+each point of a grid of about 30 um over the standard-cell rows. Each cluster
+is packed into a strip 4 um wide over the rows next to its point. A point in
+a macro's halo or in the notch moves up to half a pitch to free rows, and is
+dropped where no free row lies that close. Every cluster holds the same mix:
 
-================ ========================= =========== ===========
-Kind             Master                    Per cluster Run 23
-================ ========================= =========== ===========
-Inverter         ``INVx1_ASAP7_75t_R``     5           190
-AOI221           ``AOI221x1_ASAP7_75t_R``  3           114
-Buffer           ``BUFx3_ASAP7_75t_R``     1           38
-OAI22            ``OAI22x1_ASAP7_75t_R``   1           38
-NAND2            ``NAND2x1_ASAP7_75t_R``   1           38
-NOR2             ``NOR2x1_ASAP7_75t_R``    1           38
-XOR2             ``XOR2x1_ASAP7_75t_R``    1           38
-AO22             ``AO22x1_ASAP7_75t_R``    1           38
-Scan flop        ``SDFHx1_ASAP7_75t_R``    1           38
-================ ========================= =========== ===========
+========== ======== ======================== =========== ======
+Kind       Name tag Master                   Per cluster Run 26
+========== ======== ======================== =========== ======
+Inverter   inv      ``INVx1_ASAP7_75t_R``    5           190
+AOI221     aoi      ``AOI221x1_ASAP7_75t_R`` 3           114
+Buffer     buf      ``BUFx3_ASAP7_75t_R``    1           38
+OAI22      oai      ``OAI22x1_ASAP7_75t_R``  1           38
+NAND2      nand2    ``NAND2x1_ASAP7_75t_R``  1           38
+NOR2       nor2     ``NOR2x1_ASAP7_75t_R``   1           38
+XOR2       xor2     ``XOR2x1_ASAP7_75t_R``   1           38
+MUX2       mux2     ``AO22x1_ASAP7_75t_R``   1           38
+Scan flop  sdf      ``SDFHx1_ASAP7_75t_R``   1           38
+========== ======== ======================== =========== ======
 
-AO22 stands in for a MUX2, which the kit lacks, and its instances carry
-``mux2`` in their names. The mix follows the cells that release 1.1's ECO
-added. Spares are named ``spare_<cluster>_<kind>_<n>``. Each input is tied low
-through a ``TIELOx1_ASAP7_75t_R`` cell of its own, named after its spare
-(``tie_spare_0_inv_0``, for example), and the outputs are left open. The gates
-are kept from repair. The spare flops are clocked by ``clk`` and were taken by
-the tree builder as sinks, and their data, scan input and scan enable are tied
-low like any other spare input. On run 23, ``make check-spares`` found every
-kind within 23.5 um of every site, against its bound of 27.5 um.
+The mix follows the cells that release 1.1's ECO added, with at least one of
+each kind. The kit has no MUX2, so an AO22 stands in for it, with an inverter
+of the same cluster on the select. On run 26, ``make check-spares`` found
+every kind within 24.4 um of every site, against its bound of 27.5 um.
 
-``handoff/texel_cache_spares.txt`` lists the spares one a line by name, master
-and lower left corner in um. ``make spare-list`` writes it from the routed DEF,
-and ``make handoff`` calls it for the hand-off. The committed list is run 23's.
+Finding a spare
+~~~~~~~~~~~~~~~
 
-Not signed off
---------------
+An ECO finds the spares in the committed list,
+``handoff/texel_cache_spares.txt``. It holds one spare a line with its
+instance name, its master and its lower left corner in um, after two comment
+lines that begin with ``#``. ``make spare-list`` writes it from the routed DEF
+of the ECO stage, and ``make handoff`` calls it for the hand-off. The
+committed list is run 26's. The hand-off netlist includes the spares.
 
-Release 2.0 has no SIGNOFF PASS, and the views in ``handoff/`` come from an
-unsigned layout. Run 24 ended SIGNOFF FAIL on one check, and the items below
-are open.
+Spares are named ``spare_<cluster>_<kind>_<n>``, with the cluster numbered 0
+to 37, the kind as in the name tag column above and n counting from 0 within
+the cluster (``spare_10_aoi_2``, for example). A cell is therefore chosen by
+kind from the cluster nearest the logic it will join.
 
-- Setup at SS misses by 1.5 ps on two L2 data bits into a staging slot
-  (``l2_rsp_data[219]`` the worst, run 24). Each bit carries three hold delay
-  cells that hold repair put on it while the flow read the port budgets
-  against an arbitrary register. The flow now reads the budgets on the built
-  tree (runs 25 and 26), and no sign-off run has been made on either.
+Tie-offs and protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ======================================================
+Item                  State in the layout
+===================== ======================================================
+Inputs                tied low through a ``TIELOx1_ASAP7_75t_R`` of their
+                      own, named ``tie_<spare>``, on the net ``<spare>_low``
+Outputs               open
+Gates                 ``dont_touch``, so repair leaves them alone
+Tie cells and nets    ``dont_touch``
+Scan flops            clocked by ``clk``, and their data, scan input and scan
+                      enable tied low; free of ``dont_touch`` and in no scan
+                      chain
+===================== ======================================================
+
+Each spare has a tie cell of its own, so an ECO that rewires one spare leaves
+every other spare tied. The ``dont_touch`` marks are set in the layout
+database. The spare flops are left without them because a flop under
+``dont_touch`` stops the tree builder, which took the spare flops as sinks of
+the ``clk`` tree.
+
+Open items
+----------
+
+Run 28 gave release 2.0's layout SIGNOFF PASS with the pending list empty, and
+the release bars have not been run. The items below are open.
+
+- Setup at SS has +1.4 ps of margin (runs 27 and 28), on L2 data bits into the
+  metadata line buffer and the staging slots. Each carries hold delay cells
+  that hold at FF asks for, and routing and sign-off moved these paths by
+  several picoseconds between runs.
 - On runs 25 and 26 the flow's timing reads the fifteen scan lockup ports at
-  -1.9 to -3.4 ps, where sign-off read them met on run 24 (+23.1 ps at SS),
+  -1.9 to -3.4 ps, where sign-off reads them met (+23.1 ps at SS on run 24),
   because the two take different reference registers.
 - Design review finding G6 is open. The response register and its skid stand
   in the bank channel, not by the response pins. If closure cannot move them,
-  the fallback is a third hit stage, which would make the hit latency 13 edges.
-- Mutant 96 of sign-off's draw survives without a proof. It removes the reset
-  of the pitch multiply's valid register, which the stage before it clears
-  during the reset's four edges.
-- ``make proofs`` was last run target by target on the frozen RTL, each
-  passing, and not as one command.
+  the fallback is a third hit stage, which would make the hit latency 13
+  cycles.
+- Mutants 9, 96 and 109 of sign-off's draw survive, and ``make proofs`` proves
+  each invisible at its unit's ports. The proof of 96 (the pitch multiply's
+  valid without its reset) assumes the tag stage's stall low after each reset
+  edge, which is argued from the tag array's RTL and not proved.
 
 The following limits of releases 1.0 and 1.1 still hold for release 2.0.
 
@@ -522,28 +590,48 @@ DRC sampled                                    Sign-off DRC on run 24 read 72 of
                                                that stock blocks break too were not judged.
 ============================================== ==========================================================
 
-Earlier releases
-----------------
+Changes from release 1.1
+------------------------
 
-Release 1.0 is commit f37a5bf and release 1.1 is commit 39e3208. Each was
-signed off and holds its views, release 1.0's in ``handoff/`` of its
-commit and release 1.1's in ``handoff_1_1/`` of its commit. Either rebuilds
-from its commit checked out as a worktree inside ``build/`` (``git worktree
-add build/release-1.1 39e3208``, for example), with ``make signoff`` run
-there. They differ from release 2.0 as follows.
+Release 1.0 is commit f37a5bf and release 1.1 is commit 39e3208. Both ran at
+1.1 GHz and were signed off, and *Release history* describes them. Release
+1.0's views are in ``handoff/`` of its commit and release 1.1's in
+``handoff_1_1/`` of its commit. Release 2.0 has release 1.1's function and
+differs from it as follows.
 
-=============================== ================================ ====================
-Item                            Releases 1.0 and 1.1             Release 2.0
-=============================== ================================ ====================
-``clk`` period                  909 ps (1.1 GHz)                 800 ps (1.25 GHz)
-Port budgets, request,          320, 365, 500 and 2,500 ps       unchanged
-response, L2 and ring
-Hit latency                     10 edges                         12 edges
-Bounding box                    145.80 x 233.28 um               149.04 x 238.68 um
-Applied ring write              drops every cached tile in 1.0,  as release 1.1
-                                only its surface's tiles in 1.1
-=============================== ================================ ====================
+============================== ================================== ======================================
+Item                           Release 1.1                        Release 2.0
+============================== ================================== ======================================
+``clk`` period                 909 ps (1.1 GHz)                   800 ps (1.25 GHz)
+Hit latency                    10 cycles                          12 cycles, against the same limit of
+                                                                  14
+Decode latency                 5 cycles + 1 per beat, 13 with 8   unchanged
+                               beats
+Port budgets, other ports      request 320, response 365, L2 500  unchanged in ps, so the block keeps
+                               and ring 2,500 ps                  109 ps less of each port path
+``scan_in`` maximum, minimum   0.65 and 0.35 of the period        the same fractions, 520 and 280 ps
+``scan_out`` maximum, minimum  0.35 and -0.35 of the period       the same fractions, 280 and -280 ps
+``scan_en`` maximum            0.25 of the period                 the same fraction, 200 ps
+``rst_n``, ``ring_rst_n``      one ``clk`` period to the          800 ps to the synchronizers
+                               synchronizers
+Bounding box                   145.80 x 233.28 um                 149.04 x 238.68 um
+Notch                          48.60 x 58.32 um                   49.68 x 59.40 um
+Inner corner of the L          (48.60, 174.96)                    (49.68, 179.28)
+Pin places                     run 13's layout                    run 26's layout (see *Pins*)
+``clk`` scan chains            930 or 931 flops (run 15)          960 or 961 flops (runs 23 and 26)
+Spare cells                    none                               570 in 38 clusters, with the spare
+                                                                  list among the views
+Power at TT, workload          90.2 mW (run 15)                   104.7 mW (run 27), against the
+                                                                  specification's 110 mW
+============================== ================================== ======================================
 
-Because the functional scan budgets scale with the period and the pin places
-differ with the outline, a release 2.0 copy does not replace a release 1.x
-copy without changes to the core's floorplan and constraints.
+Release 2.0 keeps the ports, the edge or face of every pin and the pin order
+along each, the L shape of 1.6 by 1 with the notch at the northwest, the
+macros, the layers (signal pins on M4 and M5, supply straps on M7), the
+``ring_clk`` period, the two modes with the 10 ns shift, the 16 chains and
+their lockup latches, the resets and their synchronizers, the contract at the
+ring and the way the Liberty models are derated at the core.
+
+A release 2.0 copy does not replace a release 1.x copy without changes to the
+core's floorplan and constraints, because the functional scan budgets scale
+with the period and the pin places move with the outline.
