@@ -11,6 +11,7 @@ include tests/depth.mk
 include tests/proofs.mk
 include tests/tag_unit.mk
 include tests/spares.mk
+include tests/census.mk
 .DEFAULT_GOAL := layout
 
 # A stage that fails leaves no output behind for the next one to take.
