@@ -323,7 +323,7 @@ command each:
 | `make check-spares` | count, kinds, ties and spread of the spare cells; `make spare-list` lists them |
 | `make slack-table` | every placed endpoint below +50 ps by unit and start point; `make slack-table-cts` after the clock tree |
 | `make port-hold-buffers` | hold buffers behind the input ports of the latest layout |
-| `make cell-census` | placed cells of the routed layout by unit and kind, and their area by kind, into `build/census/` (`CENSUS_DEF` names another layout's DEF) |
+| `make cell-census` | placed cells of the routed layout by unit and kind, and their area by kind, into `build/census/` (`CENSUS_DEF` names another layout's DEF); `make cell-census-catches` runs it on a small layout and three bad inputs |
 | `make proofs` | the proofs of the surviving mutants, about an hour with `proofs-catches` |
 | `make handoff` | the hand-off views and the spare list into `build/handoff/`; `make handoff-commit` copies the committed ones into `handoff/` |
 | `make model` | the two protocol models (needs the Debian package `rumur`), outside CI |
