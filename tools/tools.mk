@@ -3,10 +3,13 @@ synthesize = SYNTH_FILES="$(1)" SYNTH_SDC=$(2) SYNTH_OUTPUT=$(3) \
   gatesyn tools/synth.tcl > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
 
 # layout: $(call layout,stage script,log,environment)
-layout = $(3) laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+layout = $(3) FLOW_LAYOUT_HOOK=$(LAYOUT_HOOK) laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # settings that the router's own timer needs for the hand-off views
 VIEW_HOOK = tools/views_hook.tcl
+
+# settings that the router takes in every layout stage
+LAYOUT_HOOK = tools/layout_hook.tcl
 
 # equivalence: $(call equivalence,rtl files,netlist,synthesis stages,folder)
 equivalence = python3 tools/equiv.py "$(1)" $(2) $(3) $(4)
