@@ -19,7 +19,7 @@ include tests/census.mk
 
 .PHONY: synth floorplan power place ci-flow slack-table slack-table-cts picture equiv check-floorplan check-floorplan-catches FORCE
 .PHONY: cts route gds eco views handoff handoff-netlist handoff-spef handoff-sdc layout
-.PHONY: check-clock check-clock-catches check-views check-views-catches port-hold-buffers
+.PHONY: l2-window correlation correlation-catches check-clock check-clock-catches check-views check-views-catches port-hold-buffers
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/floorplan/$(TOP).def
@@ -57,7 +57,7 @@ $(FLOW)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl constraints/func.sdc $(LAYOUT_HOOK)
 
 $(eval $(call content_sum,synth,$(DESIGN) $(RTL_FILES) tools/synth.tcl flow/settings.tcl constraints/func.sdc))
 $(eval $(call content_sum,floorplan,$(FLOW)/synth/$(TOP).v flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON),CELL_AREA=$(CELL_AREA)))
@@ -258,3 +258,23 @@ SIGNOFF_ARGS ?=
 signoff: layout views handoff
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) checks check-clock check-views check-floorplan check-handoff
+
+# L2 input paths sink by sink: slack with and without the hold cells, clock arrivals and distance from the pin
+L2_WINDOW_PORTS := l2_rsp_data[82],l2_rsp_data[245],l2_rsp_data[40],l2_rsp_data[213],l2_rsp_data[0]
+l2-window: $(FLOW)/eco/$(TOP).def
+	$(foreach corner,SS FF,$(call layout,scripts/l2_window.tcl,$(FLOW)/l2_window_$(corner).log,FLOW_BUILD=$(FLOW) FLOW_CORNER=$(corner) \
+	  FLOW_PORTS='$(L2_WINDOW_PORTS)' FLOW_REPORT=$(FLOW)/eco/l2_window_$(corner).txt);)
+	@cat $(FLOW)/eco/l2_window_SS.txt $(FLOW)/eco/l2_window_FF.txt
+
+# the flow's worst endpoints beside sign-off's, on one layout: setup at SS and hold at FF
+CORRELATION_SIGNOFF ?= build/signoff/slack
+correlation: $(FLOW)/eco/$(TOP).def
+	python3 scripts/correlation.py $(FLOW)/eco/endpoints.tsv $(CORRELATION_SIGNOFF)/timing/func 20
+
+# A flow list with a line that is not side, endpoint and slack must stop the comparison.
+correlation-catches: $(FLOW)/eco/$(TOP).def
+	@mkdir -p $(FLOW)/correlation
+	@{ head -3 $(FLOW)/eco/endpoints.tsv; echo "max scan_out[0]"; } > $(FLOW)/correlation/bad.tsv
+	@if python3 scripts/correlation.py $(FLOW)/correlation/bad.tsv $(CORRELATION_SIGNOFF)/timing/func 20 > $(FLOW)/correlation/bad.log 2>&1; then \
+	  echo "the comparison took a malformed line"; exit 1; fi
+	@grep 'not a line of side, endpoint and slack' $(FLOW)/correlation/bad.log

@@ -114,12 +114,13 @@ estimate_parasitics -placement
 # port buffers
 # A port that meets logic directly gets a buffer of its own, and the repeaters on every port net are kept
 # through later repairs, which would otherwise remove some of them.
-# A scan output is launched by its lockup latch half a period late, so it gets a stronger buffer.
+# A scan output is launched by its lockup latch half a period late, and each L2 response input fans out to
+# eight registers along the east column, so both get a stronger buffer.
 set port_buffer_master BUFx2_ASAP7_75t_R
-set scan_port_buffer_master BUFx4_ASAP7_75t_R
+set strong_port_buffer_master BUFx4_ASAP7_75t_R
 foreach port [unbuffered_ports] {
   set net [sta::find_net [[[$block findBTerm $port] getNet] getName]]
-  set master [expr {[string match scan_out* $port] ? $scan_port_buffer_master : $port_buffer_master}]
+  set master [expr {[string match scan_out* $port] || [string match l2_rsp_* $port] ? $strong_port_buffer_master : $port_buffer_master}]
   insert_buffer -buffer_cell $master -net $net -buffer_name port_buffer -net_name port_net
 }
 foreach bterm [$block getBTerms] {
@@ -134,7 +135,7 @@ detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_budgets
+read_budgets $input_setup_margin
 
 # clock latency
 # Mean register latency against each macro clock pin, at the slow corner.
@@ -152,9 +153,12 @@ foreach iterm $macro_clock_pins {
 }
 
 # repair against the tree
+defer_input_hold
 repair_design
 repair_timing -setup
 repair_hold $hold_margin
+resume_input_hold
+read_budgets
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -17,6 +17,40 @@ proc routed_figures {} {
     capacitance [sta::max_capacitance_violation_count]
 }
 
+# proc: hold on the L2 response inputs, in delay cells on the port net
+# Each input fans out to eight registers along the east column. Delay cells ahead of the fan-out each drive
+# one pin, so they give hold at every register with the fewest cells and the sharpest edges for setup, where
+# cells on the branches make the far registers pay for the near ones. The count comes from the extracted hold
+# slack at the fast corner and the least delay of one cell there. They stand beside the port net's loads, so
+# that the wire from the pin is driven from outside and each cell drives only its neighbour.
+proc repair_input_hold {margin} {
+  set cell_delay 10.0
+  set added 0
+  unset_dont_use $::hold_delay_cells
+  foreach port [get_ports l2_rsp_*] {
+    set ends [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
+    if {![llength $ends]} continue
+    set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+    set count [expr {int(ceil(($margin - $slack) / $cell_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [[$::block findBTerm [get_full_name $port]] getNet]
+      set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+      set x 0
+      set y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x / double([llength $loads])}]
+        set y [expr {$y + $load_y / double([llength $loads])}]
+      }
+      insert_buffer -buffer_cell $::input_hold_cell -net [sta::find_net [$net getName]] -location [list [microns $x] [microns $y]] \
+        -buffer_name hold_input -net_name hold_input_net
+      incr added
+    }
+  }
+  set_dont_use $::hold_delay_cells
+  puts "input hold: $added delay cells on the L2 response inputs"
+}
+
 set before [routed_figures]
 puts "routed: $before"
 set mend [expr {[dict get $before setup] < $eco_setup_margin || [dict get $before hold] < $eco_hold_margin ||
@@ -37,6 +71,9 @@ if {$mend} {
 
   # repair
   remove_fillers
+  read_budgets $input_setup_margin
+  repair_input_hold $eco_hold_margin
+  detailed_placement
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -96,6 +133,15 @@ read_spef $build/eco/$top.spef
 read_budgets
 report_checks -path_delay max -fields {fanout capacitance slew} > $build/eco/setup.rpt
 report_checks -path_delay min -fields {fanout capacitance slew} > $build/eco/hold.rpt
+
+# endpoints within 60 ps of failing, setup at the slow corner and hold at the fast one, to set beside sign-off's
+set file [open $build/eco/endpoints.tsv w]
+foreach {side corner} {max slow min fast} {
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 60] {
+    puts $file [format "%s\t%s\t%.2f" $side [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+}
+close $file
 set cells 0
 set slvt 0
 set cell_area 0.0

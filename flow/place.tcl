@@ -3,6 +3,37 @@ check_constraints
 check_macros
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# response register by its pins
+# The response register, its valid bit and the registers that rsp_ready reaches stand in a strip along the west
+# edge, over the span of the response pins, so that the ports' wires stay short. The skid entries stay by the
+# crossbar, whose path into the response register has a whole cycle.
+set response_patterns {u_response_crossbar.rsp_* u_response_crossbar.response_taken* u_response_crossbar.skid_count*
+  u_response_crossbar.u_response_gate.*}
+set response_low inf
+set response_high -inf
+foreach bterm [$block getBTerms] {
+  if {![string match rsp_* [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set response_low [expr {min($response_low, [$box yMin])}]
+  set response_high [expr {max($response_high, [$box yMax])}]
+}
+set core [$block getCoreArea]
+set response_region [odb::dbRegion_create $block response_register]
+$response_region setRegionType INCLUSIVE
+odb::dbBox_create $response_region [$core xMin] $response_low [expr {[$core xMin] + [dbu $response_strip_width]}] $response_high
+set response_group [odb::dbGroup_create $response_region response_register]
+set response_count 0
+foreach inst [$block getInsts] {
+  foreach pattern $response_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      $response_group addInst $inst
+      incr response_count
+      break
+    }
+  }
+}
+puts "response register strip: $response_count cells, [microns [expr {$response_high - $response_low}]] um tall"
+
 # global placement
 global_placement -timing_driven -density $placement_density
 save_stage global

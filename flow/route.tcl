@@ -16,9 +16,13 @@ puts [format "global route: setup wns %.1f tns %.1f, hold wns %.1f" \
 
 # repair on global routes
 global_route -start_incremental
+read_budgets $input_setup_margin
+defer_input_hold
 repair_design
 repair_timing -setup
 repair_hold $hold_margin
+resume_input_hold
+read_budgets
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

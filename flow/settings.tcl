@@ -68,6 +68,7 @@ set max_routing_layer M7
 
 # placement
 set placement_density 0.62
+set response_strip_width 6.0
 
 # spare cells
 # The mix follows the 1,729 cells of release 1.1's functional ECO. Its 649 AND-OR gates count as an AOI and an
@@ -107,6 +108,10 @@ set hold_margin 8.5
 # The SRAM inputs need about 50 ps of hold at the fast corner, five plain buffers each. Hold repair alone may
 # take the platform's delay cells, which give that delay with fewer cells.
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
+set input_hold_cell HB1xp67_ASAP7_75t_R
+# Repairs keep this much setup in hand on the L2 response inputs, for the aim of 15 ps there at sign-off and
+# the few picoseconds by which the flow's timing and sign-off's part.
+set input_setup_margin 20
 
 # routing stage
 # Detailed routing starts only when global routing leaves setup within this slack.

@@ -31,7 +31,7 @@ set logic_pattern {^(A2O1A1I|A2O1A1O1I|O2A1O1I|AOI?[0-9]+|OAI?[0-9]+|N?AND[2-5]|
 set flow_names {
   {^(tie_)?spare_}                     spare      {}
   {^(clkbuf_|macro_clock_driver_)}     clock_tree buffer
-  {^hold[0-9]+$}                       hold       buffer
+  {^hold(_input)?[0-9]+$}               hold       buffer
   {^(rebuffer|split|load_slew)[0-9]+$} repair     buffer
   {^(port_buffer|input|output)[0-9]+$} port       buffer
   {^scan_in_buffer_}                   port       buffer
