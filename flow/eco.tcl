@@ -72,7 +72,7 @@ if {$mend} {
   # repair
   remove_fillers
   read_budgets $input_setup_margin
-  repair_input_hold $eco_hold_margin
+  repair_input_hold $input_hold_margin
   detailed_placement
   global_route -start_incremental
   repair_design

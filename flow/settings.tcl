@@ -110,8 +110,11 @@ set hold_margin 8.5
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 set input_hold_cell HB1xp67_ASAP7_75t_R
 # Repairs keep this much setup in hand on the L2 response inputs, for the aim of 15 ps there at sign-off and
-# the few picoseconds by which the flow's timing and sign-off's part.
-set input_setup_margin 20
+# the 6.3 ps by which the flow read these paths better than sign-off on run 32's layout (make correlation).
+set input_setup_margin 25
+# Hold on the L2 response inputs is repaired to this margin: the ECO margin, the 3.3 ps by which the flow read
+# their hold better than sign-off on run 32's layout, and about a picosecond that rerouting took.
+set input_hold_margin 8.0
 
 # routing stage
 # Detailed routing starts only when global routing leaves setup within this slack.
