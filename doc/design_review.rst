@@ -167,11 +167,11 @@ Release 2.0 plan
 
 The plan for release 2.0 (release 1.1's function at 800 ps) was reviewed
 before the work began (G1 to G3), and the changed specification and interface
-were reviewed again after the RTL was pipelined (G4 to G9), by a reviewer who
-read only the requirements, the release 2.0 plan, the specification and the
-interface. G4 and G5 describe behaviour that the RTL already had and the
-specification did not state. G6 is a floorplan fault that the first full pass
-does not yet fix.
+were reviewed again after the RTL was pipelined (G4 to G9), from the
+requirements, the release 2.0 plan, the specification and the interface alone.
+G4 and G5 describe behaviour that the RTL already had and the specification
+did not state. G3 was revisited and G6 fixed in closure, after the first full
+pass.
 
 ==== ======== ============================================ ============================================ ==============================
 No.  Severity Failing case                                 Fix                                          Covered by
@@ -187,10 +187,12 @@ G2   medium   A trial that lists only failing endpoints    The trial lists every
               misses paths placed at +20 ps, which routing by unit and start point, and each is cut in  2.0 trial record in runs/ and
               and sign-off push 23.5 to 51.5 ps further    the RTL or given a physical cause            the first full pass's sign-off
                                                                                                         slack
-G3   medium   A bare register at the L2 data pins removes  No pin register: the slot and line-buffer    first full pass: hold at FF
-              the slot path but, with a 0 ps minimum input loads are enabled from registers, and each   and the hold buffers on the L2
-              delay, needs hold delay cells on all 257     data bit passes one gate after the pin       inputs, against release 1.0's
-              inputs                                       buffers                                      550 on all inputs
+G3   medium   A bare register at the L2 data pins removes  No pin register: the slot and line-buffer    sign-off setup at SS on the L2
+              the slot path but, with a 0 ps minimum input loads are enabled from registers, and each   inputs, +18.4 ps on run 35
+              delay, needs hold delay cells on all 257     data bit passes one gate after the pin       (+1.4 on run 26), and 314
+              inputs                                       buffers. After the first full pass, their    hold buffers behind them (771
+                                                           hold is repaired once on extracted wires,    on run 26), against release
+                                                           ahead of the fan-out, without padding        1.0's 550 on all inputs
 G4   high     The line buffer, which now loads the bus     None in the RTL: a buffer hit also needs the bench runs resets (core reset
               while it awaits its beat, is said to skip    buffer's sector to be a valid entry of the   with fills outstanding) and
               the macro read when it holds the sector;     tags, which reset, invalidate and drop       surfaces (metadata rewritten,
@@ -202,11 +204,11 @@ G5   medium   The rebind figure holds only if the drain    The specification sta
               four-phase handshake returns, each packet    the drain, as the RTL does
               would cost 31 to 37 edges and the figure
               would fall to about 3,930
-G6   medium   The response and skid registers stand in the Open: closure places the response register   not yet covered; listed open
-              bank channel, 70 to 90 um from the response  and skid by the west pins, with the crossing in the README
-              pins, so rsp_ready and rsp_texel cross       in the crossbar-to-response path; a third
-              column A inside the 365 ps port budgets      hit stage is the fallback (13 edges, rebind
-                                                           figure about 3,964)
+G6   medium   The response and skid registers stand in the The response register, its valid bit, the   sign-off slack at SS on run 35:
+              bank channel, 70 to 90 um from the response  skid count and the response clock gate stand response outputs +168.0 ps
+              pins, so rsp_ready and rsp_texel cross       in a strip by the west pins; the skid        (+144.3 on run 26), rsp_ready
+              column A inside the 365 ps port budgets      entries stay by the crossbar, whose path     +63.7 ps (+65.0)
+                                                           into the response register has a cycle
 G7   low      The 14-edge minimum from allocation to first The specification gives the minimum as       make monitor (smallest gap 14
               fill write was derived with the metadata     measured on every allocation, line-buffer    edges in seven runs)
               macro read, which a line-buffer hit skips    hits included

@@ -336,6 +336,66 @@ The endpoints still below +50 ps at placement, and their causes:
 About 1% of the placed cells are spare cells for a metal-only ECO (see
 "Floorplan").
 
+After the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass signed off at +1.4 ps of setup at SS on L2 data bits.
+Each bit carried three or four hold delay cells, most of them on the port net
+ahead of its fan-out to eight registers along the east column, and the routed
+paths had 30 to 45 ps of hold at FF where they needed at most 22 ps of delay.
+The router had padded endpoints that already met the hold margin, at every
+stage, and its estimates before routing read these wire-dominated paths slower
+than extraction. Closure fixes the cause in the flow, and the RTL keeps its
+freeze:
+
+- Hold on the 257 L2 response inputs is repaired once, in the ECO stage on
+  extracted wires, with delay cells on the port net ahead of the fan-out,
+  beside the port net's loads, so that each drives one pin and the wire from
+  the pin is driven from outside. The L2 inputs get x4 port buffers.
+- Hold repair keeps to its margin at every stage, without padding.
+- Repairs keep 25 ps of setup in hand on the L2 inputs and the delay cells
+  8 ps of hold: the aim of 15 ps of setup at sign-off, the ECO's hold margin
+  of 3.5 ps, and the gaps between the flow's timing and sign-off's measured on
+  run 32's layout (6.3 ps of setup and 3.3 ps of hold on these paths, the run
+  record *Release 2.0: closure and release*).
+- The port budgets count from the register nearest the mean clock arrival at
+  each corner, setup from the slow corner's and hold from the fast corner's,
+  as sign-off times one corner at a time.
+
+A landing register at the L2 pins, which the first review ranked last, was not
+needed: the pin register would have added one cycle to the decode latency and
+to each metadata round trip.
+
+Size
+~~~~
+
+The requirements plan the block at about 50,000 placed cells, and
+``DECODE_TEXELS`` is already at its smallest value, 8. Release 1.0 placed
+55,518 cells at sign-off, and release 2.0's release layout (run 35) places
+60,136, tie cells included (``make cell-census``):
+
+======================================== ======== ======== ========
+Kind                                     1.0      2.0      Change
+======================================== ======== ======== ========
+registers and latches                    13,769   14,483   +714
+logic                                    34,267   38,183   +3,916
+hold buffers and delay cells             2,479    1,276    -1,203
+repair buffers and inverters             4,237    4,343    +106
+spare cells and their tie cells          0        1,140    +1,140
+clock tree, clock gates, port buffers    766      711      -55
+total                                    55,518   60,136   +4,618
+======================================== ======== ======== ========
+
+The growth lies in the tag array (+2,587, of which release 1.1's invalidation
+by surface added 1,242 with its 256 line-surface registers), the address
+generator (+1,120, the pitch multiply over two edges), the bank reader (+748,
+the FIFO read register and the per-slot head checks), the tile decoder (+401,
+the carry-save and prefix adders) and the response crossbar's skid (+150
+registers), and in the spare cells. The texel banks, the staging slots and
+the metadata cache have 1,305 fewer cells, nearly all of them hold buffers.
+Cells with synthesis names are given the unit of the cells they drive, so the
+logic of a unit's boundary can fall in either.
+
 Address generation
 ------------------
 
@@ -741,9 +801,12 @@ to about 55%.
   and the response crossbar.
 - West part, under the notch: address generator along the notch faces by the
   request pins, tag array, the FIFO macro beside column A, and the response
-  tag register along the west edge. The texel response and skid registers
-  stay in the channel with the crossbar, and their output crosses column A on
-  M6, the only east-west layer above a bank's M1 to M4 obstruction.
+  register along the west edge by the response pins, in a 6 um strip over
+  their span with its valid bit, the skid count and the response clock gate
+  that ``rsp_ready`` reaches. The skid entries stay in the channel with the
+  crossbar, and the crossbar's path into the response register, which has a
+  whole cycle, crosses column A on M6, the only east-west layer above a
+  bank's M1 to M4 obstruction.
 - East part: L2 interface, sector staging and decoder, with the staging flops
   spread through the decoder. The decoder's write data crosses column B on M6.
 - Metadata macro: in the northeast corner above column B, upright with its
@@ -766,8 +829,9 @@ Its miss queue stands beside the tag array, because the miss bus from the tag
 array (about 250 bits, registered at the source) is far wider than the queue's
 read side toward the lookup and the L2 requests.
 
-The placer finds these places unguided, so the floorplan sets no placement
-region. A region keeps every other cell out of its boxes, and synthesis names
+The placer finds these places unguided, and the response strip is the only
+placement region. It is inclusive: its registers must stand inside it, and
+other cells may too. An exclusive region keeps every other cell out of its boxes, and synthesis names
 only the registers of a unit, so a region must also take the logic in front of
 them. Such a region for the fill sequencer, east of column B below the
 metadata macro, gathered the whole sequencer there. It pushed the descriptor
@@ -800,8 +864,8 @@ RTL freeze
 Release 2.0's RTL is frozen as it stands at commit cfa5336. Its first full
 pass (run 23 in the run records) placed 57,915 cells in the flow's count,
 spares included, with 9,774 um2 of cells in a bounding box of 149.04 x 238.68
-um (35,573 um2, notch 49.68 x 59.40 um), 52.8% of the L. The sign-off
-configuration holds the die area to that box within 2%. A later RTL change
+um (35,573 um2, notch 49.68 x 59.40 um), 52.8% of the L. The specification's
+locked limits hold the die area to that box within 2%. A later RTL change
 needs a reason from a report, a review or a failing test.
 
 Release 1.0's RTL was frozen at commit 08cc1c2, and changed once after that
