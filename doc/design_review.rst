@@ -204,7 +204,7 @@ G5   medium   The rebind figure holds only if the drain    The specification sta
               four-phase handshake returns, each packet    the drain, as the RTL does
               would cost 31 to 37 edges and the figure
               would fall to about 3,930
-G6   medium   The response and skid registers stand in the The response register, its valid bit, the   sign-off slack at SS on run 35:
+G6   medium   The response and skid registers stand in the The response register, its valid bit, the    sign-off slack at SS on run 35:
               bank channel, 70 to 90 um from the response  skid count and the response clock gate stand response outputs +168.0 ps
               pins, so rsp_ready and rsp_texel cross       in a strip by the west pins; the skid        (+144.3 on run 26), rsp_ready
               column A inside the 365 ps port budgets      entries stay by the crossbar, whose path     +63.7 ps (+65.0)
