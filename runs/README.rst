@@ -69,6 +69,26 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
                                                                                       slack no longer matched a failure
 28   dc7cce8    8      sign-off     +1.4    0       +8.6       0         0     61,505 SIGNOFF PASS, 30 checks, empty
                                                                                       pending list, record within 2%
+29   (8fa9ee2)  8      routed, ECO  -2.5    -7.0    +6.1       0         --    60,419 budgets per corner, L2 hold in the
+                                                                                      ECO stage; 484 hold buffers behind
+                                                                                      the L2 inputs, 2,065 in all
+30   (8fa9ee2)  8      routed, ECO  -7.7    -113.2  +10.9      0         --    60,668 and x4 L2 port buffers, response
+                                                                                      strip; L2 inputs -3.2 ps; 536 and
+                                                                                      2,224
+32   (8fa9ee2)  8      routed, ECO  -1.4    -14.8   +3.1       0         --    59,519 no hold padding, delay ahead of the
+                                                                                      fan-out; L2 inputs +6.5 ps; 207 and
+                                                                                      1,160; sign-off slack only: L2
+                                                                                      +1.8, hold +0.5
+33   (8fa9ee2)  8      routed, ECO  -2.9    -39.7   +2.8       0         --    59,306 run 32 without the response strip;
+                                                                                      L2 inputs -0.0 ps
+34   (8fa9ee2)  8      routed, ECO  +1.0    0       +2.1       0         --    59,405 20 ps of setup in hand on the L2
+                                                                                      inputs; L2 inputs +26.2 ps; 189 and
+                                                                                      1,100
+35   8bbea42    8      routed, ECO  -5.9    -84.3   +4.8       0         --    59,502 release layout: margins from run
+                                                                                      32's correlation; L2 inputs +25.4
+                                                                                      ps; 314 and 1,276
+36   8bbea42    8      sign-off,    +18.4   0       +3.6       0         --    --     L2 inputs +18.4 ps, correlation
+                       slack only                                                     with the flow's timing
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -83,6 +103,8 @@ Records:
 - *Rebind ECO* (runs 15 to 18, and the trials): ``rebind_eco.rst``
 - *Release 2.0: the 800 ps trial and the first full pass* (runs 19 to 28):
   ``release_2_0_first_pass.rst``
+- *Release 2.0: closure and release* (runs 29 to 38):
+  ``release_2_0_closure.rst``
 
 ``signoff.csv`` holds the figures that run 27 recorded for release 2.0 (and
 run 15's for the rebind configuration of release 1.1, which main no longer
