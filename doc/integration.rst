@@ -10,20 +10,23 @@ handshakes and the behaviour in and after reset are specified in
 *Boomslang-TXC interface*, and the floorplan and the clocking in
 *Boomslang-TXC texel cache*. Neither is repeated here.
 
-Release 2.0's layout is run 26 (RTL frozen at commit cfa5336, layout of
-commit dc7cce8). Run 28, the whole sign-off run on it with an empty pending
-list, gave SIGNOFF PASS. Every figure below names its run, and the runs are
-recorded in *Runs*, section *Release 2.0: the 800 ps trial and the first full
-pass*:
+Release 2.0's layout is run 35, built by the committed flow of commit 8bbea42
+from the RTL frozen at commit cfa5336, and its hand-off views are committed at
+commit 3bbed26. Every figure below names its run:
 
-- Pin places, the outline's corners and the clock pin positions are taken from
-  run 26's routed DEF, which moved the clock pins onto the notch's east face.
-- Sign-off figures of run 26's layout come from run 27, the whole sign-off run
-  with ``--record`` on it, in which every item passed. Where run 27's record
-  gives no figure, run 24's is given and named. Run 24 is the whole sign-off
-  run on run 23's layout (flow of commit db8eec5).
-- Figures of the project's checks name the layout they were made on, run 23's
-  or run 26's.
+- Run 35 is the layout itself. Pin places, the outline's corners and the
+  figures of the project's checks are taken from it.
+- Run 36 is a sign-off run of the slack and electrical checks alone on run
+  35's layout, and all 49 of its items passed. It gives the sign-off timing
+  below.
+- Run 38 is the whole sign-off run with the release bars on the same layout.
+  It gives sign-off's clock figures, the IR drop and the power below, and DRC
+  and LVS.
+
+The runs are recorded in *Runs*, sections *Release 2.0: the 800 ps trial and
+the first full pass* (runs 19 to 28) and *Release 2.0: closure and release*
+(runs 29 to 38). Run 26's layout, the first full pass, was signed off by run
+28, and *Changes from run 26* lists what differs in run 35.
 
 Timing, power and IR drop that touch the SRAMs rest on their typical-only
 views and are estimates.
@@ -71,13 +74,22 @@ Spare list   ``texel_cache_spares.txt``  every spare cell with its name, master 
 session with only the hand-off netlist, its SPEF and the kit's views, and
 fails on any error or warning.
 
-The views in ``handoff/`` are run 26's, the layout that the committed flow
-builds, and runs 27 and 28 signed off with them committed. ``make
-check-views``, ``make check-handoff`` and ``make check-spares`` pass on them.
-Run 24's sign-off read run 23's views (commit a0c8d5f), which differ in the
-pins on the notch's east face. In run 23, ``clk``, ``rst_n``, ``ring_clk``,
-``ring_rst_n`` and ``scan_en`` stand at x 49.80 um and y 177.660 to
-178.428 um, below the notch's south face and so off every face.
+The views in ``handoff/`` are run 35's, the layout that the committed flow
+builds. ``make check-views``, ``make check-handoff`` and ``make check-spares``
+pass on them (run 35). The committed files have these SHA-256 sums:
+
+=============================== ====================================================================
+File                            SHA-256
+=============================== ====================================================================
+``texel_cache.lef``             ``7d971a9a8f7b65d6752e7d3e0fa19cab61e58abc173519713d27e1217fa7b941``
+``texel_cache_SS.lib``          ``df4df59ca85712a25e874e18bb69dbc37b35007423bdf20e5884a28c355f721d``
+``texel_cache_TT.lib``          ``717f52cb6614e9365963dc1b943dcb5d145338809ef268bbf0dd405577df7cf0``
+``texel_cache_FF.lib``          ``ce47048694e6d23776149aa2e14baa6198b372209ee9b48e442ee6cd6d65372a``
+``texel_cache_func.sdc``        ``e6789a18171de833d7828d0cb7cbd8d58294454ed1c4e9d4f8ee7aa1069d2dfc``
+``texel_cache_shift.sdc``       ``ef737e662a291f6e336f68e34ca9fcac459fdd4f9bb3fd1a37cdd6c78f91708e``
+``texel_cache_scan_chains.txt`` ``c3efe8d05b70b9264112e8ef1fa0cd77644ef0c8b4465dacbee228f3c5d2abd1``
+``texel_cache_spares.txt``      ``6b4184f04b5d73d7be3a65f0b766848270978bbdb5e8ee8f5362658a1a86ddfb``
+=============================== ====================================================================
 
 Outline
 -------
@@ -85,7 +97,7 @@ Outline
 The outline is an L. The DEF's die area is the bounding box, and the notch at
 the northwest corner is made of a placement blockage and of routing
 obstructions on M1 to M7. No row enters the notch. The corners below are
-those of run 26's DEF, and run 23's are the same.
+those of run 35's DEF.
 
 ===================================== =============================== ================
 Item                                  Corners (um)                    Size (um)
@@ -110,10 +122,9 @@ either. Given an L-shaped die area in a small trial, it obstructed the notch on
 every layer instead, which would bar the address unit from it. The block
 therefore keeps a rectangular die area, and its abstract holds no obstruction
 over the notch. The only obstruction shapes that reach into it are slivers of
-the block's wiring along the south face, at most 0.06 um above it, in both the
-committed LEF and the one rebuilt from run 26. The notch's south and east
-faces carry the request pins, and its east face the clock, reset and scan
-enable pins (see *Pins*).
+the block's wiring along the south face, at most 0.06 um above it, in the
+committed LEF of run 35. The notch's south and east faces carry the request
+pins, and its east face the clock, reset and scan enable pins (see *Pins*).
 
 A tool that reads only the LEF takes the whole box as the macro's. The core
 must keep other cells and wires out of the notch apart from the address
@@ -122,18 +133,18 @@ placer explicitly.
 
 The GDS carries the L as one polygon on the kit's ``BOUNDARY`` layer (100/0)
 in the top cell, with its corners at (0, 0), (0, 179.28), (49.68, 179.28),
-(49.68, 238.68), (149.04, 238.68) and (149.04, 0), as the stream of runs 23
-and 26 reports it.
+(49.68, 238.68), (149.04, 238.68) and (149.04, 0), as the stream of run 35
+reports it.
 
 Pins
 ----
 
-The two tables below were generated from run 26's routed DEF by
-``scripts/pin_table.py``, which takes the DEF as its only argument.
-Positions are the pin centres along the edge, x on the south and north edges
-and on the notch's south face, y on the others. Each pin stands 0.072 um
-inside its face, the layer's spacing to wide metal, so a wire from outside
-enters the outline by that much.
+The two tables below were generated from run 35's routed DEF by
+``scripts/pin_table.py``, which takes the DEF as its only argument, and run
+26's DEF gives the same tables. Positions are the pin centres along the edge,
+x on the south and north edges and on the notch's south face, y on the
+others. Each pin stands 0.072 um inside its face, the layer's spacing to wide
+metal, so a wire from outside enters the outline by that much.
 
 ======================= ====== ================ ===== ========= =======
 Port                    Dir.   Edge             Layer From (um) To (um)
@@ -230,44 +241,47 @@ shift      10 ns from the tester        10 ns, in phase      1
 ========== ============================ ==================== ===========
 
 ``clk`` enters at the notch's east face and drives a separate tree inside the
-block, and so does ``ring_clk`` for the ring node. The figures below are
-sign-off's on run 24, with the extracted parasitics and the functional
-constraints. The port register figure is the largest gap between the clock
-arrival of a register at a port and sign-off's mean arrival.
+block, and so does ``ring_clk`` for the ring node. Sign-off times the trees
+with the extracted parasitics and the functional constraints. The project's
+clock check (``make check-clock``) times ``clk`` alone at SS without derates,
+with 14,472 registers and latches and the 11 SRAM clock pins as sinks.
 
-========================================== ============ ============ ==========================
-Figure (run 24, sign-off)                  ``clk``      ``ring_clk`` Bound
-========================================== ============ ============ ==========================
-Mean arrival, SS                           203.3 ps     73.1 ps      350 ps insertion
-Mean arrival, TT and FF                    152.5 ps,    54.2 ps,     none
-                                           125.1 ps     44.0 ps
-Skew                                       32.8 ps      not reported 80 ps
-Port register furthest from the mean, SS   17.4 ps      1.5 ps       40 ps and 250 ps
-========================================== ============ ============ ==========================
+================================ ========== ============================= ================
+Figure of ``clk``                Value      Made by                       Bound
+================================ ========== ============================= ================
+Mean arrival, SS                 199.8 ps   sign-off, run 38              350 ps insertion
+Skew                             24.8 ps    sign-off, run 38              80 ps
+Latest sink, SS                  218.2 ps   ``make check-clock``, run 35  350 ps
+Latest less earliest sink, SS    26.5 ps    ``make check-clock``, run 35  80 ps
+================================ ========== ============================= ================
 
-The insertion and skew bounds are the specification's, and the port register
-bounds are sign-off's. The worst clock slew of either tree is 39.9 ps at TT
-(run 24), against sign-off's bound of 60 ps. The project's clock check
-(``make check-clock``) on run 23's layout, at SS without derates, with 14,472
-registers and latches and the 11 SRAM clock pins of ``clk`` as sinks, reads
-the latest sink at 222.2 ps and the earliest at 189.0 ps.
-
-On run 26's layout, run 27 reads the mean ``clk`` arrival at SS at 218.0 ps,
-the skew at 22.7 ps and the port register furthest from the mean at 13.2 ps.
-The project's clock check reads the latest sink at 238.1 ps and the skew at
-27.2 ps. The run record gives no TT, FF or ``ring_clk`` figures for run 27.
+The insertion and skew bounds are the specification's. Sign-off also holds
+the clock slew to 60 ps and the clock arrival of every register at a port to
+within 40 ps of the mean arrival for ``clk`` and 250 ps for ``ring_clk``.
+These bounds are sign-off's.
 
 Port budgets count from the mean register clock arrival. The constraints take
 the reference of each port delay from ``at_mean_arrival``, which picks the
 register whose clock arrival, midway between early and late, lies nearest the
-mean of all registers. SRAMs and clock gates are left out of that mean. The
-hand-off SDCs name the register they chose, and the mean arrival at each
-corner, in a comment. A request input with a 320 ps budget must therefore
-arrive within 320 ps of the edge at an average register of the block, which
-at SS is about 523 ps after the edge at the ``clk`` pin (run 24, mean arrival
-203.3 ps). For the budgets to hold, the core's tree must reach the ``clk`` pin
-earlier than the registers of the units that exchange data with the block, by
-the block's mean arrival.
+mean of all registers. SRAMs and clock gates are left out of that mean.
+Sign-off times one corner at a time and so takes the register nearest the
+mean at each corner, and the flow counts setup budgets from the slow corner's
+register and hold budgets from the fast corner's to match it. The hand-off
+SDCs name one register for all three corners, and the mean arrival at each
+corner, in a comment:
+
+============== ======== ======== ========
+Clock (run 35) SS       TT       FF
+============== ======== ======== ========
+``clk``        198.9 ps 147.1 ps 119.0 ps
+``ring_clk``   67.0 ps  49.8 ps  40.7 ps
+============== ======== ======== ========
+
+A request input with a 320 ps budget must therefore arrive within 320 ps of
+the edge at an average register of the block, which at SS is about 519 ps
+after the edge at the ``clk`` pin. For the budgets to hold, the core's tree
+must reach the ``clk`` pin earlier than the registers of the units that
+exchange data with the block, by the block's mean arrival.
 
 The ten SRAMs have eleven clock pins, because the FIFO has a write and a read
 clock. They leave the clock net while the tree is built. Each then gets a
@@ -305,53 +319,86 @@ one pin), or 8 fF on ``l2_req_*`` (about 40 um). ``rst_n`` and
 both modes and carry no hold check, so they may change at any time against
 either clock.
 
-L2 port as built
-~~~~~~~~~~~~~~~~
+Timing as built
+---------------
 
-The table gives the L2 port's slack on the signed-off layout, against the
-specification's budget of 500 ps outside the block in both directions. The
-minimum port delay of every group is 0, and the outputs drive 8 fF.
+Run 36 timed run 35's layout one corner a session, on sign-off's own
+extraction. The table gives the worst slack of the functional mode at each
+corner.
 
-====================== ============== ==================== ==================== ==============================
-Port group             Budget from    Setup slack, SS      Hold slack, FF       Source run
-                       the
-                       specification
-====================== ============== ==================== ==================== ==============================
-``l2_rsp_data[255:0]`` 500 ps, input  +1.4 ps              from the release run run 27 (setup), release run
-                                                                                (hold)
-``l2_rsp_valid``       500 ps, input  from the release run from the release run release run
-``l2_req_credit``      500 ps, input  from the release run from the release run release run
-``l2_req_valid``       500 ps, output from the release run from the release run release run
-``l2_req_addr[34:0]``  500 ps, output from the release run from the release run release run
-====================== ============== ==================== ==================== ==============================
+====== ========== ========================================= ========= ==========================================
+Corner Setup,     Worst setup path                          Hold,     Worst hold path
+       func                                                 func
+====== ========== ========================================= ========= ==========================================
+SS     +18.4 ps   ``l2_rsp_data[36]`` to the metadata line  +11.2 ps  tile decoder to the scan input of
+                  buffer                                              surface 0's clear color register
+TT     +37.3 ps   scan lockup latch 1 to ``scan_out[1]``    +11.2 ps  ``l2_rsp_data[16]`` to staging slot 3
+FF     +45.2 ps   scan lockup latch 1 to ``scan_out[1]``    +3.6 ps   bank reader's read row to the address of
+                                                                      bank 3
+====== ========== ========================================= ========= ==========================================
 
-The setup slack of ``l2_rsp_data`` is the block's worst at SS, on a bit into
-the metadata line buffer that carries hold delay cells ahead of its port buffer
-(see *Open items*). Every other L2 port therefore has at least +1.4 ps of
-setup at SS, and every L2 port has at least the block's worst functional hold
-slack at FF, +8.6 ps (run 27). On run 23's layout, run 24 read -1.5 ps of
-setup at SS on ``l2_rsp_data[219]`` into a staging slot.
+In the shift mode, setup at SS has +158.6 ps, and hold has the functional
+mode's slack at each corner.
+
+L2 port
+~~~~~~~
+
+The table gives the L2 port's slack in run 36, against the specification's
+budget of 500 ps outside the block in both directions. The minimum port delay
+of every group is 0, and the outputs drive 8 fF.
+
+====================== ============== =============== ==============
+Port group             Budget         Setup slack, SS Hold slack, FF
+====================== ============== =============== ==============
+``l2_rsp_data[255:0]`` 500 ps, input  +18.4 ps        +5.9 ps
+``l2_rsp_valid``       500 ps, input  +32.2 ps        +15.5 ps
+``l2_req_credit``      500 ps, input  +80.2 ps        +14.2 ps
+``l2_req_valid``       500 ps, output +93.7 ps        +62.5 ps
+``l2_req_addr[34:0]``  500 ps, output +74.0 ps        +52.2 ps
+====================== ============== =============== ==============
+
+The setup slack of ``l2_rsp_data`` is the block's worst at SS. Its worst bits
+end in the metadata line buffer in the north band, 50 to 110 um from the pins,
+where the wire and one gate after the port buffer set the delay. Each L2
+response input has an x4 port buffer, and its hold delay cells stand on the
+input's net ahead of its fan-out. In run 35 the 257 L2 response inputs have
+314 hold buffers behind them.
+
+Response port
+~~~~~~~~~~~~~
+
+The response register, its valid bit, the skid count, the taken flag and the
+response clock gate stand in a strip 6 um wide along the west edge, over the
+span of the response pins. The skid entries stay in the bank channel with the
+response crossbar, whose path into the response register has a whole cycle.
+The slack in run 36 is as follows.
+
+======= =========================================== =============== ==============
+Ports   Names                                       Setup slack, SS Hold slack, FF
+======= =========================================== =============== ==============
+Outputs ``rsp_texel``, ``rsp_tag``, ``rsp_valid``   +168.0 ps       +38.7 ps
+Input   ``rsp_ready``                               +63.7 ps        +6.3 ps
+======= =========================================== =============== ==============
 
 Timing models
 -------------
 
-================== ======== ====== =========== ===================================
-Model              Corner   Supply Temperature Worst gap to block, run 26
-================== ======== ====== =========== ===================================
-``texel_cache_SS`` slow     0.63 V 100 C       -1.0 ps (``rsp_texel[64]`` hold)
-``texel_cache_TT`` typical  0.70 V 25 C        -1.0 ps (``rsp_texel[64]`` hold)
-``texel_cache_FF`` fast     0.77 V 0 C         +0.9 ps (``rsp_texel[64]`` setup)
-================== ======== ====== =========== ===================================
+================== ======== ====== =========== ========================================
+Model              Corner   Supply Temperature Worst gap to block, run 35
+================== ======== ====== =========== ========================================
+``texel_cache_SS`` slow     0.63 V 100 C       -1.4 ps (``ring_out_data[14]`` hold)
+``texel_cache_TT`` typical  0.70 V 25 C        -0.9 ps (``ring_out_data[14]`` hold)
+``texel_cache_FF`` fast     0.77 V 0 C         -0.8 ps (``ring_out_data[14]`` hold)
+================== ======== ====== =========== ========================================
 
 ``make check-views`` compares each port of each model with the routed block.
 The model is timed in a wrapper with the same ports, the block with its SPEF,
 both under the functional constraints with the clocks timed from their ports,
-and each port's setup and hold slack must agree within 5 ps. On run 26's views
-it compared 1,114 port checks at each corner, the worst 1.0 ps apart
-(``rsp_texel[64]``); on run 23's the worst was -2.9 ps (``req_valid``). The
-resets are bounded by a
-maximum delay that ignores clock latency, which no Liberty arc can carry, so
-they are not compared.
+and each port's setup and hold slack must agree within 5 ps. On run 35's views
+it compared 1,114 port checks at each corner, the worst 1.4 ps apart
+(``ring_out_data[14]`` hold at SS). The resets are bounded by a maximum delay
+that ignores clock latency, which no Liberty arc can carry, so they are not
+compared.
 
 The models are written under the functional constraints' derates, 5% early and
 late on cells and nets and 10% on the SRAMs. The setup and hold arcs of the
@@ -370,7 +417,7 @@ The 16 chains, their clocks and the lockup latch at the end of each are
 described in *Boomslang-TXC texel cache*, section *Clocks, resets and modes*.
 The shift runs with ``scan_en`` high and both clocks at 10 ns from the tester,
 in phase, as the shift constraints set them. The lengths are those of the
-committed scan order (run 26), and run 23's chains have the same lengths.
+committed scan order (run 35), and run 26's chains have the same lengths.
 
 ======================================= ============ ======== =============================
 Chains                                  Clock        Flops    ``scan_out`` against
@@ -381,14 +428,13 @@ Chains                                  Clock        Flops    ``scan_out`` again
 15                                      ``ring_clk`` 58       true
 ======================================= ============ ======== =============================
 
-The chains hold 14,467 flops, every register that sign-off counted on run 24,
-and no spare flop. Scan stitching links the flops by location after placement,
+The chains hold 14,467 flops and no spare flop. Scan stitching links the flops by location after placement,
 and once the clock tree is built each chain is put in order along it, so that
 neighbours share a clock leaf wherever they can. The order is committed as
 ``handoff/texel_cache_scan_chains.txt``, one flop a line with its chain, its
 position (1 is next to ``scan_in``), its clock and its instance name in the
 hand-off netlist, brackets escaped with a backslash. The project's scan check
-shifted every chain of run 23's layout and passed.
+shifted every chain of run 35's layout and passed.
 
 The ASAP7 scan flop (SDFH) has only an inverted output, and each flop's scan
 input takes the previous flop's QN. A bit shifted in is therefore inverted
@@ -403,20 +449,18 @@ Power
 The grid of the core must meet each ``VDD`` and ``VSS`` strap on M7 (see
 *Pins*).
 
-================================== ======================== ===================== ========
-Figure                             Run 24                   Run 27                Bound
-================================== ======================== ===================== ========
-Power at TT on the workload run    104.9 mW                 104.7 mW              110 mW
-Static drop, worst rail            1.82% (``VSS``, 12.7 mV) 1.82%                 2%
-Static drop, ``VDD``               1.51% (10.6 mV)          not in the run record 2%
-Left of the 2% for the core's grid 0.18%                    0.18%                 none
-================================== ======================== ===================== ========
+=============================== ========== ======
+Figure                          Run 38     Bound
+=============================== ========== ======
+Power at TT on the workload run 104.6 mW   110 mW
+Static drop, worst rail         1.82%      2%
+=============================== ========== ======
 
-Both bounds are the specification's, and the drops are static, with ideal
-supplies at the M7 pins. On run 23's layout the worst drop of each rail lies at
-the FIFO macro. The drop analysis takes the SRAM powers as 4.6 mW per bank, 6.9 mW
-for the metadata macro and 3.5 mW for the FIFO, release 1.x's figures scaled
-by 1.25 / 1.1. The drop is therefore an estimate.
+Both bounds are the specification's. The drops are static, with ideal
+supplies at the M7 pins, so the core's grid may add only what the block's drop
+leaves of the 2%. The drop analysis takes the SRAM powers as 4.6 mW per bank,
+6.9 mW for the metadata macro and 3.5 mW for the FIFO, release 1.x's figures
+scaled by 1.25 / 1.1. The drop is therefore an estimate.
 
 Latency and throughput
 ----------------------
@@ -427,7 +471,8 @@ accepting edge to the edge that loads ``rsp_valid``, and a decode from the
 edge that samples a compressed tile's last sector to its last bank write. The
 limits are the specification's, and the design's own figures are given in
 *Boomslang-TXC texel cache*, sections *Hit path* and *Release 2.0: the
-1.25 GHz grade*. The measured figures are the testbench's in run 27.
+1.25 GHz grade*. The measured figures are the testbench's in run 27, on the
+RTL that run 35 was built from.
 
 ===================== ======================= ====================================== ================
 Figure                Limit                   Release 2.0 design                     Run 27
@@ -478,16 +523,17 @@ port*, require.
 Spare cells
 -----------
 
-The block carries 570 spare cells for metal-only ECOs, 0.94% of run 26's
-placed cells, against the specification's share of about 1% (*Boomslang-TXC
-texel cache*, section *Floorplan*). They stand in 38 clusters of 15, one at
-each point of a grid of about 30 um over the standard-cell rows. Each cluster
+The block carries 570 spare cells for metal-only ECOs, 0.96% of run 35's
+59,502 placed cells in the flow's count, against the specification's share of
+about 1% (*Boomslang-TXC texel cache*, section *Floorplan*). They stand in 38
+clusters of 15, one at each point of a grid of about 30 um over the
+standard-cell rows. Each cluster
 is packed into a strip 4 um wide over the rows next to its point. A point in
 a macro's halo or in the notch moves up to half a pitch to free rows, and is
 dropped where no free row lies that close. Every cluster holds the same mix:
 
 ========== ======== ======================== =========== ======
-Kind       Name tag Master                   Per cluster Run 26
+Kind       Name tag Master                   Per cluster Run 35
 ========== ======== ======================== =========== ======
 Inverter   inv      ``INVx1_ASAP7_75t_R``    5           190
 AOI221     aoi      ``AOI221x1_ASAP7_75t_R`` 3           114
@@ -502,8 +548,8 @@ Scan flop  sdf      ``SDFHx1_ASAP7_75t_R``   1           38
 
 The mix follows the cells that release 1.1's ECO added, with at least one of
 each kind. The kit has no MUX2, so an AO22 stands in for it, with an inverter
-of the same cluster on the select. On run 26, ``make check-spares`` found
-every kind within 24.4 um of every site, against its bound of 27.5 um.
+of the same cluster on the select. On run 35, ``make check-spares`` found
+every kind within 23.6 um of every site, against its bound of 27.5 um.
 
 Finding a spare
 ~~~~~~~~~~~~~~~
@@ -513,7 +559,9 @@ An ECO finds the spares in the committed list,
 instance name, its master and its lower left corner in um, after two comment
 lines that begin with ``#``. ``make spare-list`` writes it from the routed DEF
 of the ECO stage, and ``make handoff`` calls it for the hand-off. The
-committed list is run 26's. The hand-off netlist includes the spares.
+committed list is run 35's. It names the same cells with the same masters as
+run 26's, and moves 449 of them by at most 2.8 um within their clusters. The
+hand-off netlist includes the spares.
 
 Spares are named ``spare_<cluster>_<kind>_<n>``, with the cluster numbered 0
 to 37, the kind as in the name tag column above and n counting from 0 within
@@ -545,33 +593,29 @@ the ``clk`` tree.
 Open items
 ----------
 
-Run 28 gave release 2.0's layout SIGNOFF PASS with the pending list empty, and
-the release bars have not been run. The items below are open.
+Run 38, the release run on run 35's layout, gave SIGNOFF PASS under the
+release bars. The items below are open.
 
-- Setup at SS has +1.4 ps of margin (runs 27 and 28), on L2 data bits into the
-  metadata line buffer and the staging slots. Each carries hold delay cells
-  that hold at FF asks for, and routing and sign-off moved these paths by
-  several picoseconds between runs.
-- On runs 25 and 26 the flow's timing reads the fifteen scan lockup ports at
-  -1.9 to -3.4 ps, where sign-off reads them met (+23.1 ps at SS on run 24),
-  because the two take different reference registers.
-- Design review finding G6 is open. The response register and its skid stand
-  in the bank channel, not by the response pins. If closure cannot move them,
-  the fallback is a third hit stage, which would make the hit latency 13
-  cycles.
+- The flow's own timing reads every output port 21 ps or more worse than
+  sign-off does. The router's timer counts an output budget from the
+  reference register's early clock arrival plus the common path credit, and
+  sign-off's timer from its late arrival (*Release 2.0: closure and release*,
+  section *Flow timing against sign-off*). On run 35's layout the flow reads
+  the fifteen scan lockup ports at -5.3 to -5.9 ps, where run 36 reads them at
+  +23.2 to +23.7 ps. No output port fails in run 36.
 - Mutants 9, 96 and 109 of sign-off's draw survive, and ``make proofs`` proves
   each invisible at its unit's ports. The proof of 96 (the pitch multiply's
   valid without its reset) assumes the tag stage's stall low after each reset
-  edge, which is argued from the tag array's RTL and not proved.
+  edge, and ``make proofs-tag-stall`` proves that assumption.
+- The SRAM views are typical only, so timing, power and IR drop that touch the
+  SRAMs are estimates. The constraints carry a 10% derate on the SRAMs until
+  the memory compiler's views replace them.
 
 The following limits of releases 1.0 and 1.1 still hold for release 2.0.
 
 ============================================== ==========================================================
 Item                                           Effect
 ============================================== ==========================================================
-SRAM views are typical only                    Timing, power and IR drop that touch the SRAMs are
-                                               estimates. The constraints carry a 10% derate on them
-                                               until the memory compiler's views replace them.
 SRAMs are empty cells in the GDS               The memory compiler's layouts must be merged in, and
                                                sign-off LVS took the SRAMs as black boxes by their LEF
                                                pins.
@@ -585,9 +629,10 @@ Ring contract                                  The testbench follows it through 
 Compressed misses serialize                    A compressed tile's last sector waits for every earlier
                                                fill's last write, about one L2 round trip plus decode
                                                per compressed miss. No target measures the cost.
-DRC sampled                                    Sign-off DRC on run 24 read 72 of the die's 360
-                                               windows, and the 35,786 markers that lie in 13 rules
-                                               that stock blocks break too were not judged.
+DRC sampled                                    Sign-off DRC reads a sample of the die's windows and
+                                               does not judge markers in rules that stock blocks break
+                                               too. On run 24 it read 72 of 360 windows and left
+                                               35,786 such markers in 13 rules unjudged.
 ============================================== ==========================================================
 
 Changes from release 1.1
@@ -617,11 +662,12 @@ Port budgets, other ports      request 320, response 365, L2 500  unchanged in p
 Bounding box                   145.80 x 233.28 um                 149.04 x 238.68 um
 Notch                          48.60 x 58.32 um                   49.68 x 59.40 um
 Inner corner of the L          (48.60, 174.96)                    (49.68, 179.28)
-Pin places                     run 13's layout                    run 26's layout (see *Pins*)
-``clk`` scan chains            930 or 931 flops (run 15)          960 or 961 flops (runs 23 and 26)
+Pin places                     run 13's layout                    run 35's layout, as run 26's (see
+                                                                  *Pins*)
+``clk`` scan chains            930 or 931 flops (run 15)          960 or 961 flops (run 35)
 Spare cells                    none                               570 in 38 clusters, with the spare
                                                                   list among the views
-Power at TT, workload          90.2 mW (run 15)                   104.7 mW (run 27), against the
+Power at TT, workload          90.2 mW (run 15)                   104.6 mW (run 38), against the
                                                                   specification's 110 mW
 ============================== ================================== ======================================
 
@@ -635,3 +681,38 @@ ring and the way the Liberty models are derated at the core.
 A release 2.0 copy does not replace a release 1.x copy without changes to the
 core's floorplan and constraints, because the functional scan budgets scale
 with the period and the pin places move with the outline.
+
+Changes from run 26
+-------------------
+
+Run 26's views were committed at commit aa29e6e, and run 28 signed its layout
+off. Run 35 has the same RTL, ports, pins, outline, floorplan and macro
+places, and its spare cells, scan chains and clock trees are made by the same
+scripts. It differs in the following:
+
+- Hold on the 257 L2 response inputs is repaired once, in the ECO stage, by
+  delay cells on each input's net ahead of its fan-out. The router no longer
+  pads endpoints that already meet the hold margin.
+- The L2 response inputs have x4 port buffers, and repairs keep 25 ps of setup
+  in hand on them.
+- Port budgets count from the register nearest the mean at each corner (see
+  *Clocks*).
+- The response register, its valid bit, the skid count, the taken flag and the
+  response clock gate stand in a strip by the response pins (see *Response
+  port*), which closes finding G6 of *Design review*.
+
+================================================= ================== ==================
+Figure                                            Run 26             Run 35
+================================================= ================== ==================
+Setup at SS, worst L2 input                       +1.4 ps (run 27)   +18.4 ps (run 36)
+Setup at SS, response outputs                     +144.3 ps (run 27) +168.0 ps (run 36)
+Setup at SS, ``rsp_ready``                        +65.0 ps (run 27)  +63.7 ps (run 36)
+Hold at FF, worst                                 +8.6 ps (run 27)   +3.6 ps (run 36)
+Hold buffers                                      2,519              1,276
+Hold buffers behind the 257 L2 response inputs    771                314
+Hold buffers behind the other inputs              31                 46
+Placed cells, flow's count                        60,871             59,502
+================================================= ================== ==================
+
+The cell census (``make cell-census``) counts 60,136 placed cells in run 35,
+tie cells included.
