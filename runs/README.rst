@@ -7,7 +7,10 @@ gates in, and ideal clocks before the tree. Area is standard-cell area over the
 L outline, macros excluded. Figures rest on the typical-only SRAM views, so
 they are estimates. Runs 1 to 18 are release 1.0 and 1.1 at 909 ps, runs 19
 on release 2.0 at 800 ps. Slack of a routed run is the flow's own, of a
-sign-off run sign-off's.
+sign-off run sign-off's. The flow reads every output port 21 ps or more below
+sign-off's reading (*Release 2.0: closure and release*), so from run 30 a
+routed run's WNS is that of the scan lockup ports, and the notes give the
+worst L2 input path instead.
 
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   Cells  Area um2 (util. over the L)
@@ -75,6 +78,10 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 30   (8fa9ee2)  8      routed, ECO  -7.7    -113.2  +10.9      0         --    60,668 and x4 L2 port buffers, response
                                                                                       strip; L2 inputs -3.2 ps; 536 and
                                                                                       2,224
+31   (8fa9ee2)  8      ECO trial    --      --      --         --        --    --     delay ahead of the fan-out on run
+                                                                                      30's routing; the router padded 989
+                                                                                      endpoints; L2 inputs -4.3 ps; 667
+                                                                                      and 2,222
 32   (8fa9ee2)  8      routed, ECO  -1.4    -14.8   +3.1       0         --    59,519 no hold padding, delay ahead of the
                                                                                       fan-out; L2 inputs +6.5 ps; 207 and
                                                                                       1,160; sign-off slack only: L2
@@ -89,6 +96,9 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
                                                                                       ps; 314 and 1,276
 36   8bbea42    8      sign-off,    +18.4   0       +3.6       0         --    --     L2 inputs +18.4 ps, correlation
                        slack only                                                     with the flow's timing
+37   ba8cbbb    8      sign-off,    +18.4   0       +3.6       0         --    60,136 record renewed: 104.6 mW, 10,057
+                       record only                                                    um2 of cells
+38   ba8cbbb    8      release      +18.4   0       +3.6       0         0     60,136 SIGNOFF PASS, --release, 30 checks
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -106,7 +116,7 @@ Records:
 - *Release 2.0: closure and release* (runs 29 to 38):
   ``release_2_0_closure.rst``
 
-``signoff.csv`` holds the figures that run 27 recorded for release 2.0 (and
+``signoff.csv`` holds the figures that run 37 recorded for release 2.0 (and
 run 15's for the rebind configuration of release 1.1, which main no longer
 builds); later runs are held within 2% of them. Run 15's cells are placed
 cells, as sign-off counts them.

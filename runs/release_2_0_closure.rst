@@ -16,17 +16,18 @@ extraction, one corner a session (delays in ps, distance in um):
 Port             Register           SS     Cells  Without FF hold  Cells  Without Capture  Pin
                                     setup  at SS  cells   slack    at FF  cells   at FF    to reg
 ================ ================== ====== ====== ======= ======== ====== ======= ======== =====
-l2_rsp_data[82]  staging slot 0     +7.0   154.2  +161.2  +44.6    66.8   -22.3   +15.2    92.7
-l2_rsp_data[82]  staging slot 1     +36.1  99.9   +136.0  +33.0    39.1   -6.0    +11.0    92.0
-l2_rsp_data[82]  line buffer        +21.7  99.9   +121.6  +42.6    39.1   +3.5    +10.8    93.3
-l2_rsp_data[245] staging slot 1     +8.0   136.4  +144.4  +42.8    55.3   -12.5   +9.9     15.1
-l2_rsp_data[245] staging slot 0     +17.3  136.4  +153.7  +35.9    55.3   -19.4   +15.9    13.5
-l2_rsp_data[245] line buffer        +29.9  103.8  +133.7  +30.4    43.5   -13.1   +18.6    51.2
+l2_rsp_data[82]  staging slot 0     +3.0   154.2  +157.1  +43.5    66.8   -23.3   +15.2    92.7
+l2_rsp_data[82]  staging slot 1     +32.1  99.9   +132.0  +32.0    39.1   -7.1    +11.0    92.0
+l2_rsp_data[82]  line buffer        +17.6  99.9   +117.6  +41.7    39.1   +2.6    +10.8    93.3
+l2_rsp_data[245] staging slot 1     +3.9   136.4  +140.3  +41.7    55.3   -13.6   +9.9     15.1
+l2_rsp_data[245] staging slot 0     +13.3  136.4  +149.7  +34.9    55.3   -20.4   +15.9    13.5
+l2_rsp_data[245] line buffer        +25.8  103.8  +129.6  +29.5    43.7   -14.2   +18.6    51.2
 ================ ================== ====== ====== ======= ======== ====== ======= ======== =====
 
-The reference register stood 9.4 ps early at FF and the capture registers 8
-to 19 ps late, so hold asked for at most 22.3 ps of delay on these paths, and
-the cells gave 39 to 67 ps, +30 to +45 ps of hold at FF. Each bit carried
+The reference register stood 10.4 ps early at FF and the capture registers 8
+to 19 ps late, so hold asked for at most 23.3 ps of delay on these paths, and
+the cells gave 39 to 67 ps, +29 to +44 ps of hold at FF. The flow's reading of
+the worst register, +3.0 ps at SS, is sign-off's +2.7 ps in run 27. Each bit carried
 three delay cells on the port net ahead of the fan-out (each drove one pin)
 and one on a branch, so every register paid for the worst one, and the cells
 cost 2.3 to 2.6 times their FF delay at SS. The stage logs showed where the
@@ -46,7 +47,7 @@ except where sign-off is named):
 Run   Change                                                   L2 setup   Hold      Behind   All hold
                                                                at SS      cells     L2 pins  buffers
 ===== ======================================================== ========== ========= ======== ===========
-26    first full pass                                          +7.0       3 to 4    771      2,519
+26    first full pass                                          +3.0       3 to 4    771      2,519
 29    budgets per corner; L2 hold repaired once, in the ECO    -2.5       1 to 2    484      2,065
       stage on extracted wires
 30    and x4 port buffers on the L2 inputs, response strip     -3.2       2 to 3    536      2,224
@@ -186,3 +187,104 @@ table by kind and unit. Hold buffers fell from 2,479 (release 1.0) and 2,519
 (run 26) to 1,276. The growth is logic and registers of release 1.1's
 invalidation by surface and of release 2.0's pipelining (+4,630), and the
 1,140 spare and tie cells.
+
+Release run
+-----------
+
+Run 37 renewed sign-off's record on run 35's layout (``signoff run --only
+slack,power,placement,routing,constrained,exceptions,size --record``): setup
++18.4 ps at SS, hold +3.6 ps at FF, 104.6 mW at TT, 10,057 um2 of cells and
+518,954 um of wire, against run 27's +1.4 ps, +8.6 ps, 104.7 mW, 10,166 um2
+and 521,382 um.
+
+Run 38 is the release run: ``make signoff SIGNOFF_ARGS=--release`` on a clean
+clone of commit ba8cbbb with an empty build folder, 72 minutes from synthesis
+to the last own check. It synthesized, laid out
+and wrote the views again, and the routed DEF came out equal to run 35's byte
+for byte.
+
+::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  rebuilt      8 of 8 items passed, 4 s
+  PASS  lvs          7 of 7 items passed, 501 s
+  PASS  slack        36 of 36 items passed, 546 s
+  PASS  power        4 of 4 items passed, 2062 s
+  PASS  clocks       16 of 16 items passed, 2349 s
+  PASS  ir           2 of 2 items passed, 2588 s
+  PASS  drc          3 of 3 items passed, 2680 s
+  PASS  mutants      2 of 2 items passed, 2852 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS texel_cache: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Sign-off read the mean ``clk`` arrival at SS at 199.8 ps and the skew at 24.8
+ps, a static drop of 1.82% and 104.6 mW at TT, and found no judged DRC marker
+(36,197 markers in rules that stock blocks break too). The mutant check left
+survivors 9, 96 and 109, which ``make proofs`` proves invisible.
+
+The committed hand-off views, equal to the rebuilt ones in run 38 (SHA-256):
+
+::
+
+  7d971a9a8f7b65d6752e7d3e0fa19cab61e58abc173519713d27e1217fa7b941  handoff/texel_cache.lef
+  ce47048694e6d23776149aa2e14baa6198b372209ee9b48e442ee6cd6d65372a  handoff/texel_cache_FF.lib
+  df4df59ca85712a25e874e18bb69dbc37b35007423bdf20e5884a28c355f721d  handoff/texel_cache_SS.lib
+  717f52cb6614e9365963dc1b943dcb5d145338809ef268bbf0dd405577df7cf0  handoff/texel_cache_TT.lib
+  e6789a18171de833d7828d0cb7cbd8d58294454ed1c4e9d4f8ee7aa1069d2dfc  handoff/texel_cache_func.sdc
+  c3efe8d05b70b9264112e8ef1fa0cd77644ef0c8b4465dacbee228f3c5d2abd1  handoff/texel_cache_scan_chains.txt
+  ef737e662a291f6e336f68e34ca9fcac459fdd4f9bb3fd1a37cdd6c78f91708e  handoff/texel_cache_shift.sdc
+  6b4184f04b5d73d7be3a65f0b766848270978bbdb5e8ee8f5362658a1a86ddfb  handoff/texel_cache_spares.txt
+
+Every own check passed on the rebuilt layout: ``make checks`` (unknown outputs
+after reset, scan shift of all sixteen chains, SLVT share 5.3%, the monitor
+and the bench with a repair stage), ``make check-clock`` (218.2 ps latest
+sink, 26.5 ps skew), ``make check-views`` (worst 1.4 ps apart),
+``make check-floorplan`` and ``make check-handoff``, the ones that ``make
+signoff`` runs after sign-off. ``make check-spares`` passed on run 35's equal
+layout (570 spares, each kind within 23.6 um of every site).
+
+``make proofs proofs-catches`` ran in full on the frozen RTL: the seven proofs
+passed, the pitch proof's assumption among them (``proofs-tag-stall``), and
+each of the seven bad inputs ended failing as expected. The protocol models
+were not run again, because neither the tag pipeline's span nor the fill's
+timing changed.
+
+The extra draw (``signoff run --seed 2 --only mutants,drc`` on run 35's
+layout, 35 minutes) ran the DRC deck on 72 other windows of the die's 360 and
+found no judged marker (35,937 markers in 13 rules that stock blocks break
+too). It left three surviving mutants, all met before in release 1.1's draw:
+
+- 102: the stale check takes position 0 of quadrant 0 for an allocation
+  (``history_allocated[0]`` stuck at 1). It is the change of
+  ``tests/cases/mutant_seed2_99.patch``, which ``make proofs`` proves invisible
+  at the tag array's ports.
+- 17: the FIFO macro written on the falling clock edge, which ``make proofs``
+  proves invisible (``tests/cases/mutant_seed2_17.patch``).
+- 2: the metadata lookup never takes a line-buffer hit
+  (``way_buffered[2]`` stuck at 0) and reads the macro, two edges later with
+  the same result. No rule bounds that latency, so no port test or proof can
+  catch it.
+
+Release 1.1 rebuilt
+-------------------
+
+Release 1.1 was rebuilt once as the README tells a new user: commit 39e3208
+checked out as a worktree inside ``build/``, its own ``build/`` link, and
+``make signoff`` there (without ``--release``; 156 minutes beside the
+work above). Its routed DEF of release 1.0's configuration came out equal to
+run 13's byte for byte, both configurations gave SIGNOFF PASS (29 and 30
+checks), and every own check passed. Against run 18, the release run of that
+commit:
+
+===================================== ==================== ====================
+Figure                                Rebuilt, release 1.0 Rebuilt, rebind
+                                      (run 18)             (run 18)
+===================================== ==================== ====================
+Setup at SS                           +16.5 ps (+16.5)     +23.9 ps (+23.9)
+Hold at FF                            +6.5 ps (+6.5)       +6.7 ps (+6.7)
+Power at TT                           89.7 mW (89.7)       90.2 mW (90.2)
+Placed cells                          55,518 (55,518)      56,920 (56,920)
+Rebind figure                         --                   3,972 (3,972)
+===================================== ==================== ====================
+
+The instruction worked as written, and the README keeps it.
