@@ -250,7 +250,7 @@ bench:
 early: $(FLOW)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
-ci: bench tag-unit tag-unit-catches ci-flow equiv early check-floorplan-catches check-floorplan check-spares-catches check-spares check-clock-catches checks-catches checks
+ci: bench tag-unit tag-unit-catches ci-flow equiv early check-floorplan-catches check-floorplan check-spares-catches check-spares check-clock-catches cell-census-catches checks-catches checks
 
 # the whole sign-off run on the routed layout, then the project's own checks on it
 # SIGNOFF_ARGS=--release applies the release bars.
