@@ -158,7 +158,7 @@ commit out as a worktree inside `build/` (beside this checkout its lock check
 would compare it with 2.0's lock), link its own `build/` folder, and run
 `make signoff` there, for example
 `git worktree add build/release-1.1 39e3208`. Done so for release 1.1 (plain
-`make signoff`, 155 minutes beside other work), it rebuilt run 13's layout
+`make signoff`, 156 minutes beside other work), it rebuilt run 13's layout
 byte for byte and gave SIGNOFF PASS for both configurations, with setup and
 hold at SS and FF, cells and power equal to run 18's (see
 [runs/release_2_0_closure.rst](runs/release_2_0_closure.rst), *Release 1.1
