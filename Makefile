@@ -12,6 +12,7 @@ include tests/proofs.mk
 include tests/tag_unit.mk
 include tests/spares.mk
 include tests/census.mk
+include eco/surface.mk
 .DEFAULT_GOAL := layout
 
 # A stage that fails leaves no output behind for the next one to take.
