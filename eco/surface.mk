@@ -26,3 +26,50 @@ $(R21_DESIGN): $(R21)/src.sum
 # specification lock, design description, testbench, coverage and mutants of the patched copy
 bench-2.1: $(R21_DESIGN)
 	signoff run signoff/$(TOP)_2_1.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench-2.1
+
+# the patched RTL through release 2.0's synthesis
+# Only the patched RTL's content counts, so a bench change leaves the layout alone.
+R21_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R21_DESIGN)"))["files"]))' 2>/dev/null)
+R21_SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl constraints/func.sdc
+
+$(R21)/synth.sum: $(R21_DESIGN) $(R21_SYNTH_INPUTS) FORCE
+	@sha256sum $$(python3 -c 'import json; print(" ".join(json.load(open("$(R21_DESIGN)"))["files"]))') \
+	  $(R21_SYNTH_INPUTS) | sed 's| $(R21_SRC)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R21)/synth/$(TOP).v: $(R21)/synth.sum
+	@mkdir -p $(@D)
+	$(call synthesize,$(R21_RTL),constraints/func.sdc,$(R21)/synth)
+
+# the patch: the new synthesis matched by value to release 2.0's routed netlist, mapped onto its spares
+R21_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*))
+R21_PATCH_INPUTS = $(FLOW)/eco/$(TOP).v $(FLOW)/eco/$(TOP).def $(R21)/synth/$(TOP).v eco/surface_patch.txt \
+  eco/spare_patch.py eco/netlist_values.py
+
+$(R21)/patch.sum: $(R21_PATCH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R21)/patch/edits.tcl: $(R21)/patch.sum
+	@mkdir -p $(@D)
+	python3 eco/spare_patch.py $(R21_PATCH_INPUTS:%.py=) $@ $(R21)/patch/record.txt \
+	  $(R21_LIBERTY) > $(R21)/patch.log 2>&1 || { tail -20 $(R21)/patch.log; exit 1; }
+
+# the mapped patch timed on the routed database with estimated wires, in both modes, before any routing
+R21_MODES := func shift
+R21_TIMING_INPUTS = $(FLOW)/eco/$(TOP).odb $(FLOW)/eco/$(TOP).spef $(R21)/patch/edits.tcl eco/surface_timing.tcl \
+  eco/surface_edit.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(LAYOUT_HOOK)
+
+$(R21)/timing.sum: $(R21_TIMING_INPUTS) FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R21)/timing/%.txt: $(R21)/timing.sum
+	@mkdir -p $(@D)
+	$(call layout,eco/surface_timing.tcl,$(R21)/timing/$*.log,FLOW_DB=$(FLOW)/eco/$(TOP).odb SURFACE_MODE=$* \
+	  SURFACE_OUTPUT=$(R21)/timing SURFACE_EDITS=$(R21)/patch/edits.tcl SURFACE_POINTS=$(R21)/patch/points.txt \
+	  SURFACE_SPEF=$(FLOW)/eco/$(TOP).spef)
+
+.PHONY: timing-2.1
+timing-2.1: $(foreach mode,$(R21_MODES),$(R21)/timing/$(mode).txt)
