@@ -125,7 +125,8 @@ A ring packet is three 16-bit words on consecutive ``ring_clk`` edges with
 ====== ======== ===============================================
 Word   Bits     Field
 ====== ======== ===============================================
-0      15:12    operation: 1 write, 2 invalidate, others no-op
+0      15:12    operation: 1 write, 2 invalidate, 3 invalidate
+                surface (release 2.1), others no-op
 0      11:8     surface
 0      2:0      register number
 1      15:0     data 15:0
@@ -153,7 +154,9 @@ release 1.0 so does every applied write. A cached line holds texels decoded
 under the descriptor and clear color of its fill, so without this a footprint
 across a cached cleared tile and an uncached one would return the old clear
 color from the first and the new one from the second. Release 1.1 drops only
-the written surface's lines ("Release 1.1: invalidation by surface").
+the written surface's lines ("Release 1.1: invalidation by surface"), and
+release 2.1 adds a packet that drops one surface's lines without a write
+("Release 2.1: invalidation of one surface").
 
 Release 1.1: invalidation by surface
 ------------------------------------
@@ -395,6 +398,158 @@ registers), and in the spare cells. The texel banks, the staging slots and
 the metadata cache have 1,305 fewer cells, nearly all of them hold buffers.
 Cells with synthesis names are given the unit of the cells they drive, so the
 logic of a unit's boundary can fall in either.
+
+Release 2.1: invalidation of one surface
+----------------------------------------
+
+Release 2.1 is release 2.0 with one more ring operation, 3, *invalidate
+surface*. It is made as a metal-only ECO with spare cells on release 2.0's
+routed layout. Every limit of the specification is release 2.0's, and every
+outcome at the ports and in cycles, except those of operation 3, is release
+2.0's as well.
+
+Under release 1.1's contract, memory rewritten under a tile must be followed
+by a write to BASE, META or CLEAR of every surface that has read the tile,
+with the same value if nothing else changes. The driver must therefore know
+each such surface's register values only to drop its lines. Operation 3 drops
+one surface's lines without them.
+
+========= ================== ====================== ==============================
+Operation Packet             Ring                   Effect in release 2.1
+========= ================== ====================== ==============================
+0         no-op              forwarded at once      none
+1         write              handshake, forwarded   as in release 2.0
+                             once applied
+2         invalidate         handshake, forwarded   as in release 2.0
+                             once applied
+3         invalidate surface handshake, forwarded   every line whose owner is the
+                             once applied           surface, pending or valid, and
+                                                    every metadata entry
+4 to 15   no-op              forwarded at once      none
+========= ================== ====================== ==============================
+
+An invalidate-surface packet names its surface in word 0 bits 11:8. Its
+register number and both data words are ignored, and it changes no register.
+It is applied like a register write, once the cache is idle, and at the edge
+after it is applied the surface's lines and every metadata entry are made
+invalid, exactly as a write to that surface's BASE makes them. It takes the
+four-phase handshake and is forwarded unchanged, data words included, as a
+write is. A copy of release 2.0 or earlier takes operation 3 for a no-op and
+forwards it without the handshake.
+
+The packet costs the drain of a write. ``req_ready`` is held low from the
+moment the packet is seen until it is applied, requests accepted before the
+applying edge are answered from the lines as they were, and the surface's next
+footprint on each dropped tile misses and refills it under the same
+descriptor.
+
+The memory rule of release 1.1 keeps its form, with operation 3 as one more
+way to meet it. Memory rewritten under a tile must be followed, before the
+tile is read again, by an invalidate-surface packet or a write to BASE, META
+or CLEAR for every surface that has read the tile since the last invalidate,
+narrowed, moved and retired surfaces included, or by an invalidate. A shared
+line is dropped only by its owner's packet, so each surface over the tile needs
+its own.
+
+The cases:
+
+- A packet for a surface that owns no line drops no line. It still makes
+  every metadata entry invalid and holds ``req_ready`` low for its drain.
+- A packet that arrives while a fill for its surface is pending waits, like a
+  write, until the cache is idle. The fill has then completed and its line is
+  valid, and the packet makes the line invalid, so the next footprint on that
+  tile fetches it again.
+- A ring reset drops a packet held in the ring node, as it drops any packet,
+  and leaves the flush pending, so every line and metadata entry is invalid
+  before the next request. A packet applied in the same edge as the pending
+  flush drops everything.
+- While the core is in reset the cache counts as idle, so the packet is
+  applied and acknowledged and the ring goes on. The tag array and the
+  metadata cache are held in reset, which takes precedence over the drop, and
+  every line and metadata entry is invalid at the reset's end.
+
+RTL change
+~~~~~~~~~~
+
+The change is ``eco/surface_rtl.patch``, in three files:
+
+==================== =========================================================
+Unit                 Release 2.1
+==================== =========================================================
+texel_cache_pkg      ``RING_OP_INVALIDATE_SURFACE`` (3)
+ring_node            the handshake is decoded for operations 1 to 3 from word
+                     0 bits 15:12
+config_registers     a register is loaded on operation 1 alone, decoded on all
+                     four bits; operation 3 raises ``cfg_drop`` as a BASE
+                     write does
+tag_array            unchanged
+metadata_cache       unchanged
+==================== =========================================================
+
+Release 2.0 loads a register on every applied packet that is not an
+invalidate. That decode is exact only while operations 1 and 2 are the only
+ones handshaken. With operation 3 handshaken it would load the register named
+in word 0 with the data words, so release 2.1 decodes the load on operation 1
+alone. ``cfg_drop_surface`` takes the packet's surface on every applied
+packet, as in release 2.0. The tag array and the metadata cache take the
+``cfg_drop`` pulse of operation 3 as they take a BASE write's, and their drop
+logic is unchanged.
+
+The ECO
+~~~~~~~
+
+The sources stay release 2.0's. ``rtl/``, ``model/``, ``tb/`` and
+``design.json`` do not change, so the specification lock holds and the flow
+still rebuilds release 2.0's routed layout, which is where the ECO starts.
+``make src-2.1`` applies the RTL patch and then the bench patch
+(``eco/surface_bench.patch``) to a copy in ``build/release-2.1/src``, which
+has a design description of its own. ``signoff/texel_cache_2_1.toml`` signs
+release 2.1 off beside release 2.0's ``signoff/texel_cache.toml``, and ``make
+bench-2.1`` runs its lock, design, bench, coverage and mutant checks on the
+copy.
+
+The change is made on release 2.0's routed database in five steps:
+
+1. The patched copy is synthesized as release 2.0 is.
+2. The patch is derived on the routed netlist by value, as release 1.1's was.
+   The new synthesis and the routed netlist are simulated on the same random
+   register states, inputs and SRAM outputs, and a net of the new synthesis
+   whose value equals a routed net is taken from the routed netlist. Repair
+   has copied nets into buffer trees and clones, so a net of the synthesis can
+   have several copies in the routed netlist, and every copy of a changed net
+   is cut in. The register write strobe is such a net: it reaches the enables
+   of the descriptor table's 80 clock gates (16 surfaces of five registers)
+   through copies.
+3. The new gates are mapped onto the spare kinds (see "Floorplan"), each from
+   the cluster nearest the logic it joins. The sized driver of a wide net
+   stays its driver, so no x1 spare is made to drive such a net, and where a
+   spare stands far from its loads the cluster's BUFx3 spare drives the
+   distance.
+4. The mapped patch is timed on release 2.0's database with estimated wires,
+   in the functional and the shift mode, before anything is routed. The new
+   decode sits on release 2.0's worst shift-mode path (``packet_op`` to a
+   descriptor clock gate's enable), and the spares are x1 cells. If no mapping
+   meets the flow's setup and hold margins in both modes, the ECO stage stops
+   there.
+5. The changed nets keep their wires, and only the new branches are routed,
+   with every other net's wires held. Release 1.1's trial with all other
+   wiring held stopped with new pins shut in by held wires, so a held net is
+   released to the router only where it shuts a new pin in or leaves a
+   violation against one. A released net counts as rerouted in sign-off's
+   frozen figures.
+
+The frozen table starts from release 2.0's routed layout as make builds it
+(the ECO stage's DEF). It keeps the base layers (every cell, its master and
+its place, fill included), the ports, pins, pin order, outline and clock tree,
+and any metal layer or via may change. The goals are zero cells added,
+removed, resized and moved. A gate that the change leaves without a load
+therefore stays in place.
+
+A used spare keeps its instance name, because a renamed cell counts as one
+removed and one added. The spare list and ``make check-spares`` tell a used
+spare from a free one by its connections, never by its name. On release 2.1's
+layout the check reports the spares left of each kind and each kind's worst
+distance to a site, and the run record gives both.
 
 Address generation
 ------------------
@@ -765,7 +920,8 @@ cfg_invalidate       cfg    one-cycle pulse: every line and metadata entry
 cfg_drop             cfg    1.1 only, one-cycle pulse: every line owned by
                             ``cfg_drop_surface`` and every metadata entry
                             invalid
-cfg_drop_surface            1.1 only, [3:0], the written surface
+cfg_drop_surface            1.1 only, [3:0], the written surface (2.1: or
+                            the surface of an invalidate-surface packet)
 cfg_base                    [15:0][31:0] BASE of each surface
 cfg_width_m1                [15:0][13:0]
 cfg_height_m1               [15:0][13:0]
@@ -872,3 +1028,5 @@ Release 1.0's RTL was frozen at commit 08cc1c2, and changed once after that
 for finding R14 of the design review (a cached cleared tile kept its old clear
 color), which made ``config_registers`` clear the tags on every applied write
 and after a ring reset. Release 1.1 changed it by an ECO on the routed layout.
+Release 2.1 leaves release 2.0's RTL frozen and carries its change as a patch
+applied to a copy ("Release 2.1: invalidation of one surface").
