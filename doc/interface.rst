@@ -100,9 +100,10 @@ Registers are written by ring packets of three words (format and register map
 in the specification). Each word is sampled at a ``ring_clk`` edge with
 ``ring_in_valid`` high, the three words on consecutive edges. The controller
 sends the next packet only after the previous one has come back, so a copy
-holds at most one. A write or invalidate packet is forwarded, unchanged and on
-three consecutive edges, once this copy has applied it. A packet with another
-operation is forwarded without effect.
+holds at most one. A write or invalidate packet, and in release 2.1 an
+invalidate-surface packet, is forwarded, unchanged and on three consecutive
+edges, once this copy has applied it. A packet with another operation is
+forwarded without effect.
 
 A packet is applied only when no request is in the cache and no fill is
 pending. From a few ``clk`` edges after the packet arrives until it is applied
@@ -111,17 +112,21 @@ cache is idle, which on an idle cache can be the edge at which ``req_ready``
 falls. A request accepted before that edge sees the old state, and a request
 accepted at it or later the new state. An invalidate makes every
 cached tile and metadata sector invalid, so later requests fetch from memory
-again. What an applied write makes invalid depends on the release:
+again. What an applied write or invalidate-surface packet makes invalid
+depends on the release:
 
 ======== ============================================ ==========================
-Release  Applied write                                Made invalid
+Release  Applied packet                               Made invalid
 ======== ============================================ ==========================
-1.0      any register of any surface                  every cached tile and
+1.0      write to any register of any surface         every cached tile and
                                                       metadata sector
-1.1      BASE, META or CLEAR of surface S             every tile whose line S
+from 1.1 write to BASE, META or CLEAR of surface S    every tile whose line S
                                                       allocated, and every
                                                       metadata sector
-1.1      SIZE or PITCH, or register 5 to 7            nothing
+from 1.1 write to SIZE or PITCH, or register 5 to 7   nothing
+2.1      invalidate surface S (operation 3)           every tile whose line S
+                                                      allocated, and every
+                                                      metadata sector
 ======== ============================================ ==========================
 
 Either way a changed clear color or descriptor is seen by every later request
@@ -134,12 +139,19 @@ change BASE, META and CLEAR together: after a write to one of them the same
 register of every other must be written, or an invalidate sent, before any of
 them is read again.
 
+An invalidate-surface packet names S in word 0 bits 11:8. Its register number
+and data words are ignored, and it writes no register. It is applied as a
+write is, with the same drain, and drops exactly what a write to S's BASE
+drops. A copy of release 2.0 or earlier takes operation 3 for a no-op. It
+forwards the packet at once, without the handshake, and drops nothing.
+
 The memory rule follows. In 1.0 memory may be rewritten before any applied
 packet, since every packet drops every cached tile. In 1.1 memory rewritten
 under a tile (its sectors or its metadata) must be followed, before the tile
 is read again, by a write to BASE, META or CLEAR (the same value will do) of
 every surface that has read the tile since the last invalidate, narrowed,
-moved and retired surfaces included, or by an invalidate.
+moved and retired surfaces included, or by an invalidate. In 2.1 an
+invalidate-surface packet for such a surface does in place of its write.
 
 Unwritten surfaces read as all-zero descriptors: a 1x1 surface at tile
 address 0, pitch 0, metadata base 0 and clear color 0. Their requests are
@@ -265,6 +277,40 @@ flight                                       cache drains; earlier requests
                                              invalid at the end of the reset;
                                              a write applied during it sets
                                              the descriptor
+============================================ =================================
+
+Release 2.1 adds these cases for an invalidate-surface packet on surface S.
+
+============================================ =================================
+Case                                         Outcome
+============================================ =================================
+Packet that arrives while requests are in    ``req_ready`` low until the
+flight                                       cache drains, as for a write;
+                                             requests accepted before the
+                                             applying edge see the tiles as
+                                             they were
+``ring_rst_n`` while the packet is in flight the packet is dropped, as any
+                                             packet held in the node; every
+                                             tile and metadata sector invalid
+                                             before the next request, as in
+                                             "Resets"
+``rst_n`` around the packet                  a packet that waits at the start
+                                             of the reset or arrives during it
+                                             is applied and forwarded, because
+                                             the cache counts as idle then;
+                                             every tile and metadata sector
+                                             invalid at the end of the reset;
+                                             descriptors unchanged
+S owns no cached tile                        no tile dropped; every metadata
+                                             sector invalid; ``req_ready``
+                                             low for the drain
+Fill pending for S                           the packet waits until the fill
+                                             has completed and every request
+                                             has been answered; the tile is
+                                             then dropped, and S's next
+                                             footprint on it fetches it again
+Tile that S reads and another surface owns   the tile stays cached, as for a
+                                             write to S's BASE
 ============================================ =================================
 
 Performance and figures
