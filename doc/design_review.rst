@@ -220,3 +220,46 @@ G9   low      The interface's list of reasons for          Interface corrected  
               testbench written from it would flag a
               correct stall
 ==== ======== ============================================ ============================================ ==============================
+
+Release 2.1 plan
+----------------
+
+The plan for release 2.1 (ring operation 3, invalidate surface, as a
+metal-only ECO with spare cells on release 2.0's routed layout) was reviewed
+before the ECO's first run. H1 concerns the sources, H2 and H3 the netlist
+patch and its timing, H4 the route and H5 the spares. The plan carries each
+fix (*Boomslang-TXC texel cache*, section *Release 2.1: invalidation of one
+surface*), and the last column names the check or run that covers it. None of
+these has run on release 2.1's layout yet.
+
+==== ======== ============================================ ============================================ ==============================
+No.  Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==============================
+H1   high     Changing rtl/, model/ and tb/ in place for   The sources stay release 2.0's; the RTL and  CI's lock, design, bench and
+              operation 3 fails the specification lock,    bench changes are patches in eco/, applied   equivalence steps on release
+              and the flow can no longer rebuild release   to a copy with a design description of its   2.0; the 2.1 configuration's
+              2.0's routed layout, which is the ECO's      own                                          bench and equivalence on the
+              start                                                                                     copy
+H2   high     A patch taken from the synthesized netlist   The new synthesis is matched to the routed   sign-off's equivalence of the
+              changes the register write enable but misses netlist by value, and every copy of a        ECO's netlist against release
+              the copies that repair made of it, which     changed net is cut in                        2.1's resynthesized RTL; bench
+              feed the enables of 80 clock gates; gates                                                 case of operation 3 with each
+              left on the old decode load a register on                                                 register number on several
+              operation 3                                                                               surfaces
+H3   medium   The new decode sits on the block's worst     The mapped patch is timed on release 2.0's   sign-off's slack in both modes
+              shift-mode path (packet_op to a descriptor   database with estimated wires before         on the ECO's layout, with the
+              clock gate's enable), and the spares are x1  routing; the sized driver of a wide net      changed paths listed before
+              cells                                        stays its driver; a BUFx3 spare drives       and after
+                                                           distance; the stage stops if no mapping
+                                                           meets the margins
+H4   medium   Holding every other net's wires repeats the  Changed nets keep their wires and only new   sign-off's frozen figures
+              route that stopped in release 1.1 with new   branches are routed; a held net is released
+              pins shut in by held wires                   only where it shuts a new pin in or leaves a
+                                                           violation against one, and counts as
+                                                           rerouted
+H5   medium   Spares found by name leave a used spare in   Used spares keep their names and are known   make check-spares on release
+              the spare list as free and in the spare      by their connections; on release 2.1's       2.1's layout, and its bad
+              check's counts; renaming used spares instead layout the check reports the spares left and input (a used spare listed as
+              counts each as a cell removed and one added  each kind's worst distance, and the run      free)
+              against the zero-cell goals                  record gives them
+==== ======== ============================================ ============================================ ==============================
