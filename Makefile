@@ -171,8 +171,8 @@ $(HANDOFF)/$(TOP).lef: $(FLOW)/views/$(TOP).lef
 	@mkdir -p $(@D)
 	{ echo '# written by make handoff from the routed layout, do not edit'; sed '1{/^#/d}' $<; } > $@
 
-# spare cells of the routed layout
-$(HANDOFF)/$(TOP)_spares.txt: $(FLOW)/eco/$(TOP).def tests/spares.mk
+# free spare cells of the routed layout
+$(HANDOFF)/$(TOP)_spares.txt: $(FLOW)/eco/$(TOP).def tests/spares.mk scripts/spare_list.tcl scripts/spare_cells.tcl
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory spare-list CHECK_DEF=$< SPARE_LIST=$@
 

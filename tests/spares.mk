@@ -19,15 +19,11 @@ check-spares-catches:
 	@grep -q '^FAIL spare_case_spread_inv: ' $(CHECKS)/spares_case.log || \
 	  { tail -5 $(CHECKS)/spares_case.log; echo "the spare check missed the spread"; exit 1; }
 
-# spare cells of the latest layout, by name, master and lower left corner in um
+# free spare cells of the latest layout, by name, master and lower left corner in um
 spare-list:
 	@[ -f "$(CHECK_DEF)" ] || { echo "no layout in any of the stages $(CHECK_STAGES)"; exit 1; }
-	@mkdir -p $(dir $(SPARE_LIST))
-	@{ echo "# written by make spare-list from the $(notdir $(patsubst %/,%,$(dir $(CHECK_DEF)))) stage, $(CHECK_DEF)"; \
-	  echo "# name, master, lower left x and y in um"; \
-	  awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
-	    /^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
-	    inside && $$1 == "-" && $$2 ~ /^spare_/ { \
-	      for (field = 3; field <= NF; field++) if ($$field == "(") break; \
-	      printf "%s %s %.3f %.3f\n", $$2, $$3, $$(field + 1) / unit, $$(field + 2) / unit }' $(CHECK_DEF); } > $(SPARE_LIST)
-	@echo "$$(grep -vc '^#' $(SPARE_LIST)) spares listed in $(SPARE_LIST)"
+	@mkdir -p $(dir $(SPARE_LIST)) $(CHECKS)
+	@CHECK_DEF=$(CHECK_DEF) SPARE_LIST=$(SPARE_LIST).new $(OPENROAD_CHECKS) scripts/spare_list.tcl > $(CHECKS)/spare_list.log 2>&1 || \
+	  { tail -5 $(CHECKS)/spare_list.log; rm -f $(SPARE_LIST).new; exit 1; }
+	@mv $(SPARE_LIST).new $(SPARE_LIST)
+	@echo "$$(grep -vc '^#' $(SPARE_LIST)) free spares listed in $(SPARE_LIST)"
