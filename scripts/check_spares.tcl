@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source scripts/items.tcl
+source scripts/spare_cells.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -7,6 +8,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 set prefix [expr {[info exists ::env(CHECK_ITEM)] ? $::env(CHECK_ITEM) : "spare"}]
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
+set release [expr {[info exists ::env(SPARE_RELEASE)] ? $::env(SPARE_RELEASE) : "2.0"}]
+set list_path [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+if {$release ni {2.0 2.1}} {
+  item ${prefix}_release [list "no spare rules for release '$release'"]
+  finish
+}
 if {[catch {read_def $def} message]} {
   item ${prefix}_count [list "no layout read from '$def': $message"]
   finish
@@ -57,51 +64,25 @@ if {[llength $strays]} {
 item ${prefix}_count $faults [format "%d spares, %.2f%% of %d placed cells" $count $share $placed]
 
 # kinds
-set places [dict create]
+# proc: the kind of a spare
+proc kind {inst} {
+  dict get $::kind_of [family [[$inst getMaster] getName]]
+}
+set by_kind [dict create]
 foreach inst $spares {
-  set box [$inst getBBox]
-  dict lappend places [dict get $kind_of [family [[$inst getMaster] getName]]] \
-    [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+  dict incr by_kind [kind $inst]
 }
 set faults {}
 set tally {}
 foreach {kind master weight} $spare_kinds {
-  if {![dict exists $places $kind]} {
+  if {![dict exists $by_kind $kind]} {
     lappend faults "no $kind ([family $master])"
   } else {
-    lappend tally "$kind [llength [dict get $places $kind]]"
+    lappend tally "$kind [dict get $by_kind $kind]"
   }
 }
 item ${prefix}_kinds $faults [join $tally ", "]
 
-# inputs tied, outputs open
-# An input counts as tied on a supply net or on a net whose only driver is a tie cell.
-set untied {}
-set loaded {}
-foreach inst $spares {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[$iterm isInputSignal]} {
-      if {$net eq "NULL"} {
-        lappend untied "$pin is open"
-        continue
-      }
-      if {[$net getSigType] in {POWER GROUND} || [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} continue
-      set drivers [lmap other [$net getITerms] {
-        if {![$other isOutputSignal]} continue
-        [[$other getInst] getMaster] getType
-      }]
-      if {[llength $drivers] != 1 || [lindex $drivers 0] ni {CORE_TIEHIGH CORE_TIELOW} || [llength [$net getBTerms]]} {
-        lappend untied "$pin is on [$net getName]"
-      }
-    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-        lappend loaded "$pin drives [$net getName]"
-      }
-    }
-  }
-}
 # proc: the first few faults of a long list
 proc first_few {faults} {
   if {[llength $faults] > 6} {
@@ -109,8 +90,106 @@ proc first_few {faults} {
   }
   return $faults
 }
+
+# free and used spares
+# Release 2.0 has no used spare, so every spare is held to its ties there. Release 2.1 faults a used spare
+# only for an open input, which no logic gate may have.
+set free {}
+set used {}
+set why_used [dict create]
+set untied {}
+set loaded {}
+foreach inst $spares {
+  set inputs [untied_inputs $inst]
+  set outputs [driven_outputs $inst]
+  if {[llength $inputs] || [llength $outputs]} {
+    lappend used $inst
+    dict set why_used [$inst getName] [lindex [concat $inputs $outputs] 0]
+  } else {
+    lappend free $inst
+  }
+  if {$release eq "2.0"} {
+    lappend untied {*}$inputs
+    lappend loaded {*}$outputs
+  } else {
+    lappend untied {*}[lsearch -all -inline $inputs "* is open"]
+  }
+}
+
+# used spares and those left
+if {$release ne "2.0"} {
+  foreach inst $used {
+    set pins [lmap iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      format "%s %s" [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : [$net getName]}]
+    }]
+    puts "used [$inst getName] ([kind $inst]): [join $pins {, }]"
+  }
+  set used_by_kind [dict create]
+  foreach inst $used {
+    dict incr used_by_kind [kind $inst]
+  }
+  set left_by_kind [dict create]
+  foreach inst $free {
+    dict incr left_by_kind [kind $inst]
+  }
+  set used_tally {}
+  set left_tally {}
+  foreach {kind master weight} $spare_kinds {
+    if {[dict exists $used_by_kind $kind]} {
+      lappend used_tally "$kind [dict get $used_by_kind $kind]"
+    }
+    lappend left_tally "$kind [expr {[dict exists $left_by_kind $kind] ? [dict get $left_by_kind $kind] : 0}]"
+  }
+  item ${prefix}_used {} "[llength $used] used[expr {[llength $used] ? ", [join $used_tally {, }]" : ""}]"
+  item ${prefix}_left {} "[llength $free] left, [join $left_tally {, }]"
+}
+
+# inputs tied, outputs open
 item ${prefix}_inputs [first_few $untied]
 item ${prefix}_outputs [first_few $loaded]
+
+# list against the layout
+# An empty SPARE_LIST leaves the comparison out.
+if {$release ne "2.0" && $list_path ne ""} {
+  set faults {}
+  set listed [dict create]
+  if {[catch {open $list_path} listing]} {
+    lappend faults "no list read from '$list_path'"
+  } else {
+    foreach line [split [read $listing] "\n"] {
+      if {$line eq "" || [string match "#*" $line]} continue
+      if {![regexp {^(\S+) \S+ \S+ \S+$} $line -> name]} {
+        lappend faults "'$line' is not a name, master, x and y"
+      } elseif {[dict exists $listed $name]} {
+        lappend faults "$name is listed twice"
+      } else {
+        dict set listed $name $line
+      }
+    }
+    close $listing
+  }
+  set lines [dict create]
+  foreach inst $free {
+    dict set lines [$inst getName] [spare_line $inst $unit]
+  }
+  dict for {name line} $listed {
+    if {[dict exists $why_used $name]} {
+      lappend faults "$name is listed as free but is used ([dict get $why_used $name])"
+    } elseif {![dict exists $lines $name]} {
+      lappend faults "$name is listed but is no spare of the layout"
+    } elseif {[dict get $lines $name] ne $line} {
+      lappend faults "'$line' is listed where the layout has '[dict get $lines $name]'"
+    }
+  }
+  foreach inst $free {
+    if {![dict exists $listed [$inst getName]]} {
+      lappend faults "free [$inst getName] is not listed"
+    }
+  }
+  item ${prefix}_list [first_few $faults] "[dict size $listed] free spares listed in $list_path"
+}
 
 # sites, sampled every 5 um along the rows and every 5 um across them, the top row too
 set step 5.0
@@ -164,10 +243,18 @@ if {![llength $samples]} {
 # spread
 # A square grid leaves no site farther than the pitch over the square root of two from a grid point. The bound
 # is three quarters of the pitch plus 5 um, for the spread of a cluster and its legalization.
+# After release 2.0 the figure is taken over the spares left and reported, not held to the bound, because every
+# used spare leaves a gap in its kind's grid.
 set bound [expr {0.75 * $spare_pitch + 5.0}]
+set places [dict create]
+foreach inst [expr {$release eq "2.0" ? $spares : $free}] {
+  set box [$inst getBBox]
+  dict lappend places [kind $inst] \
+    [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+}
 foreach {kind master weight} $spare_kinds {
   if {![dict exists $places $kind]} {
-    item ${prefix}_spread_$kind [list "no $kind to measure"]
+    item ${prefix}_spread_$kind [list "no $kind [expr {$release eq "2.0" ? "to measure" : "left to measure"}]"]
     continue
   }
   set worst 0.0
@@ -187,7 +274,12 @@ foreach {kind master weight} $spare_kinds {
     }
   }
   set worst [expr {sqrt($worst)}]
-  set text [format "%.1f um from the site at (%.1f, %.1f) to the nearest %s, bound %.1f um" $worst {*}$worst_site $kind $bound]
-  item ${prefix}_spread_$kind [expr {$worst > $bound ? [list $text] : {}}] $text
+  if {$release eq "2.0"} {
+    set text [format "%.1f um from the site at (%.1f, %.1f) to the nearest %s, bound %.1f um" $worst {*}$worst_site $kind $bound]
+    item ${prefix}_spread_$kind [expr {$worst > $bound ? [list $text] : {}}] $text
+  } else {
+    item ${prefix}_spread_$kind {} [format "%.1f um from the site at (%.1f, %.1f) to the nearest free %s (%.1f um bound at release 2.0)" \
+      $worst {*}$worst_site $kind $bound]
+  }
 }
 finish

@@ -2,11 +2,18 @@
 
 SPARE_LIST := handoff/$(TOP)_spares.txt
 
+# SPARE_RELEASE=2.1 checks a layout after the metal-only ECO, where a spare is used once an input leaves its tie
+# net or its output drives a net. The used spares and those left are reported, only the free ones are held to
+# their ties, and the spread over the free ones is reported without the bound. SPARE_LIST, the committed list
+# unless given, must then name exactly the free spares, and an empty SPARE_LIST leaves that comparison out.
+SPARE_RELEASE := 2.0
+
 # count, kinds, ties and spread of the spare cells in the latest layout
 check-spares:
 	@mkdir -p $(CHECKS)
-	@CHECK_DEF=$(CHECK_DEF) $(OPENROAD_CHECKS) scripts/check_spares.tcl > $(CHECKS)/spares.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|PENDING) |passed, .* failed$$' $(CHECKS)/spares.log || tail -5 $(CHECKS)/spares.log; exit $$status
+	@CHECK_DEF=$(CHECK_DEF) SPARE_RELEASE=$(SPARE_RELEASE) SPARE_LIST=$(SPARE_LIST) $(OPENROAD_CHECKS) scripts/check_spares.tcl \
+	  > $(CHECKS)/spares.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|PENDING|used) |passed, .* failed$$' $(CHECKS)/spares.log || tail -5 $(CHECKS)/spares.log; exit $$status
 
 # The check must fail on a small layout whose spares stand in one corner with no XOR2 among them.
 check-spares-catches:
