@@ -15,7 +15,9 @@ check-spares:
 	  > $(CHECKS)/spares.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|PENDING|used) |passed, .* failed$$' $(CHECKS)/spares.log || tail -5 $(CHECKS)/spares.log; exit $$status
 
-# The check must fail on a small layout whose spares stand in one corner with no XOR2 among them.
+# The check must fail on a small layout whose spares stand in one corner with no XOR2 among them. In the release
+# 2.1 setting it must fail on a list that names a used spare as free and leaves out a free one, and fault nothing
+# else in that layout, where the used spare's pins are on logic nets.
 check-spares-catches:
 	@mkdir -p $(CHECKS)
 	@if CHECK_DEF=tests/cases/spares_bunched.def CHECK_ITEM=spare_case $(OPENROAD_CHECKS) scripts/check_spares.tcl > $(CHECKS)/spares_case.log 2>&1; then \
@@ -25,6 +27,16 @@ check-spares-catches:
 	  { tail -5 $(CHECKS)/spares_case.log; echo "the spare check missed the XOR2"; exit 1; }
 	@grep -q '^FAIL spare_case_spread_inv: ' $(CHECKS)/spares_case.log || \
 	  { tail -5 $(CHECKS)/spares_case.log; echo "the spare check missed the spread"; exit 1; }
+	@if CHECK_DEF=tests/cases/spares_used.def CHECK_ITEM=spare_used_case SPARE_RELEASE=2.1 SPARE_LIST=tests/cases/spares_used.txt \
+	  $(OPENROAD_CHECKS) scripts/check_spares.tcl > $(CHECKS)/spares_used_case.log 2>&1; then \
+	  tail -2 $(CHECKS)/spares_used_case.log; echo "the spare check passed a used spare listed as free"; exit 1; fi
+	@grep '^used \|^FAIL' $(CHECKS)/spares_used_case.log
+	@grep -q '^FAIL spare_used_case_list: spare_0_nand2_0 is listed as free but is used' $(CHECKS)/spares_used_case.log || \
+	  { tail -5 $(CHECKS)/spares_used_case.log; echo "the spare check missed the used spare in the list"; exit 1; }
+	@grep -q '^FAIL spare_used_case_list: .*free spare_0_xor2_0 is not listed' $(CHECKS)/spares_used_case.log || \
+	  { tail -5 $(CHECKS)/spares_used_case.log; echo "the spare check missed the free spare left out"; exit 1; }
+	@[ "$$(grep -c '^FAIL' $(CHECKS)/spares_used_case.log)" -eq 1 ] || \
+	  { grep '^FAIL' $(CHECKS)/spares_used_case.log; echo "the spare check faulted more than the list"; exit 1; }
 
 # free spare cells of the latest layout, by name, master and lower left corner in um
 spare-list:
