@@ -65,8 +65,8 @@ SDC          ``texel_cache_func.sdc``,   the block's constraints in the function
                                          sourced                                     writes each command out resolved
 Scan order   ``texel_cache_scan_chains`` each chain's flops in shift order, with     the clock tree stage
              ``.txt``                    chain, position and clock                   (``flow/scan_reorder.tcl``)
-Spare list   ``texel_cache_spares.txt``  every spare cell with its name, master and  ``make spare-list`` from the routed DEF of
-                                         lower left corner in um                     the ECO stage
+Spare list   ``texel_cache_spares.txt``  every free spare cell with its name, master ``make spare-list`` from the routed DEF of
+                                         and lower left corner in um                 the ECO stage
 ============ =========================== =========================================== ============================================
 
 ``make check-views`` compares the Liberty models with the routed block (see
@@ -567,6 +567,40 @@ Spares are named ``spare_<cluster>_<kind>_<n>``, with the cluster numbered 0
 to 37, the kind as in the name tag column above and n counting from 0 within
 the cluster (``spare_10_aoi_2``, for example). A cell is therefore chosen by
 kind from the cluster nearest the logic it will join.
+
+Used spares
+~~~~~~~~~~~
+
+A spare is free while each of its signal inputs is on a supply net or on a net
+whose only driver is a tie cell, and no output drives a net. The clock pin of a
+spare flop is not counted, because it stays on ``clk``. A spare that an ECO
+reconnects keeps its name and is known as used by its pins alone, so ``make
+spare-list`` leaves it out of the list. On release 2.0's layout every spare is
+free, and the list written from it equals the committed one byte for byte.
+
+``make check-spares`` applies release 2.0's rules unless ``SPARE_RELEASE=2.1``
+is given for a layout after the metal-only ECO. The two settings differ as
+follows:
+
+=============== ==================================== ==========================================
+Item            Default (release 2.0)                ``SPARE_RELEASE=2.1``
+=============== ==================================== ==========================================
+Count, kinds    every ``spare_*`` cell               every ``spare_*`` cell, used or free
+Used, left      not reported                         each used spare with the nets on its pins,
+                                                     and the spares left by kind
+Inputs, outputs every spare tied and open            free spares tied and open, and no spare
+                                                     input left without a net
+List            not compared                         ``SPARE_LIST`` (the committed list unless
+                                                     given) names exactly the free spares
+Spread          each kind within the bound           each kind's worst distance to a site over
+                                                     the free spares, reported, and failing only
+                                                     for a kind with none left
+=============== ==================================== ==========================================
+
+Both settings pass on release 2.0's layout, with no spare used.
+``make check-spares-catches`` runs the release 2.1 setting on a small layout
+with one used NAND2 and a list that still names it and leaves out a free XOR2,
+and fails unless the check reports both.
 
 Tie-offs and protection
 ~~~~~~~~~~~~~~~~~~~~~~~
