@@ -73,3 +73,62 @@ $(R21)/timing/%.txt: $(R21)/timing.sum
 
 .PHONY: timing-2.1
 timing-2.1: $(foreach mode,$(R21_MODES),$(R21)/timing/$(mode).txt)
+
+# the patch on the routed layout: pins moved, the touched nets routed with every other net's wires held
+R21_LAYOUT_INPUTS = $(FLOW)/eco/$(TOP).odb $(R21)/patch/edits.tcl $(foreach mode,$(R21_MODES),$(R21)/timing/$(mode).txt) \
+  eco/surface.tcl eco/surface_edit.tcl eco/held_route.tcl $(LAYOUT_COMMON)
+
+$(R21)/layout.sum: $(R21_LAYOUT_INPUTS) FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R21)/layout/$(TOP).def: $(R21)/layout.sum
+	$(call layout,eco/surface.tcl,$(R21)/layout.log,FLOW_BUILD=$(R21) FLOW_DB=$(FLOW)/eco/$(TOP).odb \
+	  SURFACE_EDITS=$(R21)/patch/edits.tcl)
+
+$(R21)/gds/$(TOP).gds: $(R21)/layout/$(TOP).def flow/gds.py
+	@mkdir -p $(@D)
+	$(call stream,flow/gds.py,$<,$@,$(R21)/gds.log)
+
+.PHONY: layout-2.1
+layout-2.1: $(R21)/gds/$(TOP).gds
+
+# hand-off views and own checks of the changed layout
+# The view writers and checks read a flow folder by stage; the changed layout stands in for those stages
+# through links, and -o keeps make from rebuilding release 2.0's stages there.
+R21_HANDOFF := build/handoff-2.1
+R21_CHECKS := build/checks-2.1
+R21_STAGES := eco cts place
+R21_MAKE = $(MAKE) FLOW=$(R21) DESIGN=$(R21_DESIGN) HANDOFF=$(R21_HANDOFF) \
+  HANDOFF_RUNS=$(R21_HANDOFF)-runs CHECKS=$(R21_CHECKS) CHECK_NETLIST=$(R21)/layout/$(TOP).v \
+  CHECK_DEF=$(R21)/layout/$(TOP).def SCAN_CHAINS=$(R21)/layout/chains.txt SPARE_RELEASE=2.1 \
+  SPARE_LIST=handoff_2_1/$(TOP)_spares.txt \
+  $(foreach stage,$(R21_STAGES),-o $(R21)/$(stage)/$(TOP).def) -o $(R21)/cts/chains.txt
+
+.PHONY: links-2.1 handoff-2.1 handoff-commit-2.1 checks-2.1
+
+# The scan chains are release 2.0's: no flop is added or moved.
+$(R21)/layout/chains.txt: $(FLOW)/cts/chains.txt $(R21)/layout/$(TOP).def
+	cp $< $@
+
+links-2.1: $(R21)/layout/$(TOP).def $(R21)/layout/chains.txt
+	@for stage in $(R21_STAGES); do ln -sfn layout $(R21)/$$stage; done
+
+handoff-2.1: links-2.1 $(R21)/gds/$(TOP).gds
+	$(R21_MAKE) -o $(R21)/gds/$(TOP).gds $(R21_HANDOFF)/$(TOP).v $(R21_HANDOFF)/$(TOP).spef \
+	  $(addprefix $(R21_HANDOFF)/,$(HANDOFF_VIEWS))
+	cp $(R21)/gds/$(TOP).gds $(R21_HANDOFF)/$(TOP).gds
+
+handoff-commit-2.1: handoff-2.1
+	@mkdir -p handoff_2_1
+	cp $(addprefix $(R21_HANDOFF)/,$(HANDOFF_VIEWS)) handoff_2_1/
+
+# own checks of the changed layout: unknown outputs, scan shift, threshold share, clock, views, floorplan,
+# spares and the hand-off constraints
+checks-2.1: handoff-2.1
+	$(R21_MAKE) xcheck scan-shift check-slvt check-clock check-views check-floorplan check-handoff check-spares
+
+# release 2.1 signed off from the same checkout, with its own checks
+signoff-2.1: layout-2.1 handoff-2.1
+	signoff run signoff/$(TOP)_2_1.toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) checks-2.1
