@@ -253,12 +253,14 @@ early: $(FLOW)/place/$(TOP).def
 
 ci: bench tag-unit tag-unit-catches ci-flow equiv early check-floorplan-catches check-floorplan check-spares-catches check-spares check-clock-catches cell-census-catches checks-catches checks
 
-# the whole sign-off run on the routed layout, then the project's own checks on it
+# the whole sign-off run on the routed layout, then the project's own checks on it, then both again for
+# release 2.1's layout
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 signoff: layout views handoff
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) checks check-clock check-views check-floorplan check-handoff
+	$(MAKE) signoff-2.1
 
 # L2 input paths sink by sink: slack with and without the hold cells, clock arrivals and distance from the pin
 L2_WINDOW_PORTS := l2_rsp_data[82],l2_rsp_data[245],l2_rsp_data[40],l2_rsp_data[213],l2_rsp_data[0]
