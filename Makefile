@@ -251,7 +251,7 @@ bench:
 early: $(FLOW)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
-ci: bench tag-unit tag-unit-catches ci-flow equiv early check-floorplan-catches check-floorplan check-spares-catches check-spares check-clock-catches cell-census-catches checks-catches checks
+ci: bench bench-2.1 tag-unit tag-unit-catches ci-flow equiv early check-floorplan-catches check-floorplan check-spares-catches check-spares check-clock-catches cell-census-catches checks-catches checks
 
 # the whole sign-off run on the routed layout, then the project's own checks on it, then both again for
 # release 2.1's layout

@@ -511,32 +511,46 @@ copy.
 The change is made on release 2.0's routed database in five steps:
 
 1. The patched copy is synthesized as release 2.0 is.
-2. The patch is derived on the routed netlist by value, as release 1.1's was.
-   The new synthesis and the routed netlist are simulated on the same random
-   register states, inputs and SRAM outputs, and a net of the new synthesis
-   whose value equals a routed net is taken from the routed netlist. Repair
-   has copied nets into buffer trees and clones, so a net of the synthesis can
-   have several copies in the routed netlist, and every copy of a changed net
-   is cut in. The register write strobe is such a net: it reaches the enables
-   of the descriptor table's 80 clock gates (16 surfaces of five registers)
-   through copies.
+2. The patch is derived on the routed netlist by value. The new synthesis
+   and the routed netlist are simulated on the same random register states,
+   inputs and SRAM outputs (two independent sets), and every register, clock
+   gate, SRAM input and output port whose next state differs is a changed
+   point: 83 of them, the enables of the descriptor table's 80 clock gates
+   (16 surfaces of five registers), ``cfg_drop`` and the ring node's
+   ``request`` and ``ring_out_valid``. The patch (``eco/surface_patch.txt``)
+   names the new gates and the pins that move by the values that they carry,
+   and ``eco/spare_patch.py`` finds each of them in the routed netlist by
+   value. A rewire applies to every routed cell that drives the named value,
+   so a clone that repair made is cut in as well, and buffered copies follow
+   their source. The script stops unless the patched netlist gives the new
+   synthesis's next state at every point on both sets of patterns.
 3. The new gates are mapped onto the spare kinds (see "Floorplan"), each from
-   the cluster nearest the logic it joins. The sized driver of a wide net
-   stays its driver, so no x1 spare is made to drive such a net, and where a
-   spare stands far from its loads the cluster's BUFx3 spare drives the
-   distance.
+   the cluster nearest the cells that it joins. The write strobe's own driver,
+   a NAND2 whose output reaches the 80 enables through the surfaces' decode,
+   stays its driver and keeps ``apply`` on one input, since ``apply`` sets the
+   core clock's worst path through it. Its other input takes operation 1, decoded
+   on all four bits by an OAI22 and an AOI221 spare. The drop takes ``apply``
+   with operation 1 or 3 from a NAND2 and an AOI221 spare, and an AO22 spare
+   adds operation 3 to the register numbers that drop. The ring node's
+   handshake decode needs no spare: one input of the AO32 that formed the
+   exclusive OR of the two low operation bits moves to a net that makes it
+   their OR. A BUFx3 spare would drive a distance that an x1 spare can't; the
+   five spares stand in one cluster within 16 um of what they join, so none
+   was needed.
 4. The mapped patch is timed on release 2.0's database with estimated wires,
    in the functional and the shift mode, before anything is routed. The new
    decode sits on release 2.0's worst shift-mode path (``packet_op`` to a
-   descriptor clock gate's enable), and the spares are x1 cells. If no mapping
-   meets the flow's setup and hold margins in both modes, the ECO stage stops
-   there.
-5. The changed nets keep their wires, and only the new branches are routed,
-   with every other net's wires held. Release 1.1's trial with all other
-   wiring held stopped with new pins shut in by held wires, so a held net is
-   released to the router only where it shuts a new pin in or leaves a
-   violation against one. A released net counts as rerouted in sign-off's
-   frozen figures.
+   descriptor clock gate's enable), and the spares are x1 cells. If the
+   changed endpoints miss the ECO stage's margins (5 ps of setup, 3.5 ps of
+   hold) in either mode, the ECO stage stops there.
+5. A net that only gains pins keeps its wires, and the router adds the new
+   branches to them. A net that loses a pin loses its wires, since they end
+   on a pin that is now another net's, and so do the new nets and the spares'
+   tie nets. These nets are routed with every other net's wires held.
+   Release 1.1's trial with all other wiring held stopped with new pins shut
+   in by held wires, so a held net is released to the router only where it
+   shuts a new pin in or leaves a violation against one. A released net
+   counts as rerouted in sign-off's frozen figures.
 
 The frozen table starts from release 2.0's routed layout as make builds it
 (the ECO stage's DEF). It keeps the base layers (every cell, its master and
