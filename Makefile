@@ -13,6 +13,7 @@ include tests/tag_unit.mk
 include tests/spares.mk
 include tests/census.mk
 include eco/surface.mk
+include eco/surface_bench.mk
 .DEFAULT_GOAL := layout
 
 # A stage that fails leaves no output behind for the next one to take.
