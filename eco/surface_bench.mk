@@ -40,3 +40,35 @@ bench-2.1-on-2.0: $(R21_DESIGN)
 	  done; \
 	done; \
 	echo "bench-2.1-on-2.0: $$good passed, $$bad failed"; [ $$bad -eq 0 ]
+
+# Proofs of the surviving mutants on the release 2.1 copy: its config_registers and ring_node are inside the proofs of
+# mutants 9 and 109, and mutant 96 is proved with its assumption as on release 2.0. Each proof reads the committed
+# harness with the copy's RTL in place of rtl/, and two changes that the ports do show must fail.
+R21_PROOFS := build/proofs-2.1
+
+.PHONY: proofs-2.1
+
+# $(call r21_proof,folder,mutant patch or nothing,unit,proof,task,expected status)
+define r21_proof
+	@rm -rf $(R21_PROOFS)/$(1) && mkdir -p $(R21_PROOFS)/$(1) && cp -r $(R21_SRC)/rtl $(R21_PROOFS)/$(1)/
+	@$(if $(2),patch -s -p1 -d $(R21_PROOFS)/$(1) < tests/cases/$(2).patch,true)
+	@sed -E 's/^module $(3)( \(|$$)/module $(3)_mutant\1/' $(R21_PROOFS)/$(1)/rtl/$(3).sv > $(R21_PROOFS)/$(1)/$(3)_mutant.sv
+	@sed -E -e 's#(^|: )rtl/#\1$(R21_SRC)/rtl/#' -e 's#build/proofs/[a-z_]+/#$(R21_PROOFS)/$(1)/#' tests/proofs/$(4).sby \
+	  > $(R21_PROOFS)/$(1)/$(4).sby
+	@$(call formal_proof,$(R21_PROOFS)/$(1)/$(4).sby,$(5),$(R21_PROOFS)/$(1)/run); status=$$?; \
+	  verdict=$$(awk 'NR == 1 {print $$1}' $(R21_PROOFS)/$(1)/run/status 2> /dev/null); \
+	  if [ "$$verdict" = "$(6)" ] && { [ $$status = 0 ] || [ "$(6)" = FAIL ]; }; then \
+	    echo "PASS $(1): $(4) $(5) on release 2.1 ended $$verdict as expected"; \
+	  else \
+	    echo "FAIL $(1): $(4) $(5) on release 2.1 ended '$$verdict' (exit $$status), not $(6)"; \
+	    grep -a -E 'failed assertion|DONE|ERROR|rror:' $(R21_PROOFS)/$(1)/run.log | head -n 5; exit 1; \
+	  fi
+endef
+
+proofs-2.1: $(R21_DESIGN)
+	$(call r21_proof,descriptor_clock,mutant_descriptor_clock,config_registers,descriptor_edge,clock,PASS)
+	$(call r21_proof,metadata_address,mutant_metadata_address,metadata_cache,metadata_lookup,address,PASS)
+	$(call r21_proof,tag_stall,,tag_array,tag_stall_reset,stall,PASS)
+	$(call r21_proof,pitch_reset,mutant_product_valid_reset,address_generator,pitch_reset,reset,PASS)
+	$(call r21_proof,descriptor_visible,mutant_apply_in_traffic,config_registers,descriptor_edge,visible,FAIL)
+	$(call r21_proof,metadata_visible,mutant_metadata_nibble,metadata_cache,metadata_lookup,visible,FAIL)
