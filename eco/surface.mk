@@ -132,3 +132,13 @@ checks-2.1: handoff-2.1
 signoff-2.1: layout-2.1 handoff-2.1
 	signoff run signoff/$(TOP)_2_1.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) checks-2.1
+
+# the same endpoints on release 2.1's routed layout, from its own extraction
+$(R21)/timing-routed/%.txt: $(R21)/layout/$(TOP).def eco/surface_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout,eco/surface_timing.tcl,$(R21)/timing-routed/$*.log,FLOW_DB=$(R21)/layout/$(TOP).odb SURFACE_MODE=$* \
+	  SURFACE_OUTPUT=$(R21)/timing-routed SURFACE_EDITS= SURFACE_POINTS=$(R21)/patch/points.txt \
+	  SURFACE_SPEF=$(R21)/layout/$(TOP).spef)
+
+.PHONY: timing-2.1-routed
+timing-2.1-routed: $(foreach mode,$(R21_MODES),$(R21)/timing-routed/$(mode).txt)

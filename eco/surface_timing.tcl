@@ -1,6 +1,7 @@
 # timing of the spare patch on release 2.0's routed database, before any routing, in one mode
 # Every net is estimated from placement both before and after the patch, so the two readings differ only by the
-# patch; the routed reading of the same endpoints comes first, from the release 2.0 layout's extraction.
+# patch; the routed reading of the same endpoints comes first, from the layout's extraction. With no edits given,
+# the script reads a layout as it is, such as release 2.1's routed one.
 source flow/settings.tcl
 set_thread_count $threads
 set mode $::env(SURFACE_MODE)
@@ -54,7 +55,9 @@ set routed [endpoint_slacks]
 # estimated, before and after the patch
 estimate_parasitics -placement
 set before [endpoint_slacks]
-source $::env(SURFACE_EDITS)
+if {$::env(SURFACE_EDITS) ne ""} {
+  source $::env(SURFACE_EDITS)
+}
 estimate_parasitics -placement
 set after [endpoint_slacks]
 
