@@ -8,7 +8,9 @@ into the south pins of the next. This document describes release 2.0, which
 is release 1.1's function with ``clk`` at 800 ps (1.25 GHz). The ports, the
 handshakes and the behaviour in and after reset are specified in
 *Boomslang-TXC interface*, and the floorplan and the clocking in
-*Boomslang-TXC texel cache*. Neither is repeated here.
+*Boomslang-TXC texel cache*. Neither is repeated here. Release 2.1 is the
+same layout with ring operation 3 added by a metal-only ECO. Section *Release
+2.1* gives its views and what differs, and the rest holds for both releases.
 
 Release 2.0's layout is run 35, built by the committed flow of commit 8bbea42
 from the RTL frozen at commit cfa5336, and its hand-off views are committed at
@@ -750,3 +752,94 @@ Placed cells, flow's count                        60,871             59,502
 
 The cell census (``make cell-census``) counts 60,136 placed cells in run 35,
 tie cells included.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ring operation 3, *invalidate surface*, made
+as a metal-only ECO on run 35's routed layout (*Boomslang-TXC texel cache*,
+section *Release 2.1: invalidation of one surface*). Every cell, its master
+and its place are run 35's, fill and spares included, so the base layers of
+both releases are the same masks. Ports, pins, outline, clock tree, scan
+chains and budgets are unchanged, and so is every outcome at the ports except
+those of operation 3.
+
+Sending operation 3
+~~~~~~~~~~~~~~~~~~~
+
+The core's owner sends operation 3 on the ring as it sends a write, one packet
+at a time: word 0 holds 3 in bits 15:12 and the surface in bits 11:8, and the
+register number and both data words are ignored (zero is the usual value). A
+release 2.1 copy takes the four-phase handshake, drains like a write, drops
+every line that the surface owns and every metadata entry, and forwards the
+packet unchanged. A copy of release 2.0 or earlier takes operation 3 for a
+no-op and forwards it at once, so the packet comes back from a chain of such
+copies without effect. Software that has to drop a surface's lines on every
+copy sends operation 3 only where every copy is release 2.1, and writes BASE,
+META or CLEAR with their current values otherwise (*Boomslang-TXC interface*,
+section *Ring and registers*).
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-2.1`` writes release 2.1's views into ``build/handoff-2.1/``,
+and ``make handoff-commit-2.1`` copies the committed ones into
+``handoff_2_1/``, beside release 2.0's in ``handoff/``. Sign-off's
+configuration of release 2.1 (``signoff/texel_cache_2_1.toml``) proves them
+equal to the rebuilt ones. The constraints and the scan order are release
+2.0's files byte for byte. The LEF differs only in obstructions on the metal
+around spare cluster 27, where the patch is routed, and the Liberty models in
+the arcs' values.
+
+=============================== ====================================================================
+File                            SHA-256
+=============================== ====================================================================
+``texel_cache.lef``             ``ee58aae02e6936ed51c8c282fe01ca1fc5709b6ad7098bca8330148be470a6ff``
+``texel_cache_SS.lib``          ``551142d78155dd6091e42368fa6da3de4b22e8e729b4363f55372b5b734d9f7d``
+``texel_cache_TT.lib``          ``cc34e8ae47c5039d6a8c47305e56c456d58d1ebc4e344a595e5485620f6f40d3``
+``texel_cache_FF.lib``          ``3e6978b7ddacd423e2a019a1ad24d7d37ff038d4acc1ce05ea688ffbcd6f14b5``
+``texel_cache_func.sdc``        ``e6789a18171de833d7828d0cb7cbd8d58294454ed1c4e9d4f8ee7aa1069d2dfc``
+``texel_cache_shift.sdc``       ``ef737e662a291f6e336f68e34ca9fcac459fdd4f9bb3fd1a37cdd6c78f91708e``
+``texel_cache_scan_chains.txt`` ``c3efe8d05b70b9264112e8ef1fa0cd77644ef0c8b4465dacbee228f3c5d2abd1``
+``texel_cache_spares.txt``      ``275ee9d90d89d9585d037501d6c3b14a0d112a022202e96c7cf755fcd40603f9``
+=============================== ====================================================================
+
+Spares after release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch uses five spares of cluster 27: ``spare_27_aoi_0``,
+``spare_27_aoi_1``, ``spare_27_oai_0``, ``spare_27_nand2_0`` and
+``spare_27_mux2_0``. They keep their names, and the spare list of release 2.1
+leaves them out because their pins are connected. 565 spares are left. With
+cluster 27's only OAI22, NAND2 and MUX2 used, those kinds are farther from
+the sites around it, and no longer within release 2.0's bound of 27.5 um
+there. ``make check-spares SPARE_RELEASE=2.1`` on release 2.1's layout, and the
+default setting on release 2.0's, gave:
+
+========== ==== ================= =================
+Kind       Left Worst distance    Release 2.0
+========== ==== ================= =================
+inv        190  22.8 um           22.8 um
+buf        38   22.5 um           22.5 um
+aoi        112  22.2 um           21.2 um
+oai        37   28.9 um           23.1 um
+nand2      37   29.2 um           22.6 um
+nor2       38   22.3 um           22.3 um
+xor2       38   21.8 um           21.8 um
+mux2       37   28.6 um           23.6 um
+sdf        38   22.6 um           22.6 um
+========== ==== ================= =================
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch moves four pins of start cells and connects the five spares; 21
+nets changed their pins and were routed again, every other net kept its
+wires. Sign-off timing of release 2.1's layout equals release 2.0's at every
+corner's worst path but two: the shift mode's worst setup path, ``packet_op``
+to a descriptor clock gate's enable, has +179.5 ps at SS against +158.6 ps,
+because the four-input OR that decoded operation 2 is off it, and hold at FF
+is +3.6 ps in both. In the router's own extracted timing, the 80 enables lost
+up to 15.7 ps of setup in the functional mode, from ``apply``'s new load
+(worst +107.4 to +92.3 ps), and ``cfg_drop`` 68.4 ps (+391.8 to +323.4 ps).
+Power (104.6 mW at TT) and IR drop (1.82%) are unchanged.
