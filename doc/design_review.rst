@@ -229,8 +229,9 @@ metal-only ECO with spare cells on release 2.0's routed layout) was reviewed
 before the ECO's first run. H1 concerns the sources, H2 and H3 the netlist
 patch and its timing, H4 the route and H5 the spares. The plan carries each
 fix (*Boomslang-TXC texel cache*, section *Release 2.1: invalidation of one
-surface*), and the last column names the check or run that covers it. None of
-these has run on release 2.1's layout yet.
+surface*), and the last column names the check or run that covers it. Each
+of them passed on release 2.1's layout in run 42, the release run (*Runs*,
+section *Release 2.1: invalidate surface as a metal-only ECO*).
 
 ==== ======== ============================================ ============================================ ==============================
 No.  Severity Failing case                                 Fix                                          Covered by

@@ -142,3 +142,15 @@ $(R21)/timing-routed/%.txt: $(R21)/layout/$(TOP).def eco/surface_timing.tcl
 
 .PHONY: timing-2.1-routed
 timing-2.1-routed: $(foreach mode,$(R21_MODES),$(R21)/timing-routed/$(mode).txt)
+
+# The timing check of the patch must stop on one that takes apply through a detour to the far corner.
+.PHONY: timing-2.1-catches
+timing-2.1-catches: $(R21)/patch/edits.tcl
+	@mkdir -p $(R21)/timing-bad
+	@if ( $(call layout,eco/surface_timing.tcl,$(R21)/timing-bad/func.log,FLOW_DB=$(FLOW)/eco/$(TOP).odb \
+	  SURFACE_MODE=func SURFACE_OUTPUT=$(R21)/timing-bad SURFACE_EDITS=tests/cases/surface_detour_edits.tcl \
+	  SURFACE_POINTS=$(R21)/patch/points.txt SURFACE_SPEF=$(FLOW)/eco/$(TOP).spef) ) > /dev/null 2>&1; then \
+	  echo "the patch timing passed a detour"; exit 1; fi
+	@grep -q "misses the margins in func mode" $(R21)/timing-bad/func.log || \
+	  { tail -5 $(R21)/timing-bad/func.log; echo "the patch timing failed for another reason"; exit 1; }
+	@grep "misses the margins" $(R21)/timing-bad/func.log | head -1

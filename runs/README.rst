@@ -1,16 +1,16 @@
 Runs
 ====
 
-One row per layout run that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with OCV derates and uncertainty, scan flops and clock
-gates in, and ideal clocks before the tree. Area is standard-cell area over the
-L outline, macros excluded. Figures rest on the typical-only SRAM views, so
-they are estimates. Runs 1 to 18 are release 1.0 and 1.1 at 909 ps, runs 19
-on release 2.0 at 800 ps. Slack of a routed run is the flow's own, of a
-sign-off run sign-off's. The flow reads every output port 21 ps or more below
-sign-off's reading (*Release 2.0: closure and release*), so from run 30 a
-routed run's WNS is that of the scan lockup ports, and the notes give the
-worst L2 input path instead.
+One row per layout run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with OCV derates and uncertainty, scan flops and clock gates in,
+and ideal clocks before the tree. Area is standard-cell area over the L
+outline, macros excluded. Figures rest on the typical-only SRAM views, so they
+are estimates. Runs 1 to 18 are release 1.0 and 1.1 at 909 ps, runs 19 to 38
+release 2.0 at 800 ps, and runs 39 on release 2.1. Slack of a routed run is the
+flow's own, of a sign-off run sign-off's. The flow reads every output port 21
+ps or more below sign-off's reading (*Release 2.0: closure and release*), so
+from run 30 a routed run's WNS is that of the scan lockup ports, and the notes
+give the worst L2 input path instead.
 
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   Cells  Area um2 (util. over the L)
@@ -99,6 +99,12 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 37   ba8cbbb    8      sign-off,    +18.4   0       +3.6       0         --    60,136 record renewed: 104.6 mW, 10,057
                        record only                                                    um2 of cells
 38   ba8cbbb    8      release      +18.4   0       +3.6       0         0     60,136 SIGNOFF PASS, --release, 30 checks
+39   8ddddd4    8      metal ECO    --      --      --         --        0     60,136 release 2.1, trial a: five spares,
+                                                                                      21 nets routed, none released
+40   8ddddd4    8      sign-off,    --      --      --         --        --    --     frozen (no cell changed, 21 nets
+                       partial                                                        rerouted), routing, equivalence pass
+41   95ca1c6    8      sign-off,    +18.4   0       +3.6       0         --    60,136 release 2.1's record; shift setup
+                       record only                                                    +179.5 ps (release 2.0 +158.6)
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -115,8 +121,10 @@ Records:
   ``release_2_0_first_pass.rst``
 - *Release 2.0: closure and release* (runs 29 to 38):
   ``release_2_0_closure.rst``
+- *Release 2.1: invalidate surface as a metal-only ECO* (runs 39 to 42):
+  ``surface_eco.rst``, with its testbench in ``release_2_1_bench.rst``
 
-``signoff.csv`` holds the figures that run 37 recorded for release 2.0 (and
-run 15's for the rebind configuration of release 1.1, which main no longer
-builds); later runs are held within 2% of them. Run 15's cells are placed
-cells, as sign-off counts them.
+``signoff.csv`` holds the figures that run 37 recorded for release 2.0, run
+41's for release 2.1 (and run 15's for the rebind configuration of release 1.1,
+which main no longer builds); later runs are held within 2% of them. Run 15's
+cells are placed cells, as sign-off counts them.
