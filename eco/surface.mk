@@ -154,3 +154,15 @@ timing-2.1-catches: $(R21)/patch/edits.tcl
 	@grep -q "misses the margins in func mode" $(R21)/timing-bad/func.log || \
 	  { tail -5 $(R21)/timing-bad/func.log; echo "the patch timing failed for another reason"; exit 1; }
 	@grep "misses the margins" $(R21)/timing-bad/func.log | head -1
+
+# The patch script must refuse a patch that leaves the META register number out of the drop.
+.PHONY: patch-2.1-catches
+patch-2.1-catches: $(R21)/synth/$(TOP).v
+	@mkdir -p $(R21)/patch-bad
+	@if python3 eco/spare_patch.py $(FLOW)/eco/$(TOP).v $(FLOW)/eco/$(TOP).def $(R21)/synth/$(TOP).v \
+	  tests/cases/surface_patch_wrong.txt $(R21)/patch-bad/edits.tcl $(R21)/patch-bad/record.txt $(R21_LIBERTY) \
+	  > $(R21)/patch-bad/patch.log 2>&1; then echo "the patch script passed a wrong patch"; exit 1; fi
+	@grep -q "differs from the new synthesis at" $(R21)/patch-bad/patch.log || \
+	  { tail -5 $(R21)/patch-bad/patch.log; echo "the patch script failed for another reason"; exit 1; }
+	@grep "differs\$$" $(R21)/patch-bad/record.txt | head -3
+	@tail -1 $(R21)/patch-bad/patch.log
