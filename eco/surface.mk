@@ -166,3 +166,11 @@ patch-2.1-catches: $(R21)/synth/$(TOP).v
 	  { tail -5 $(R21)/patch-bad/patch.log; echo "the patch script failed for another reason"; exit 1; }
 	@grep "differs\$$" $(R21)/patch-bad/record.txt | head -3
 	@tail -1 $(R21)/patch-bad/patch.log
+
+# the patch's corner of the layout: its cells, the spares it took and the wires of the touched nets
+.PHONY: picture-2.1
+picture-2.1: $(R21)/patch.png
+
+$(R21)/patch.png: $(R21)/layout/$(TOP).def eco/patch_picture.py
+	$(KLAYOUT_PYTHON) eco/patch_picture.py $< $(R21)/layout/touched.txt $@ > $(R21)/picture.log 2>&1 || \
+	  { tail -30 $(R21)/picture.log; exit 1; }
