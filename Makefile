@@ -14,6 +14,7 @@ include tests/spares.mk
 include tests/census.mk
 include eco/surface.mk
 include eco/surface_bench.mk
+include eco/surface_mutants.mk
 .DEFAULT_GOAL := layout
 
 # A stage that fails leaves no output behind for the next one to take.
