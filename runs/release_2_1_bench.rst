@@ -123,8 +123,63 @@ outside every waiting tile), no drop (refetches answered in 12 edges), a
 handshake on operation bits 1:0 (operations 7, 11 and 15 held with
 ``req_ready`` low), every line dropped (hit latency 213 edges), CLEAR loaded
 by operation 3 with register number 4 (register check), and apply without
-idle (packets back with a miss outstanding). They are not kept as a
-target.
+idle (packets back with a miss outstanding). Release 2.0's write decode, no
+drop and the handshake on bits 1:0 are kept as mutants (below), and the
+other three are not kept.
+
+Mutants of the patched lines
+----------------------------
+
+Sign-off's draw holds no mutant in the three lines of logic that the RTL
+patch adds, so ``make mutants-2.1`` changes those lines by hand. Each mutant
+(``tests/cases/mutant_surface_*.patch``) is applied to its own copy of the
+release 2.1 sources after both patches, and the case that must catch it is
+run alone. A mutant is caught only when its run ends with ``BENCH FAIL`` and
+an error line, and a crash, a build error or a patch that does not apply
+fails the target.
+
+==================== ========================== ================ ==================================================
+Mutant               Change                     Caught by        First error
+==================== ========================== ================ ==================================================
+handshake_no_op3     operation 3 left out of    forwarding       sector 0 of tile 29111d7f requested before its
+                     the handshake                               metadata sector 1ce6b0519
+handshake_low_bits   handshake on operation     other_ops        operation 5 on surface 13: packet 5d02 5f28 db3f
+                     bits 1:0 not zero                           came back only after the miss was answered
+write_not_invalidate release 2.0's write        registers        tag 2bab surface 5 u 2 v 3: texels d23b5fa7 (four
+                     strobe (operation not 2)                    times), expected afa2941b
+write_bit0           write strobe on operation  registers        as write_not_invalidate
+                     bit 0
+drop_no_op3          release 2.0's drop, no     own_lines        operation 3, own lines, raw tile: surface 5 tile
+                     term for operation 3                        (1, 0) answered in 12 edges, expected a refetch
+drop_base_only       operation 3 drops only     register_numbers operation 3 on surface 0, register number 1:
+                     with register number 0                      surface 0 tile (1, 0) answered in 12 edges,
+                     (BASE)                                      expected a refetch
+==================== ========================== ================ ==================================================
+
+The target took 9.6 s for the six runs, one after another. In forwarding the
+scoreboard's error comes first, as on release 2.0, and the case's own checks
+follow (the packet came back with a miss outstanding and ``req_ready``
+stayed high). Both write mutants let operation 3 load CLEAR of surface 5
+with the packet's data words (d23b5fa7).
+
+A write strobe decoded on three bits, with bit 3 or bit 2 of the operation
+left out, was also made and is not kept, because it passed all twelve bench
+runs, each run alone in the simulator. The ring node holds word 0 from
+the packet's last word until the acknowledge has come back and requests
+only for operations 1 to 3, so bits 3 and 2 are zero whenever the registers
+apply a packet. This comes from reading the RTL, and no proof was run.
+
+The target was seen to fail once, with a seventh mutant that changed only the
+comment above the write strobe:
+
+::
+
+   CAUGHT handshake_no_op3 by forwarding (15 errors), first: sector 0 of tile 29111d7f requested before its metadata sector 1ce6b0519
+   MISSED comment_only: own_lines passed
+   mutants-2.1: 1 caught, 1 not caught
+
+A mutant with a syntax error and a mutant without a patch file were both
+reported as ``BROKEN``. None of the three is kept.
 
 Sign-off
 --------
@@ -183,4 +238,5 @@ Not checked
 - Operation 3 in random traffic. The cases are directed and run on seed 1
   only, and the random runs send no operation 3.
 - Forwarding is checked in order against the miss's response, not in edges.
-- ``make bench-2.1-on-2.0`` and ``make proofs-2.1`` are not in CI.
+- ``make bench-2.1-on-2.0``, ``make proofs-2.1`` and ``make mutants-2.1``
+  are not in CI.
