@@ -238,5 +238,5 @@ Not checked
 - Operation 3 in random traffic. The cases are directed and run on seed 1
   only, and the random runs send no operation 3.
 - Forwarding is checked in order against the miss's response, not in edges.
-- ``make bench-2.1-on-2.0``, ``make proofs-2.1`` and ``make mutants-2.1``
-  are not in CI.
+- ``make proofs-2.1`` is not in CI (17 minutes). ``make bench-2.1-on-2.0``
+  and ``make mutants-2.1`` are, as CI's last two steps.
