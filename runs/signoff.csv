@@ -25,6 +25,7 @@ texel_cache_2_1,bench_hit_texels_per_kcycle,4000
 texel_cache_2_1,bench_rebind_texels_per_kcycle,3968
 texel_cache_2_1,cell_area_um2,10057
 texel_cache_2_1,core_area_um2,34740.1
+texel_cache_2_1,decode_latency_over_beats,5
 texel_cache_2_1,die_area_um2,35572.9
 texel_cache_2_1,excepted_endpoints,9072
 texel_cache_2_1,exceptions,14
