@@ -813,8 +813,8 @@ The patch uses five spares of cluster 27: ``spare_27_aoi_0``,
 leaves them out because their pins are connected. 565 spares are left. With
 cluster 27's only OAI22, NAND2 and MUX2 used, those kinds are farther from
 the sites around it, and no longer within release 2.0's bound of 27.5 um
-there. ``make check-spares SPARE_RELEASE=2.1`` on release 2.1's layout, and the
-default setting on release 2.0's, gave:
+there. ``make check-spares SPARE_RELEASE=2.1`` on release 2.1's layout (run 42's
+build), and the default setting on release 2.0's (run 35), gave:
 
 ========== ==== ================= =================
 Kind       Left Worst distance    Release 2.0
@@ -833,13 +833,14 @@ sdf        38   22.6 um           22.6 um
 Changes from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch moves four pins of start cells and connects the five spares; 21
-nets changed their pins and were routed again, every other net kept its
-wires. Sign-off timing of release 2.1's layout equals release 2.0's at every
-corner's worst path but two: the shift mode's worst setup path, ``packet_op``
-to a descriptor clock gate's enable, has +179.5 ps at SS against +158.6 ps,
-because the four-input OR that decoded operation 2 is off it, and hold at FF
-is +3.6 ps in both. In the router's own extracted timing, the 80 enables lost
-up to 15.7 ps of setup in the functional mode, from ``apply``'s new load
-(worst +107.4 to +92.3 ps), and ``cfg_drop`` 68.4 ps (+391.8 to +323.4 ps).
-Power (104.6 mW at TT) and IR drop (1.82%) are unchanged.
+The patch moves four pins of start cells and connects the five spares. 21
+nets changed their pins and were routed again, and every other net kept its
+wires. Sign-off timing of release 2.1's layout (run 41) equals release 2.0's
+(run 42) at the worst path of every mode and corner except the shift mode's
+setup. There the worst path, ``packet_op`` to a descriptor clock gate's
+enable, has +179.5 ps at SS against +158.6 ps, because the four-input OR that
+decoded operation 2 is off it. Hold at FF is +3.6 ps in both. In the router's
+own extracted timing, the 80 enables lost up to 15.7 ps of setup in the
+functional mode from ``apply``'s new load (worst +107.4 to +92.3 ps), and
+``cfg_drop`` lost 68.4 ps (+391.8 to +323.4 ps). Power (104.6 mW at TT) and
+IR drop (1.82%) are unchanged.
