@@ -230,7 +230,7 @@ before the ECO's first run. H1 concerns the sources, H2 and H3 the netlist
 patch and its timing, H4 the route and H5 the spares. The plan carries each
 fix (*Boomslang-TXC texel cache*, section *Release 2.1: invalidation of one
 surface*), and the last column names the check or run that covers it. Each
-of them passed on release 2.1's layout in run 42, the release run (*Runs*,
+of them passed on release 2.1's layout in the release runs 42 and 43 (*Runs*,
 section *Release 2.1: invalidate surface as a metal-only ECO*).
 
 ==== ======== ============================================ ============================================ ==============================

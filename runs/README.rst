@@ -105,6 +105,13 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
                        partial                                                        rerouted), routing, equivalence pass
 41   95ca1c6    8      sign-off,    +18.4   0       +3.6       0         --    60,136 release 2.1's record; shift setup
                        record only                                                    +179.5 ps (release 2.0 +158.6)
+42   c2593ea    8      release      +18.4   0       +3.6       0         0     60,136 both layouts rebuilt byte for byte;
+                                                                                      2.0 SIGNOFF PASS (30 checks); 2.1
+                                                                                      FAIL on its record alone (a goal
+                                                                                      figure missing)
+43   7e28c66    8      release,     +18.4   0       +3.6       0         0     60,136 release 2.1 SIGNOFF PASS, --release,
+                       2.1 only                                                       31 checks; 21 nets rerouted, no cell
+                                                                                      changed
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -121,7 +128,7 @@ Records:
   ``release_2_0_first_pass.rst``
 - *Release 2.0: closure and release* (runs 29 to 38):
   ``release_2_0_closure.rst``
-- *Release 2.1: invalidate surface as a metal-only ECO* (runs 39 to 42):
+- *Release 2.1: invalidate surface as a metal-only ECO* (runs 39 to 43):
   ``surface_eco.rst``, with its testbench in ``release_2_1_bench.rst``
 
 ``signoff.csv`` holds the figures that run 37 recorded for release 2.0, run

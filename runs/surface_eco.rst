@@ -164,6 +164,51 @@ the functional mode on the routed wires: up to 15.7 ps, worst +107.4 to +92.3
 ps, and ``cfg_drop`` +391.8 to +323.4 ps. Shift +146.3 to +167.9 ps. Hold at
 every changed endpoint is within 0.1 ps of release 2.0's.
 
+Release runs 42 and 43
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run 42 was ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit c2593ea with an empty build folder (153 minutes). It rebuilt release
+2.0's layout byte for byte equal to run 35's and release 2.1's equal to run
+39's. Release 2.0's configuration gave SIGNOFF PASS with 30 checks (frozen,
+antenna, levels and faults not applicable), and its own checks passed.
+Release 2.1's passed 30 checks and failed one, its record: ``runs/
+signoff.csv`` lacked ``decode_latency_over_beats``, a goal figure that run 41
+did not write because its goals check did not run. ``signoff run
+signoff/texel_cache_2_1.toml --only bench,goals --record`` added it (5, as
+release 2.0's), committed as 7e28c66.
+
+Run 43 ran release 2.1's whole sign-off again with the release bars (``signoff
+run signoff/texel_cache_2_1.toml -j 8 --release``) in run 42's clone and
+build, checked out at 7e28c66, and ``make checks-2.1`` beside it.
+It gave SIGNOFF PASS with 31 checks (antenna, levels and faults not
+applicable; 50 minutes): lock, the rebuilt views of release 2.1 equal to the
+committed ones, frozen (cells added, removed, resized and moved 0, nets
+rerouted 21), equivalence against release 2.1's resynthesised RTL, slack as
+run 41's, DRC with no judged marker (36,197 markers in rules that stock
+blocks break too), LVS clean, mutants 29 of 30 and 18 of 20 control mutants
+caught, lines 100% and branches 99.7%, goals and the record within 2%.
+``make checks-2.1`` passed every own check: unknown outputs after reset,
+scan shift through all 16 chains, SLVT 5.3%, clock insertion 218.2 ps and
+skew 26.5 ps, Liberty arcs within 1.4 ps of the block, floorplan, hand-off
+constraints and spares.
+
+The committed views of release 2.1 (``handoff_2_1/``) have these SHA-256
+sums; the constraints and the scan order equal release 2.0's files.
+
+=============================== ====================================================================
+File                            SHA-256
+=============================== ====================================================================
+``texel_cache.lef``             ``ee58aae02e6936ed51c8c282fe01ca1fc5709b6ad7098bca8330148be470a6ff``
+``texel_cache_SS.lib``          ``551142d78155dd6091e42368fa6da3de4b22e8e729b4363f55372b5b734d9f7d``
+``texel_cache_TT.lib``          ``cc34e8ae47c5039d6a8c47305e56c456d58d1ebc4e344a595e5485620f6f40d3``
+``texel_cache_FF.lib``          ``3e6978b7ddacd423e2a019a1ad24d7d37ff038d4acc1ce05ea688ffbcd6f14b5``
+``texel_cache_func.sdc``        ``e6789a18171de833d7828d0cb7cbd8d58294454ed1c4e9d4f8ee7aa1069d2dfc``
+``texel_cache_shift.sdc``       ``ef737e662a291f6e336f68e34ca9fcac459fdd4f9bb3fd1a37cdd6c78f91708e``
+``texel_cache_scan_chains.txt`` ``c3efe8d05b70b9264112e8ef1fa0cd77644ef0c8b4465dacbee228f3c5d2abd1``
+``texel_cache_spares.txt``      ``275ee9d90d89d9585d037501d6c3b14a0d112a022202e96c7cf755fcd40603f9``
+=============================== ====================================================================
+
 Spares left
 -----------
 
@@ -211,3 +256,25 @@ units that the patch leaves unchanged, and 2 (the metadata lookup never takes
 a line-buffer hit and reads the macro, two edges later with the same result),
 which no rule bounds. Neither draw held a mutant in the lines that the RTL
 patch adds.
+
+``make mutants-2.1`` keeps six mutants of the patched lines, each caught by
+one operation 3 case (*Release 2.1 testbench*). Two more were tried and left
+out: the write strobe decoded on three operation bits, without bit 3 or
+without bit 2, passes every run, because the ring node handshakes only
+operations 1 to 3 and the upper two bits are 0 whenever a packet is applied.
+The exact four-bit decode therefore rests on sign-off's equivalence against
+the new RTL, not on the bench.
+
+Not run or open
+---------------
+
+- Only one routing trial was needed, so the held-wire route's releases (a
+  held net that shuts a new pin in, or leaves a violation against one) did
+  not run on this patch. They ran in release 1.1's trials c to g.
+- The patch's recipe names its gates and rewires by hand, by value; the
+  script finds the nets, checks the result on two sets of patterns and
+  leaves the formal proof to sign-off's equivalence. It does not search for a
+  mapping of its own.
+- The spares of kinds OAI22, NAND2 and MUX2 around cluster 27 now lie beyond
+  release 2.0's bound from some sites (recorded, as the specification sets for
+  release 2.1).
