@@ -169,8 +169,8 @@ Release runs 42 and 43
 
 Run 42 was ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
 commit c2593ea with an empty build folder (153 minutes). It rebuilt release
-2.0's layout byte for byte equal to run 35's and release 2.1's equal to run
-39's. Release 2.0's configuration gave SIGNOFF PASS with 30 checks (frozen,
+2.0's layout, whose views sign-off found equal to run 35's committed ones, and
+release 2.1's layout byte for byte equal to run 39's. Release 2.0's configuration gave SIGNOFF PASS with 30 checks (frozen,
 antenna, levels and faults not applicable), and its own checks passed.
 Release 2.1's passed 30 checks and failed one, its record: ``runs/
 signoff.csv`` lacked ``decode_latency_over_beats``, a goal figure that run 41

@@ -40,8 +40,8 @@ its patch lies in spare cluster 27, by the configuration registers, and
 ## Targets and results
 
 Release 2.0's figures are from run 38, its release run, on run 35's layout
-(the layout that the committed flow builds, rebuilt byte for byte in runs 38
-and 42). Release 2.1's are from run 43 on the ECO's layout, built in run 42,
+(the layout that the committed flow builds, rebuilt byte for byte in run 38,
+and in run 42 with views equal to run 35's committed ones). Release 2.1's are from run 43 on the ECO's layout, built in run 42,
 unless a row names another run. Own checks ran on the same layouts. Timing and power that touch
 the SRAMs rest on their typical-only views, so they are estimates.
 
@@ -94,7 +94,8 @@ Closed, release 2.1:
   invalidation of one surface*, and *Boomslang-TXC interface*), and its RTL
   and testbench changes are patches in `eco/` applied to a copy of the
   sources (`make src-2.1`). `rtl/`, `model/`, `tb/` and `design.json` stay
-  release 2.0's, so `make` still rebuilds run 35's layout byte for byte, and
+  release 2.0's, so `make` still rebuilds run 35's layout (its views equal
+  the committed ones in run 42), and
   the lock, design, bench and equivalence steps still pass on release 2.0.
 - The patch is derived on release 2.0's routed netlist by value: 83 points
   change (80 clock-gate enables, `cfg_drop`, two ring node registers), and
