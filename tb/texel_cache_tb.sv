@@ -953,6 +953,9 @@ module texel_cache_tb;
       if ($isunknown(rsp_valid)) fail("rsp_valid unknown");
       if ($isunknown(l2_req_valid)) fail("l2_req_valid unknown");
     end
+    // the core's registers load their reset values at the third edge that samples rst_n low, so no request is
+    // taken there
+    if (core_reset_acted && core_low == 3 && req_ready !== 1'b0) fail("req_ready high at the third edge that samples rst_n low");
     if (in_reset || releasing) begin
       if (req_ready !== 1'b0) fail("req_ready high while the core is in reset");
       if (rsp_valid !== 1'b0) fail("rsp_valid high while the core is in reset");
