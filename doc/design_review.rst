@@ -12,9 +12,9 @@ that covers it.
 No.  Severity Failing case                                 Fix                                          Covered by
 ==== ======== ============================================ ============================================ ==============================
 R1   high     Two compressed tiles of 2 and 1 sectors      A compressed tile's last sector is requested bench run ``fills`` (back-to-back
-              whose sectors land on consecutive edges:     only after every earlier fill has written    compressed tiles, 1 to 7
-              the second waits for the first tile's beats  its last beat, and fills write in allocation sectors, cleared and raw mixed,
-              and writes its last beat 12 cycles after its order                                        shortest L2 latency); L2 and
+              whose sectors land on consecutive edges:     no earlier than the edge at which every      compressed tiles, 1 to 7
+              the second waits for the first tile's beats  earlier fill's last beat is written, and     sectors, cleared and raw mixed,
+              and writes its last beat 12 cycles after its fills write in allocation order              shortest L2 latency); L2 and
               sector, against 7 + 4                                                                     fill protocol model
 R2   high     The head footprint releases its line at the  References are released in the cycle the     bench run ``backpressure``
               head check, then waits on ``rsp_ready``; a   banks capture the footprint's read           (head waits with rsp_ready low

@@ -62,8 +62,10 @@ Every accepted request gets exactly one response, in acceptance order.
 ``rsp_valid``, ``rsp_texel`` and ``rsp_tag`` stay stable while ``rsp_valid`` is
 high and ``rsp_ready`` is low. ``req_ready`` does not depend on ``req_valid``.
 It is low while the FIFO could overflow, while the tag stage waits for a free
-way, while the miss queue cannot take the footprint's misses, while a ring
-packet waits to be applied, and in reset.
+way, while a footprint that misses waits at the tag stage for the miss queue,
+which takes a footprint's misses only while four of its eight entries are free
+(the misses issued one cycle earlier, not yet in the queue, share those four),
+while a ring packet waits to be applied, and in reset.
 
 With ``rsp_ready`` high and every tile resident, one footprint is accepted and
 answered every cycle. A hit accepted at edge 0 with nothing older outstanding
@@ -90,8 +92,11 @@ responses.
 For each missed tile, the metadata sector (if its metadata is not cached) is
 requested before any sector of the tile. A cleared tile needs no sector, a raw
 tile requests sectors 0 to 7, and a compressed tile of n sectors requests
-sectors 0 to n - 1. The last sector of a compressed tile is requested only
-after every earlier fill has written its last beat.
+sectors 0 to n - 1. The last sector of a compressed tile is requested no
+earlier than the edge at which every earlier fill's last beat is written.
+Sector requests are issued in allocation order: a footprint's tiles in the
+order of their first texel k, and a tile's sectors from 0 up. A later tile's
+metadata request can come before an earlier tile's sector requests.
 
 Ring and registers
 ------------------
@@ -103,11 +108,15 @@ sends the next packet only after the previous one has come back, so a copy
 holds at most one. A write or invalidate packet, and in release 2.1 an
 invalidate-surface packet, is forwarded, unchanged and on three consecutive
 edges, once this copy has applied it. A packet with another operation is
-forwarded without effect.
+forwarded without effect, at once: its first word leaves at the ring edge that
+samples its third word.
 
 A packet is applied only when no request is in the cache and no fill is
-pending. From a few ``clk`` edges after the packet arrives until it is applied
-``req_ready`` is low. A packet is applied at the first edge at which the
+pending. From the third ``clk`` edge after the ring edge that samples the
+packet's last word (the fourth where the synchronizer takes a cycle more) until
+it is applied, ``req_ready`` is low. It rises at the edge after the applying
+edge, and with no fill pending the applying edge is the second edge after the
+last response has left. A packet is applied at the first edge at which the
 cache is idle, which on an idle cache can be the edge at which ``req_ready``
 falls. A request accepted before that edge sees the old state, and a request
 accepted at it or later the new state. An invalidate makes every
@@ -191,10 +200,11 @@ ring edge 1                      ignored; a packet may start at ring edge 4
 ================================ ==============================================
 
 ``rst_n`` must be held low for at least four ``clk`` edges and ``ring_rst_n``
-for at least four ``ring_clk`` edges. The L2 far end is reset by ``rst_n`` as
-well: it drops every outstanding request and returns no credit or data for
-them, and it must leave reset no later than the cache's first accepting edge. A request accepted in the two ``clk`` edges after ``rst_n`` falls may or
-may not be answered.
+for at least four ``ring_clk`` edges. Neither reset has a minimum high time.
+The L2 far end is reset by ``rst_n`` as well: it drops every outstanding
+request and returns no credit or data for them, and it must leave reset no
+later than the cache's first accepting edge. A request accepted in the two
+``clk`` edges after ``rst_n`` falls may or may not be answered.
 
 Where requests meet
 -------------------
@@ -211,10 +221,16 @@ Footprint across two or four tiles           every tile looked up; each miss
                                              filled in allocation order
 Fill write beat and a read on one bank       the write goes first; the read
                                              waits one cycle per beat
-Every way of a set referenced or pending     ``req_ready`` falls until a
+A footprint that must allocate in a set      it waits at the tag stage, and
+whose every way is referenced or pending     ``req_ready`` falls until a
                                              reference is released
-128 footprints waiting                       ``req_ready`` low until the FIFO
-                                             drains
+128 footprints between acceptance and the    ``req_ready`` low until one is
+FIFO read                                    read from the FIFO. With
+                                             ``rsp_ready`` low at most 135 are
+                                             taken and unanswered: 128, three
+                                             in the bank reader's waiting
+                                             slots and four in the response
+                                             register and its skid buffer
 ``rsp_ready`` low                            responses wait, in order; nothing
                                              is lost or repeated
 L2 credits exhausted                         requests wait for a credit

@@ -128,6 +128,7 @@ Word   Bits     Field
 0      15:12    operation: 1 write, 2 invalidate, 3 invalidate
                 surface (release 2.1), others no-op
 0      11:8     surface
+0      7:3      ignored, forwarded unchanged
 0      2:0      register number
 1      15:0     data 15:0
 2      15:0     data 31:16
@@ -750,7 +751,7 @@ Fill and decompression
 ----------------------
 
 Misses are filled strictly in allocation order, so the FIFO head never waits
-on a later fill, and fills write the banks in that order. L2 requests are
+on a later fill, and fills write the banks in that order. Sector requests are
 issued in allocation order too. A later fill that passed a held-back last
 sector could take every staging slot with a raw tile, and then no fill would
 complete.
@@ -787,13 +788,17 @@ Code   Tile
 ====== =====================================================
 0      cleared: every texel is the surface's clear color
 1 to 7 compressed into that many sectors
-8      raw: eight sectors, one texel row each
+8      raw: eight sectors, sector y holding texel row y with texel x
+       in bytes 4x to 4x + 3
 9-15   reserved: filled as raw
 ====== =====================================================
 
 ``metadata_cache`` keeps 64 metadata sectors in 16 sets of 4 ways, indexed by
 sector address bits 3:0, with tags in flops and data in the 64x256 macro. A
-metadata miss fetches the sector before any sector of the tile.
+metadata miss fetches the sector before any sector of the tile. A fetched
+sector takes the lowest invalid way of its set, or else the way that the set's
+3-bit pseudo-LRU tree chooses. Hits and fetches turn the tree as in the tag
+array, and drops and invalidates leave it.
 
 L2 port
 ~~~~~~~
@@ -817,8 +822,8 @@ complete.
 Raw, cleared and compressed tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A cleared tile is written as four beats of the clear color without any L2
-traffic beyond the metadata. A raw tile streams its eight sectors through the
+A cleared tile is written in 64 / ``DECODE_TEXELS`` beats of the clear color
+(eight, one row each) without any L2 traffic beyond the metadata. A raw tile streams its eight sectors through the
 seven staging slots, and each sector is written to four banks as it lands. A
 compressed tile waits until all its sectors have landed and then decodes in
 64 / ``DECODE_TEXELS`` beats.
