@@ -172,12 +172,15 @@ Resets
 ================================ ==============================================
 Event                            Outcome
 ================================ ==============================================
-``rst_n`` low                    from the third ``clk`` edge that samples it
-                                 low the core is in reset: ``req_ready``,
-                                 ``rsp_valid`` and ``l2_req_valid`` low, every
-                                 request and fill dropped without a response,
-                                 every tile and metadata sector invalid, 8 L2
-                                 credits. Descriptors and ring are unaffected.
+``rst_n`` low                    at the third ``clk`` edge that samples it
+                                 low the core's registers load their reset
+                                 values: ``req_ready`` is low as that edge
+                                 samples it, so no request is taken there, and
+                                 ``rsp_valid`` and ``l2_req_valid`` are low
+                                 from the fourth. Every request and fill is
+                                 dropped without a response, every tile and
+                                 metadata sector invalid, 8 L2 credits.
+                                 Descriptors and ring are unaffected.
 ``rst_n`` rises before edge 1    ``req_ready`` is high from edge 3; the first
                                  request can be accepted at edge 4
 ``ring_rst_n`` low               from the third ``ring_clk`` edge that samples
@@ -204,7 +207,11 @@ for at least four ``ring_clk`` edges. Neither reset has a minimum high time.
 The L2 far end is reset by ``rst_n`` as well: it drops every outstanding
 request and returns no credit or data for them, and it must leave reset no
 later than the cache's first accepting edge. A request accepted in the two
-``clk`` edges after ``rst_n`` falls may or may not be answered.
+``clk`` edges after ``rst_n`` falls may or may not be answered. Both resets
+are asynchronous, so an edge close to which one falls may or may not count as
+sampling it low; where ``rst_n`` falls that close to an edge, the core's
+registers can load their reset values one edge later than counted above,
+with ``req_ready`` low as that edge samples it.
 
 Where requests meet
 -------------------

@@ -23,7 +23,14 @@ ring_clk   5 ns, asynchronous to ``clk`` ``ring_node``
 
 Each domain has an active-low reset port. ``rst_n`` passes a two-flop
 synchronizer in ``clk`` and then acts as a synchronous reset of the cache
-pipeline, the tags, the queues, the staging slots and the L2 port.
+pipeline, the tags, the queues, the staging slots and the L2 port, from the
+third edge that samples it low. The request port takes ``rst_n`` through a
+synchronizer of its own, whose second stage is ``req_ready``, so that
+``req_ready`` falls at the edge at which the core reset is asserted and is low
+as the core's registers load their reset values: no request is taken at that
+edge. Where the two first stages take a falling ``rst_n`` at different edges,
+the core reset waits for ``req_ready`` to be low (it is the core
+synchronizer's output AND NOT ``req_ready``), one edge later.
 ``ring_rst_n`` passes a two-flop synchronizer in ``ring_clk`` for the ring
 node, and a second two-flop synchronizer in ``clk`` for ``config_registers``.
 No ASAP7 scan flop has an asynchronous reset, which is why every reset is
@@ -727,7 +734,8 @@ count. A read stays counted for three edges with ``rsp_ready`` high, so four
 places keep one footprint per clock.
 
 The FIFO holds at most 128 footprints. ``req_ready`` is a register, the AND of
-FIFO room, no tag stall and no ``cfg_drain``. The room count runs from
+FIFO room, no tag stall, no ``cfg_drain`` and ``rst_n`` as its own
+synchronizer's first stage took it. The room count runs from
 acceptance to the FIFO read, so all 128 entries are usable, and a request
 accepted at the edge at which a stall begins waits in a one-entry skid
 register. A footprint waiting on a miss holds back every footprint behind it.

@@ -3,6 +3,8 @@ module address_generator
 (
   input  logic                                       clk,
   input  logic                                       reset,
+  // rst_n after the first stage of the request port's own synchronizer, whose second stage is req_ready
+  input  logic                                       request_reset_n,
 
   // request port
   input  logic                                       req_valid,
@@ -241,7 +243,7 @@ module address_generator
       req_ready <= 1'b0;
     end else begin
       reserved <= accept ? reserved_taken : reserved_kept;
-      req_ready <= room & advance & !cfg_drain;
+      req_ready <= room & advance & !cfg_drain & request_reset_n;
     end
   end
 

@@ -20,3 +20,21 @@ module synchronizer #(
   end
 
 endmodule
+
+// The first stage of a synchronizer whose second stage is a register of the unit that it feeds, which must be its
+// only load.
+module synchronizer_first_stage (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+
+  always_ff @(posedge clk) begin
+    first <= d;
+  end
+
+  assign q = first;
+
+endmodule

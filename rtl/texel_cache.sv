@@ -42,6 +42,7 @@ module texel_cache
   // resets
   logic core_reset_n;
   logic core_reset;
+  logic request_reset_n;
   logic ring_reset_n;
   logic ring_reset;
   logic config_reset_n;
@@ -172,6 +173,15 @@ module texel_cache
     .q(core_reset_n)
   );
 
+  // req_ready is the second stage of a synchronizer of its own, so that it falls at the edge at which the core's
+  // synchronizer asserts the core reset, and no request is taken at the edge at which the core's registers load
+  // their reset values.
+  synchronizer_first_stage u_request_reset_synchronizer (
+    .clk(clk),
+    .d(rst_n),
+    .q(request_reset_n)
+  );
+
   synchronizer #(.WIDTH(1)) u_ring_reset_synchronizer (
     .clk(ring_clk),
     .reset(1'b0),
@@ -186,7 +196,9 @@ module texel_cache
     .q(config_reset_n)
   );
 
-  assign core_reset = !core_reset_n;
+  // The two synchronizers can take a falling rst_n at different edges. The core reset then waits for req_ready to
+  // fall, which is one edge later, so that it never acts at an edge at which a request is taken.
+  assign core_reset = !core_reset_n && !req_ready;
   assign ring_reset = !ring_reset_n;
   assign config_reset = !config_reset_n;
 
@@ -235,6 +247,7 @@ module texel_cache
   address_generator u_address_generator (
     .clk(clk),
     .reset(core_reset),
+    .request_reset_n(request_reset_n),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_surface(req_surface),

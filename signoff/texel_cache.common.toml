@@ -116,9 +116,18 @@ input_ns = [0.0, 0.2]
 # crossings
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous reset ports, each into its own two-flop synchronizers"
+# The request port's synchronizer has req_ready for its second stage, which also takes FIFO room, the tag stage's
+# advance, the drain and the core reset: registers of the core clock, the ready condition that the stage is ANDed with.
+gated_by = ["req_valid", "u_address_generator.*", "u_tag_array.*", "u_fill_sequencer.*", "u_config_registers.*", "u_core_reset_synchronizer.q", "u_hit_fifo.*", "u_bank_reader.*", "u_metadata_cache.*", "u_response_crossbar.*"]
+reason = "asynchronous reset port, into the core's two-flop synchronizer and the request port's, whose second stage is req_ready"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset port, into its own two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
