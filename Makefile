@@ -12,6 +12,7 @@ include tests/proofs.mk
 include tests/tag_unit.mk
 include tests/spares.mk
 include tests/census.mk
+include tests/reset_interlock.mk
 include eco/surface.mk
 include eco/surface_bench.mk
 include eco/surface_mutants.mk
