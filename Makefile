@@ -254,7 +254,7 @@ bench:
 early: $(FLOW)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
-ci: bench bench-2.1 tag-unit tag-unit-catches ci-flow equiv early check-floorplan-catches check-floorplan check-spares-catches check-spares check-clock-catches cell-census-catches checks-catches checks bench-2.1-on-2.0 mutants-2.1
+ci: bench bench-2.1 tag-unit tag-unit-catches reset-interlock reset-interlock-catches ci-flow equiv early check-floorplan-catches check-floorplan check-spares-catches check-spares check-clock-catches cell-census-catches checks-catches checks bench-2.1-on-2.0 mutants-2.1
 
 # the whole sign-off run on the routed layout, then the project's own checks on it, then both again for
 # release 2.1's layout
