@@ -167,6 +167,7 @@ command each:
 | `make ci` | what CI runs on every landing (`.ci/run`) |
 | `make checks` | the project's own checks (unknown outputs after reset, scan shift, SLVT share, the monitor and the bench with a repair stage) |
 | `make tag-unit` | the tag array's unit testbench for finding G1; `make tag-unit-catches` runs it on two bad tag arrays |
+| `make reset-interlock` | the core reset interlock at the request port, with each first stage of the two reset synchronizers in turn one edge late; `make reset-interlock-catches` runs it on RTL without the interlock |
 | `make check-spares` | count, kinds, ties and spread of the spare cells, and with `SPARE_RELEASE=2.1` the used and free spares after the metal-only ECO; `make spare-list` lists the free ones |
 | `make slack-table` | every placed endpoint below +50 ps by unit and start point; `make slack-table-cts` after the clock tree |
 | `make port-hold-buffers` | hold buffers behind the input ports of the latest layout |
