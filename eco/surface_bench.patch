@@ -48,7 +48,7 @@
      pending_drop = effect.owned_lines;
      pending_surface = surface;
      if (effect.owned_lines) begin
-@@ -1183,6 +1184,7 @@
+@@ -1186,6 +1187,7 @@
            ring_returned[ring_returned_count] = ring_out_data;
            ring_returned_count += 1;
            if (ring_returned_count == 3) begin
@@ -56,7 +56,7 @@
              if (ring_returned[0] !== ring_current.word0 || ring_returned[1] !== ring_current.word1 ||
                  ring_returned[2] !== ring_current.word2)
                fail($sformatf("ring packet %04h %04h %04h came back as %04h %04h %04h", ring_current.word0,
-@@ -2986,6 +2988,16 @@
+@@ -2989,6 +2991,16 @@
    localparam int STEP_MARK = 18;
    localparam int STEP_SECTORS = 19;
    localparam int STEP_APPLY_EDGE = 20;
@@ -73,7 +73,7 @@
  
    typedef struct {
      int kind;
-@@ -2995,6 +3007,7 @@
+@@ -2998,6 +3010,7 @@
      int ty;
      logic [31:0] value;
      logic [7:0] flags;
@@ -81,7 +81,7 @@
    } step_t;
  
    step_t steps[$];
-@@ -3009,6 +3022,7 @@
+@@ -3012,6 +3025,7 @@
      step.ty = ty;
      step.value = value;
      step.flags = flags;
@@ -89,7 +89,7 @@
      steps.push_back(step);
    endfunction
  
-@@ -3648,6 +3662,19 @@
+@@ -3651,6 +3665,19 @@
          STEP_MARK: marked_sectors = l2_requests - meta_requests;
          STEP_SECTORS: expect_sectors(step.label, int'(step.value));
          STEP_APPLY_EDGE: apply_edge_trials();
@@ -109,7 +109,7 @@
          default: fail($sformatf("bench: step kind %0d", kind));
        endcase
      end
-@@ -3775,6 +3802,577 @@
+@@ -3778,6 +3805,577 @@
        fail($sformatf("rebind: %0d hit latencies measured after %0d packets", latencies, window_packets));
    endtask
  
@@ -687,7 +687,7 @@
    initial begin
      logic [63:0] seed_word;
      errors = 0;
-@@ -3854,6 +4452,7 @@
+@@ -3857,6 +4455,7 @@
      ring_high = 0;
      ring_reset_acted = 0;
      ring_packets_checked = 0;
@@ -695,7 +695,7 @@
      presenting = 0;
      idle_left = 0;
      hold_requests = 0;
-@@ -3949,8 +4548,12 @@
+@@ -3952,8 +4551,12 @@
        "resets": test_resets();
        "sets": test_sets();
        "random": test_random();
