@@ -35,13 +35,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch (eco/spare_patch.py's record) changes the pins of 21 nets: 5 new nets from the spares' outputs, the
-# 5 tie nets that lose the spares' inputs, and 11 logic nets that lose or gain a pin. The held-wire route may
-# release one held net for each of the 22 spare pins that it connects (17 inputs, 5 outputs), where a held wire
+# The patch (eco/spare_patch.py's record) changes the pins of 22 nets: 5 new nets from the spares' outputs, the
+# 5 tie nets that lose the spares' inputs, and 12 logic nets that lose or gain a pin. The held-wire route may
+# release one held net for each of the 25 spare pins that it connects (20 inputs, 5 outputs), where a held wire
 # shuts the pin in or leaves a violation against it.
 [[goal]]
 figure = "nets_rerouted"
-max = 43
+max = 47
 
 # hand-off views of release 2.1, equal to the ones make writes
 [[rebuilt]]
