@@ -38,53 +38,53 @@ set_load 8 [get_ports l2_req_*]
 
 # the tree is built, so every clock is propagated
 set_propagated_clock [all_clocks]
-# clk budgets count from u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK, the register nearest the mean at every corner
-# mean clk arrival: 199.7 ps at SS, 147.6 ps at TT, 119.3 ps at FF
-# ring_clk budgets count from u_ring_node.words[31]$_DFFE_PP_/CLK, the register nearest the mean at every corner
-# mean ring_clk arrival: 67.0 ps at SS, 49.8 ps at TT, 40.7 ps at FF
+# clk budgets count from u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK, the register nearest the mean at every corner
+# mean clk arrival: 193.8 ps at SS, 143.9 ps at TT, 117.0 ps at FF
+# ring_clk budgets count from u_ring_reset_synchronizer.q$_DFF_P_/CLK, the register nearest the mean at every corner
+# mean ring_clk arrival: 65.7 ps at SS, 49.1 ps at TT, 40.2 ps at FF
 
 # request
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 320 [get_ports {req_valid req_surface* req_u* req_v* req_tag*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min 0 [get_ports {req_valid req_surface* req_u* req_v* req_tag*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 320 [get_ports req_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min 0 [get_ports req_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 320 [get_ports {req_valid req_surface* req_u* req_v* req_tag*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min 0 [get_ports {req_valid req_surface* req_u* req_v* req_tag*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 320 [get_ports req_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min 0 [get_ports req_ready]
 
 # response
-set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 365 [get_ports {rsp_valid rsp_texel* rsp_tag*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min 0 [get_ports {rsp_valid rsp_texel* rsp_tag*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 365 [get_ports rsp_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min 0 [get_ports rsp_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 365 [get_ports {rsp_valid rsp_texel* rsp_tag*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min 0 [get_ports {rsp_valid rsp_texel* rsp_tag*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 365 [get_ports rsp_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min 0 [get_ports rsp_ready]
 
 # l2 port
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 500 [get_ports {l2_req_credit l2_rsp_valid l2_rsp_data*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min 0 [get_ports {l2_req_credit l2_rsp_valid l2_rsp_data*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 500 [get_ports {l2_req_valid l2_req_addr*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min 0 [get_ports {l2_req_valid l2_req_addr*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 500 [get_ports {l2_req_credit l2_rsp_valid l2_rsp_data*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min 0 [get_ports {l2_req_credit l2_rsp_valid l2_rsp_data*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 500 [get_ports {l2_req_valid l2_req_addr*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min 0 [get_ports {l2_req_valid l2_req_addr*}]
 
 # ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] -max 2500 [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_in_valid ring_in_data*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] -max 2500 [get_ports {ring_out_valid ring_out_data*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] -max 2500 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] -max 2500 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # scan hop between abutted copies
 # A chain leaves through a latch that opens on the falling edge, so the next copy sees its bit between 0.35 and 0.65 of the period.
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 6500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min 3500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 3500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min -3500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] -max 6500 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] -min 3500 [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] -max 3500 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] -min -3500 [get_ports {scan_out[15]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 6500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min 3500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 3500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min -3500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] -max 6500 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] -min 3500 [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] -max 3500 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] -min -3500 [get_ports {scan_out[15]}]
 
 # scan enable
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -max 2500 [get_ports scan_en]
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -max 2500 [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
 
 # resets
-set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[34][25]$_DFFE_PP_/CLK}] 0 [get_ports rst_n]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.words[31]$_DFFE_PP_/CLK}] 0 [get_ports ring_rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_tag_array.line_tag[3][22]$_DFFE_PP_/CLK}] 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset_synchronizer.q$_DFF_P_/CLK}] 0 [get_ports ring_rst_n]
 # Both resets are asynchronous into two-flop synchronizers, and reach them within a functional core period.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 800
 # The synchronizers settle any arrival, so the resets carry no hold check.
