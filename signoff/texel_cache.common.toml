@@ -118,9 +118,11 @@ input_ns = [0.0, 0.2]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-# The request port's synchronizer has req_ready for its second stage, which also takes FIFO room, the tag stage's
-# advance, the drain and the core reset: registers of the core clock, the ready condition that the stage is ANDed with.
-gated_by = ["req_valid", "u_address_generator.*", "u_tag_array.*", "u_fill_sequencer.*", "u_config_registers.*", "u_core_reset_synchronizer.q", "u_hit_fifo.*", "u_bank_reader.*", "u_metadata_cache.*", "u_response_crossbar.*"]
+# The request port's synchronizer has req_ready for its second stage, which also takes FIFO room (the reservation
+# count, the FIFO read and the request taken), the tag stage's advance (its stall, from the tag array's compare
+# stage and the miss queue's ready), the drain and the core reset: registers of the core clock, the ready
+# condition that the stage is ANDed with.
+gated_by = ["req_valid", "u_address_generator.req_ready", "u_address_generator.reserved", "u_hit_fifo.fifo_read_valid", "u_tag_array.*", "u_fill_sequencer.miss_ready", "u_config_registers.acknowledge", "u_config_registers.flush", "u_config_registers.u_request_synchronizer.q", "u_core_reset_synchronizer.q"]
 reason = "asynchronous reset port, into the core's two-flop synchronizer and the request port's, whose second stage is req_ready"
 
 [[crossing]]
