@@ -382,28 +382,28 @@ Size
 
 The requirements plan the block at about 50,000 placed cells, and
 ``DECODE_TEXELS`` is already at its smallest value, 8. Release 1.0 placed
-55,518 cells at sign-off, and release 2.0's release layout (run 35) places
-60,136, tie cells included (``make cell-census``):
+55,518 cells at sign-off, and release 2.0.1's layout (run 44) places 59,743,
+tie cells included (``make cell-census``):
 
 ======================================== ======== ======== ========
-Kind                                     1.0      2.0      Change
+Kind                                     1.0      2.0.1    Change
 ======================================== ======== ======== ========
-registers and latches                    13,769   14,483   +714
-logic                                    34,267   38,183   +3,916
-hold buffers and delay cells             2,479    1,276    -1,203
-repair buffers and inverters             4,237    4,343    +106
+registers and latches                    13,769   14,484   +715
+logic                                    34,267   37,308   +3,041
+hold buffers and delay cells             2,479    1,264    -1,215
+repair buffers and inverters             4,237    4,836    +599
 spare cells and their tie cells          0        1,140    +1,140
 clock tree, clock gates, port buffers    766      711      -55
-total                                    55,518   60,136   +4,618
+total                                    55,518   59,743   +4,225
 ======================================== ======== ======== ========
 
-The growth lies in the tag array (+2,587, of which release 1.1's invalidation
-by surface added 1,242 with its 256 line-surface registers), the address
-generator (+1,120, the pitch multiply over two edges), the bank reader (+748,
-the FIFO read register and the per-slot head checks), the tile decoder (+401,
-the carry-save and prefix adders) and the response crossbar's skid (+150
-registers), and in the spare cells. The texel banks, the staging slots and
-the metadata cache have 1,305 fewer cells, nearly all of them hold buffers.
+The growth lies in the tag array (release 1.1's invalidation by surface added
+1,242 cells with its 256 line-surface registers), the address generator (the
+pitch multiply over two edges), the bank reader (the FIFO read register and
+the per-slot head checks), the tile decoder (the carry-save and prefix adders)
+and the response crossbar's skid (150 registers), and in the spare cells. The
+texel banks, the staging slots and the metadata cache have fewer cells than in
+release 1.0, nearly all of the difference in hold buffers.
 Cells with synthesis names are given the unit of the cells they drive, so the
 logic of a unit's boundary can fall in either.
 
@@ -414,7 +414,10 @@ Release 2.1 is release 2.0 with one more ring operation, 3, *invalidate
 surface*. It is made as a metal-only ECO with spare cells on release 2.0's
 routed layout. Every limit of the specification is release 2.0's, and every
 outcome at the ports and in cycles, except those of operation 3, is release
-2.0's as well.
+2.0's as well. Release 2.1.1 is the same change made on release 2.0.1's
+layout, release 2.0's RTL with the core reset mended (see "Clocks, resets
+and modes"), and below, release 2.0's sources and layout are release 2.0.1's
+where release 2.1.1 is made.
 
 Under release 1.1's contract, memory rewritten under a tile must be followed
 by a write to BASE, META or CLEAR of every surface that has read the tile,
@@ -534,16 +537,18 @@ The change is made on release 2.0's routed database in five steps:
    synthesis's next state at every point on both sets of patterns.
 3. The new gates are mapped onto the spare kinds (see "Floorplan"), each from
    the cluster nearest the cells that it joins. The write strobe's own driver,
-   a NAND2 whose output reaches the 80 enables through the surfaces' decode,
-   stays its driver and keeps ``apply`` on one input, since ``apply`` sets the
-   core clock's worst path through it. Its other input takes operation 1, decoded
-   on all four bits by an OAI22 and an AOI221 spare. The drop takes ``apply``
-   with operation 1 or 3 from a NAND2 and an AOI221 spare, and an AO22 spare
-   adds operation 3 to the register numbers that drop. The ring node's
-   handshake decode needs no spare: one input of the AO32 that formed the
-   exclusive OR of the two low operation bits moves to a net that makes it
-   their OR. A BUFx3 spare would drive a distance that an x1 spare can't; the
-   five spares stand in one cluster within 16 um of what they join, so none
+   an OR2 of ``~apply`` and the operation-2 decode whose output reaches the 80
+   enables through the surfaces' decode, stays its driver and keeps
+   ``~apply``, since ``apply`` sets the core clock's worst path through it.
+   Its other input takes "not operation 1", decoded on all four bits by an
+   AOI221 and an OAI22 spare. The drop's AOI211 takes the complement of
+   ``apply`` with operation 1 or 3 from a NAND2 spare, whose other input an
+   AOI221 spare decodes, so ``apply`` passes one spare, and its register term
+   from an AO22 spare that lets operation 3 drop whatever the register number.
+   The ring node's handshake decode needs no spare: one input of the AO32
+   that formed the exclusive OR of the two low operation bits moves to a net
+   that makes it their OR. A BUFx3 spare would drive a distance that an x1 spare can't; the
+   five spares stand in one cluster within 12 um of what they join, so none
    was needed.
 4. The mapped patch is timed on release 2.0's database with estimated wires,
    in the functional and the shift mode, before anything is routed. The new
@@ -1056,4 +1061,6 @@ for finding R14 of the design review (a cached cleared tile kept its old clear
 color), which made ``config_registers`` clear the tags on every applied write
 and after a ring reset. Release 1.1 changed it by an ECO on the routed layout.
 Release 2.1 leaves release 2.0's RTL frozen and carries its change as a patch
-applied to a copy ("Release 2.1: invalidation of one surface").
+applied to a copy ("Release 2.1: invalidation of one surface"). The RTL was
+changed once after release 2.0, for the core reset at the request port
+("Clocks, resets and modes"), and laid out anew as release 2.0.1.
