@@ -209,9 +209,10 @@ request and returns no credit or data for them, and it must leave reset no
 later than the cache's first accepting edge. A request accepted in the two
 ``clk`` edges after ``rst_n`` falls may or may not be answered. Both resets
 are asynchronous, so an edge close to which one falls may or may not count as
-sampling it low; where ``rst_n`` falls that close to an edge, the core's
+sampling it low. Where ``rst_n`` falls that close to an edge, the core's
 registers can load their reset values one edge later than counted above,
-with ``req_ready`` low as that edge samples it.
+with ``req_ready`` low as that edge samples it, and a request accepted in the
+three edges after the fall may or may not be answered.
 
 Where requests meet
 -------------------
