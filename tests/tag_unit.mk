@@ -29,7 +29,10 @@ define tag_unit_catch
 	@grep -m 1 '^error: ' $(TAG_UNIT)/$(1)/run/sim.log
 endef
 
-# Cut forwarding must fail case A at two compare stages, and late hit references case B.
+# Cut forwarding must fail case A at two compare stages, and late hit references case B. The replacement trees
+# reset to all ones (a survivor of sign-off's mutant draw, which the system testbench can't tell apart) must fail
+# case B, whose cold allocations take ways 3, 1, 2, 0.
 tag-unit-catches:
 	$(call tag_unit_catch,tag_forward_cut,^FAIL COMPARE_STAGES=2 case A )
 	$(call tag_unit_catch,tag_late_hit_reference,^FAIL COMPARE_STAGES=[12] case B )
+	$(call tag_unit_catch,mutant_lru_reset,^FAIL COMPARE_STAGES=[12] case B )
