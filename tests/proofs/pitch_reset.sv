@@ -5,6 +5,7 @@ module pitch_reset_proof
 (
   input  logic                                    clk,
   input  logic                                    reset,
+  input  logic                                    request_reset_n,
 
   // request port
   input  logic                                    req_valid,
@@ -76,6 +77,7 @@ module pitch_reset_proof
   address_generator u_original (
     .clk(clk),
     .reset(reset),
+    .request_reset_n(request_reset_n),
     .req_valid(req_valid),
     .req_ready(original_req_ready),
     .req_surface(req_surface),
@@ -108,6 +110,7 @@ module pitch_reset_proof
   address_generator_mutant u_mutant (
     .clk(clk),
     .reset(reset),
+    .request_reset_n(request_reset_n),
     .req_valid(req_valid),
     .req_ready(mutant_req_ready),
     .req_surface(req_surface),
