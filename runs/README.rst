@@ -6,7 +6,8 @@ One row per layout run that decided something. Slack is at the slow corner (SS,
 and ideal clocks before the tree. Area is standard-cell area over the L
 outline, macros excluded. Figures rest on the typical-only SRAM views, so they
 are estimates. Runs 1 to 18 are release 1.0 and 1.1 at 909 ps, runs 19 to 38
-release 2.0 at 800 ps, and runs 39 on release 2.1. Slack of a routed run is the
+release 2.0 at 800 ps, runs 39 to 43 release 2.1, and runs 44 on releases
+2.0.1 and 2.1.1. Slack of a routed run is the
 flow's own, of a sign-off run sign-off's. The flow reads every output port 21
 ps or more below sign-off's reading (*Release 2.0: closure and release*), so
 from run 30 a routed run's WNS is that of the scan lockup ports, and the notes
@@ -112,6 +113,14 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
 43   7e28c66    8      release,     +18.4   0       +3.6       0         0     60,136 release 2.1 SIGNOFF PASS, --release,
                        2.1 only                                                       31 checks; 21 nets rerouted, no cell
                                                                                       changed
+44   b356b4e    8      routed, ECO  +6.5    0       +1.4       0         0     59,743 release 2.0.1: the core reset mend
+                                                                                      laid out anew; sign-off slack
+                                                                                      +23.6 / +3.5 ps; 2.1.1's patch on it,
+                                                                                      22 nets rerouted, one trial
+45   907d28a,   8      sign-off,    +23.6   0       +3.5       0         0     59,743 2.0.1 SIGNOFF PASS (29 checks), 2.1.1
+     4eed156           record                                                         SIGNOFF PASS (30 checks), --record;
+                                                                                      2.1.1: 22 nets rerouted, shift setup
+                                                                                      +155.2 ps (2.0.1 +215.1)
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
@@ -130,8 +139,9 @@ Records:
   ``release_2_0_closure.rst``
 - *Release 2.1: invalidate surface as a metal-only ECO* (runs 39 to 43):
   ``surface_eco.rst``, with its testbench in ``release_2_1_bench.rst``
+- *Core reset at the request port* (runs 44 to 46): ``core_reset.rst``
 
-``signoff.csv`` holds the figures that run 37 recorded for release 2.0, run
-41's for release 2.1 (and run 15's for the rebind configuration of release 1.1,
-which main no longer builds); later runs are held within 2% of them. Run 15's
+``signoff.csv`` holds the figures that run 45 recorded for releases 2.0.1 and
+2.1.1 (and run 15's for the rebind configuration of release 1.1, which main no
+longer builds); later runs are held within 2% of them. Run 15's
 cells are placed cells, as sign-off counts them.
