@@ -4,31 +4,32 @@ Boomslang-TXC integration
 ``texel_cache`` is delivered to the shader core as a flat ASAP7 hard macro,
 and the GPU holds 96 copies. Copies are stacked north to south and abut, so
 that the ring and the scan chains pass straight from the north pins of one copy
-into the south pins of the next. This document describes release 2.0, which
-is release 1.1's function with ``clk`` at 800 ps (1.25 GHz). The ports, the
-handshakes and the behaviour in and after reset are specified in
+into the south pins of the next. This document describes release 2.0.1,
+which is release 1.1's function with ``clk`` at 800 ps (1.25 GHz), laid out
+from release 2.0's RTL with the core reset mended at the request port. The
+ports, the handshakes and the behaviour in and after reset are specified in
 *Boomslang-TXC interface*, and the floorplan and the clocking in
-*Boomslang-TXC texel cache*. Neither is repeated here. Release 2.1 is the
+*Boomslang-TXC texel cache*. Neither is repeated here. Release 2.1.1 is the
 same layout with ring operation 3 added by a metal-only ECO. Section *Release
-2.1* gives its views and what differs, and the rest holds for both releases.
+2.1.1* gives its views and what differs, and the rest holds for both
+releases. *Changes from release 2.0* lists what differs from release 2.0 and
+2.1.
 
-Release 2.0's layout is run 35, built by the committed flow of commit 8bbea42
-from the RTL frozen at commit cfa5336, and its hand-off views are committed at
-commit 3bbed26. Every figure below names its run:
+Release 2.0.1's layout is run 44, built by the committed flow from the RTL of
+commit b356b4e, and its hand-off views are committed at commit 4b41f50. Every
+figure below names its run:
 
-- Run 35 is the layout itself. Pin places, the outline's corners and the
+- Run 44 is the layout itself. Pin places, the outline's corners and the
   figures of the project's checks are taken from it.
-- Run 36 is a sign-off run of the slack and electrical checks alone on run
-  35's layout, and all 49 of its items passed. It gives the sign-off timing
-  below.
-- Run 38 is the whole sign-off run with the release bars on the same layout.
-  It gives sign-off's clock figures, the IR drop and the power below, and DRC
-  and LVS.
+- Run 45 is the whole sign-off run of both releases, which recorded their
+  figures. It gives the sign-off timing, clock figures, IR drop and power
+  below, and DRC and LVS.
+- Run 46 is the release run: both layouts rebuilt from a clean checkout and
+  signed off under the release bars.
 
-The runs are recorded in *Runs*, sections *Release 2.0: the 800 ps trial and
-the first full pass* (runs 19 to 28) and *Release 2.0: closure and release*
-(runs 29 to 38). Run 26's layout, the first full pass, was signed off by run
-28, and *Changes from run 26* lists what differs in run 35.
+The runs are recorded in *Runs*, section *Core reset at the request port*
+(runs 44 to 46), and release 2.0's in *Release 2.0: the 800 ps trial and the
+first full pass* and *Release 2.0: closure and release*.
 
 Timing, power and IR drop that touch the SRAMs rest on their typical-only
 views and are estimates.
@@ -76,9 +77,9 @@ Spare list   ``texel_cache_spares.txt``  every free spare cell with its name, ma
 session with only the hand-off netlist, its SPEF and the kit's views, and
 fails on any error or warning.
 
-The views in ``handoff/`` are run 35's, the layout that the committed flow
+The views in ``handoff/`` are run 44's, the layout that the committed flow
 builds. ``make check-views``, ``make check-handoff`` and ``make check-spares``
-pass on them (run 35). The committed files have these SHA-256 sums:
+pass on them (run 44). The committed files have these SHA-256 sums:
 
 =============================== ====================================================================
 File                            SHA-256
@@ -99,7 +100,7 @@ Outline
 The outline is an L. The DEF's die area is the bounding box, and the notch at
 the northwest corner is made of a placement blockage and of routing
 obstructions on M1 to M7. No row enters the notch. The corners below are
-those of run 35's DEF.
+those of run 44's DEF.
 
 ===================================== =============================== ================
 Item                                  Corners (um)                    Size (um)
@@ -125,7 +126,7 @@ every layer instead, which would bar the address unit from it. The block
 therefore keeps a rectangular die area, and its abstract holds no obstruction
 over the notch. The only obstruction shapes that reach into it are slivers of
 the block's wiring along the south face, at most 0.06 um above it, in the
-committed LEF of run 35. The notch's south and east faces carry the request
+committed LEF of run 44. The notch's south and east faces carry the request
 pins, and its east face the clock, reset and scan enable pins (see *Pins*).
 
 A tool that reads only the LEF takes the whole box as the macro's. The core
@@ -135,15 +136,15 @@ placer explicitly.
 
 The GDS carries the L as one polygon on the kit's ``BOUNDARY`` layer (100/0)
 in the top cell, with its corners at (0, 0), (0, 179.28), (49.68, 179.28),
-(49.68, 238.68), (149.04, 238.68) and (149.04, 0), as the stream of run 35
+(49.68, 238.68), (149.04, 238.68) and (149.04, 0), as the stream of run 44
 reports it.
 
 Pins
 ----
 
-The two tables below were generated from run 35's routed DEF by
-``scripts/pin_table.py``, which takes the DEF as its only argument, and run
-26's DEF gives the same tables. Positions are the pin centres along the edge,
+The two tables below were generated from run 44's routed DEF by
+``scripts/pin_table.py``, which takes the DEF as its only argument, and
+release 2.0's (run 35) gives the same tables. Positions are the pin centres along the edge,
 x on the south and north edges and on the notch's south face, y on the
 others. Each pin stands 0.072 um inside its face, the layer's spacing to wide
 metal, so a wire from outside enters the outline by that much.
@@ -246,15 +247,15 @@ shift      10 ns from the tester        10 ns, in phase      1
 block, and so does ``ring_clk`` for the ring node. Sign-off times the trees
 with the extracted parasitics and the functional constraints. The project's
 clock check (``make check-clock``) times ``clk`` alone at SS without derates,
-with 14,472 registers and latches and the 11 SRAM clock pins as sinks.
+with 14,473 registers and latches and the 11 SRAM clock pins as sinks.
 
 ================================ ========== ============================= ================
 Figure of ``clk``                Value      Made by                       Bound
 ================================ ========== ============================= ================
-Mean arrival, SS                 199.8 ps   sign-off, run 38              350 ps insertion
-Skew                             24.8 ps    sign-off, run 38              80 ps
-Latest sink, SS                  218.2 ps   ``make check-clock``, run 35  350 ps
-Latest less earliest sink, SS    26.5 ps    ``make check-clock``, run 35  80 ps
+Mean arrival, SS                 197.0 ps   sign-off, run 45              350 ps insertion
+Skew                             20.9 ps    sign-off, run 45              80 ps
+Latest sink, SS                  215.9 ps   ``make check-clock``, run 44  350 ps
+Latest less earliest sink, SS    26.1 ps    ``make check-clock``, run 44  80 ps
 ================================ ========== ============================= ================
 
 The insertion and skew bounds are the specification's. Sign-off also holds
@@ -273,14 +274,14 @@ SDCs name one register for all three corners, and the mean arrival at each
 corner, in a comment:
 
 ============== ======== ======== ========
-Clock (run 35) SS       TT       FF
+Clock (run 44) SS       TT       FF
 ============== ======== ======== ========
-``clk``        198.9 ps 147.1 ps 119.0 ps
-``ring_clk``   67.0 ps  49.8 ps  40.7 ps
+``clk``        195.4 ps 144.7 ps 117.6 ps
+``ring_clk``   65.6 ps  49.0 ps  40.2 ps
 ============== ======== ======== ========
 
 A request input with a 320 ps budget must therefore arrive within 320 ps of
-the edge at an average register of the block, which at SS is about 519 ps
+the edge at an average register of the block, which at SS is about 515 ps
 after the edge at the ``clk`` pin. For the budgets to hold, the core's tree
 must reach the ``clk`` pin earlier than the registers of the units that
 exchange data with the block, by the block's mean arrival.
@@ -324,7 +325,7 @@ either clock.
 Timing as built
 ---------------
 
-Run 36 timed run 35's layout one corner a session, on sign-off's own
+Run 45 timed run 44's layout one corner a session, on sign-off's own
 extraction. The table gives the worst slack of the functional mode at each
 corner.
 
@@ -332,39 +333,37 @@ corner.
 Corner Setup,     Worst setup path                          Hold,     Worst hold path
        func                                                 func
 ====== ========== ========================================= ========= ==========================================
-SS     +18.4 ps   ``l2_rsp_data[36]`` to the metadata line  +11.2 ps  tile decoder to the scan input of
-                  buffer                                              surface 0's clear color register
-TT     +37.3 ps   scan lockup latch 1 to ``scan_out[1]``    +11.2 ps  ``l2_rsp_data[16]`` to staging slot 3
-FF     +45.2 ps   scan lockup latch 1 to ``scan_out[1]``    +3.6 ps   bank reader's read row to the address of
-                                                                      bank 3
+SS     +23.6 ps   address generator's pitch product to the  +3.6 ps   ``l2_rsp_data[39]`` to staging slot 3
+                  bottom row index
+TT     +42.6 ps   scan lockup latch 10 to ``scan_out[10]``  +7.4 ps   ``l2_rsp_data[39]`` to staging slot 3
+FF     +51.1 ps   scan lockup latch 10 to ``scan_out[10]``  +3.5 ps   texel banks' write data to the write
+                                                                      data of bank 2
 ====== ========== ========================================= ========= ==========================================
 
-In the shift mode, setup at SS has +158.6 ps, and hold has the functional
+In the shift mode, setup at SS has +215.1 ps, and hold has the functional
 mode's slack at each corner.
 
 L2 port
 ~~~~~~~
 
-The table gives the L2 port's slack in run 36, against the specification's
+The table gives the L2 port's slack in run 45, against the specification's
 budget of 500 ps outside the block in both directions. The minimum port delay
 of every group is 0, and the outputs drive 8 fF.
 
 ====================== ============== =============== ==============
 Port group             Budget         Setup slack, SS Hold slack, FF
 ====================== ============== =============== ==============
-``l2_rsp_data[255:0]`` 500 ps, input  +18.4 ps        +5.9 ps
-``l2_rsp_valid``       500 ps, input  +32.2 ps        +15.5 ps
-``l2_req_credit``      500 ps, input  +80.2 ps        +14.2 ps
-``l2_req_valid``       500 ps, output +93.7 ps        +62.5 ps
-``l2_req_addr[34:0]``  500 ps, output +74.0 ps        +52.2 ps
+``l2_rsp_data[255:0]`` 500 ps, input  +26.3 ps        +4.4 ps
+``l2_rsp_valid``       500 ps, input  +36.4 ps        +15.8 ps
+``l2_req_credit``      500 ps, input  +67.8 ps        +14.7 ps
+``l2_req_valid``       500 ps, output +95.2 ps        +66.1 ps
+``l2_req_addr[34:0]``  500 ps, output +77.4 ps        +50.2 ps
 ====================== ============== =============== ==============
 
-The setup slack of ``l2_rsp_data`` is the block's worst at SS. Its worst bits
-end in the metadata line buffer in the north band, 50 to 110 um from the pins,
-where the wire and one gate after the port buffer set the delay. Each L2
-response input has an x4 port buffer, and its hold delay cells stand on the
-input's net ahead of its fan-out. In run 35 the 257 L2 response inputs have
-314 hold buffers behind them.
+``l2_rsp_data`` has the least setup of the L2 inputs, and holds the aim of
++15 ps at SS. Each L2 response input has an x4 port buffer, and its hold delay
+cells stand on the input's net ahead of its fan-out. In run 44 the 257 L2
+response inputs have 448 hold buffers behind them.
 
 Response port
 ~~~~~~~~~~~~~
@@ -373,32 +372,32 @@ The response register, its valid bit, the skid count, the taken flag and the
 response clock gate stand in a strip 6 um wide along the west edge, over the
 span of the response pins. The skid entries stay in the bank channel with the
 response crossbar, whose path into the response register has a whole cycle.
-The slack in run 36 is as follows.
+The slack in run 45 is as follows.
 
 ======= =========================================== =============== ==============
 Ports   Names                                       Setup slack, SS Hold slack, FF
 ======= =========================================== =============== ==============
-Outputs ``rsp_texel``, ``rsp_tag``, ``rsp_valid``   +168.0 ps       +38.7 ps
-Input   ``rsp_ready``                               +63.7 ps        +6.3 ps
+Outputs ``rsp_texel``, ``rsp_tag``, ``rsp_valid``   +159.8 ps       +43.1 ps
+Input   ``rsp_ready``                               +42.3 ps        +6.4 ps
 ======= =========================================== =============== ==============
 
 Timing models
 -------------
 
 ================== ======== ====== =========== ========================================
-Model              Corner   Supply Temperature Worst gap to block, run 35
+Model              Corner   Supply Temperature Worst gap to block, run 44
 ================== ======== ====== =========== ========================================
-``texel_cache_SS`` slow     0.63 V 100 C       -1.4 ps (``ring_out_data[14]`` hold)
-``texel_cache_TT`` typical  0.70 V 25 C        -0.9 ps (``ring_out_data[14]`` hold)
-``texel_cache_FF`` fast     0.77 V 0 C         -0.8 ps (``ring_out_data[14]`` hold)
+``texel_cache_SS`` slow     0.63 V 100 C       -3.4 ps (``req_valid`` setup)
+``texel_cache_TT`` typical  0.70 V 25 C        -2.1 ps (``req_valid`` setup)
+``texel_cache_FF`` fast     0.77 V 0 C         -1.8 ps (``req_valid`` setup)
 ================== ======== ====== =========== ========================================
 
 ``make check-views`` compares each port of each model with the routed block.
 The model is timed in a wrapper with the same ports, the block with its SPEF,
 both under the functional constraints with the clocks timed from their ports,
-and each port's setup and hold slack must agree within 5 ps. On run 35's views
-it compared 1,114 port checks at each corner, the worst 1.4 ps apart
-(``ring_out_data[14]`` hold at SS). The resets are bounded by a maximum delay
+and each port's setup and hold slack must agree within 5 ps. On run 44's views
+it compared 1,114 port checks at each corner, the worst 3.4 ps apart
+(``req_valid`` setup at SS). The resets are bounded by a maximum delay
 that ignores clock latency, which no Liberty arc can carry, so they are not
 compared.
 
@@ -419,24 +418,24 @@ The 16 chains, their clocks and the lockup latch at the end of each are
 described in *Boomslang-TXC texel cache*, section *Clocks, resets and modes*.
 The shift runs with ``scan_en`` high and both clocks at 10 ns from the tester,
 in phase, as the shift constraints set them. The lengths are those of the
-committed scan order (run 35), and run 26's chains have the same lengths.
+committed scan order (run 44).
 
 ======================================= ============ ======== =============================
 Chains                                  Clock        Flops    ``scan_out`` against
                                                               ``scan_in``
 ======================================= ============ ======== =============================
-0, 2, 5, 7, 10, 12                      ``clk``      960 each true
-1, 3, 4, 6, 8, 9, 11, 13, 14            ``clk``      961 each inverted
+0, 3, 6, 9, 12                          ``clk``      960 each true
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14        ``clk``      961 each inverted
 15                                      ``ring_clk`` 58       true
 ======================================= ============ ======== =============================
 
-The chains hold 14,467 flops and no spare flop. Scan stitching links the flops by location after placement,
+The chains hold 14,468 flops and no spare flop. Scan stitching links the flops by location after placement,
 and once the clock tree is built each chain is put in order along it, so that
 neighbours share a clock leaf wherever they can. The order is committed as
 ``handoff/texel_cache_scan_chains.txt``, one flop a line with its chain, its
 position (1 is next to ``scan_in``), its clock and its instance name in the
 hand-off netlist, brackets escaped with a backslash. The project's scan check
-shifted every chain of run 35's layout and passed.
+shifted every chain of run 44's layout and passed.
 
 The ASAP7 scan flop (SDFH) has only an inverted output, and each flop's scan
 input takes the previous flop's QN. A bit shifted in is therefore inverted
@@ -452,7 +451,7 @@ The grid of the core must meet each ``VDD`` and ``VSS`` strap on M7 (see
 *Pins*).
 
 =============================== ========== ======
-Figure                          Run 38     Bound
+Figure                          Run 45     Bound
 =============================== ========== ======
 Power at TT on the workload run 104.6 mW   110 mW
 Static drop, worst rail         1.82%      2%
@@ -473,11 +472,11 @@ accepting edge to the edge that loads ``rsp_valid``, and a decode from the
 edge that samples a compressed tile's last sector to its last bank write. The
 limits are the specification's, and the design's own figures are given in
 *Boomslang-TXC texel cache*, sections *Hit path* and *Release 2.0: the
-1.25 GHz grade*. The measured figures are the testbench's in run 27, on the
-RTL that run 35 was built from.
+1.25 GHz grade*. The measured figures are the testbench's in run 45, on the
+RTL that run 44 was built from.
 
 ===================== ======================= ====================================== ================
-Figure                Limit                   Release 2.0 design                     Run 27
+Figure                Limit                   Release 2.0.1 design                   Run 45
 ===================== ======================= ====================================== ================
 Hit latency           14 cycles               12 cycles                              12
 Decode latency        7 cycles + 1 per beat   5 cycles + 1 per beat, 13 with 8 beats 13 (5 + 8 beats)
@@ -494,7 +493,7 @@ answered in 10. The decode path keeps its timing. The decoder takes a tile in
 Ring and memory
 ---------------
 
-Release 2.0 carries release 1.1's invalidation by surface (*Boomslang-TXC texel
+Release 2.0.1 carries release 1.1's invalidation by surface (*Boomslang-TXC texel
 cache*, section *Release 1.1: invalidation by surface*), and release 1.1's
 contract at the ring applies. A ring write to BASE, META or CLEAR drops only
 the tiles that its own surface allocated, and every metadata sector. A write to
@@ -525,8 +524,8 @@ port*, require.
 Spare cells
 -----------
 
-The block carries 570 spare cells for metal-only ECOs, 0.96% of run 35's
-59,502 placed cells in the flow's count, against the specification's share of
+The block carries 570 spare cells for metal-only ECOs, 0.96% of run 44's
+59,109 placed cells in the flow's count, against the specification's share of
 about 1% (*Boomslang-TXC texel cache*, section *Floorplan*). They stand in 38
 clusters of 15, one at each point of a grid of about 30 um over the
 standard-cell rows. Each cluster
@@ -535,7 +534,7 @@ a macro's halo or in the notch moves up to half a pitch to free rows, and is
 dropped where no free row lies that close. Every cluster holds the same mix:
 
 ========== ======== ======================== =========== ======
-Kind       Name tag Master                   Per cluster Run 35
+Kind       Name tag Master                   Per cluster Run 44
 ========== ======== ======================== =========== ======
 Inverter   inv      ``INVx1_ASAP7_75t_R``    5           190
 AOI221     aoi      ``AOI221x1_ASAP7_75t_R`` 3           114
@@ -550,8 +549,8 @@ Scan flop  sdf      ``SDFHx1_ASAP7_75t_R``   1           38
 
 The mix follows the cells that release 1.1's ECO added, with at least one of
 each kind. The kit has no MUX2, so an AO22 stands in for it, with an inverter
-of the same cluster on the select. On run 35, ``make check-spares`` found
-every kind within 23.6 um of every site, against its bound of 27.5 um.
+of the same cluster on the select. On run 44, ``make check-spares`` found
+every kind within 23.7 um of every site, against its bound of 27.5 um.
 
 Finding a spare
 ~~~~~~~~~~~~~~~
@@ -561,8 +560,9 @@ An ECO finds the spares in the committed list,
 instance name, its master and its lower left corner in um, after two comment
 lines that begin with ``#``. ``make spare-list`` writes it from the routed DEF
 of the ECO stage, and ``make handoff`` calls it for the hand-off. The
-committed list is run 35's. It names the same cells with the same masters as
-run 26's, and moves 449 of them by at most 2.8 um within their clusters. The
+committed list is run 44's. It names the same cells with the same masters as
+release 2.0's (run 35), and moves 442 of them by at most 2.8 um within their
+clusters. The
 hand-off netlist includes the spares.
 
 Spares are named ``spare_<cluster>_<kind>_<n>``, with the cluster numbered 0
@@ -577,15 +577,15 @@ A spare is free while each of its signal inputs is on a supply net or on a net
 whose only driver is a tie cell, and no output drives a net. The clock pin of a
 spare flop is not counted, because it stays on ``clk``. A spare that an ECO
 reconnects keeps its name and is known as used by its pins alone, so ``make
-spare-list`` leaves it out of the list. On release 2.0's layout every spare is
-free, and the list written from it equals the committed one byte for byte.
+spare-list`` leaves it out of the list. On release 2.0.1's layout every spare
+is free, and the list written from it equals the committed one byte for byte.
 
 ``make check-spares`` applies release 2.0's rules unless ``SPARE_RELEASE=2.1``
 is given for a layout after the metal-only ECO. The two settings differ as
 follows:
 
 =============== ==================================== ==========================================
-Item            Default (release 2.0)                ``SPARE_RELEASE=2.1``
+Item            Default (release 2.0.1)              ``SPARE_RELEASE=2.1``
 =============== ==================================== ==========================================
 Count, kinds    every ``spare_*`` cell               every ``spare_*`` cell, used or free
 Used, left      not reported                         each used spare with the nets on its pins,
@@ -599,7 +599,7 @@ Spread          each kind within the bound           each kind's worst distance 
                                                      for a kind with none left
 =============== ==================================== ==========================================
 
-Both settings pass on release 2.0's layout, with no spare used.
+Both settings pass on release 2.0.1's layout, with no spare used.
 ``make check-spares-catches`` runs the release 2.1 setting on a small layout
 with one used NAND2 and a list that still names it and leaves out a free XOR2,
 and fails unless the check reports both.
@@ -629,16 +629,16 @@ the ``clk`` tree.
 Open items
 ----------
 
-Run 38, the release run on run 35's layout, gave SIGNOFF PASS under the
+Run 46, the release run on run 44's layout, gave SIGNOFF PASS under the
 release bars. The items below are open.
 
 - The flow's own timing reads every output port 21 ps or more worse than
   sign-off does. The router's timer counts an output budget from the
   reference register's early clock arrival plus the common path credit, and
   sign-off's timer from its late arrival (*Release 2.0: closure and release*,
-  section *Flow timing against sign-off*). On run 35's layout the flow reads
-  the fifteen scan lockup ports at -5.3 to -5.9 ps, where run 36 reads them at
-  +23.2 to +23.7 ps. No output port fails in run 36.
+  section *Flow timing against sign-off*). On run 44's layout the flow reads
+  the fifteen scan lockup ports at +6.5 to +9.4 ps, where run 45 reads them at
+  +29.0 to +31.9 ps. No output port fails in run 45.
 - Mutants 9, 96 and 109 of sign-off's draw survive, and ``make proofs`` proves
   each invisible at its unit's ports. The proof of 96 (the pitch multiply's
   valid without its reset) assumes the tag stage's stall low after each reset
@@ -647,7 +647,7 @@ release bars. The items below are open.
   SRAMs are estimates. The constraints carry a 10% derate on the SRAMs until
   the memory compiler's views replace them.
 
-The following limits of releases 1.0 and 1.1 still hold for release 2.0.
+The following limits of releases 1.0 and 1.1 still hold for release 2.0.1.
 
 ============================================== ==========================================================
 Item                                           Effect
@@ -667,8 +667,8 @@ Compressed misses serialize                    A compressed tile's last sector w
                                                per compressed miss. No target measures the cost.
 DRC sampled                                    Sign-off DRC reads a sample of the die's windows and
                                                does not judge markers in rules that stock blocks break
-                                               too. On run 24 it read 72 of 360 windows and left
-                                               35,786 such markers in 13 rules unjudged.
+                                               too. On run 45 it read 72 of 360 windows and left
+                                               37,367 such markers in 12 rules unjudged.
 ============================================== ==========================================================
 
 Changes from release 1.1
@@ -677,11 +677,11 @@ Changes from release 1.1
 Release 1.0 is commit f37a5bf and release 1.1 is commit 39e3208. Both ran at
 1.1 GHz and were signed off, and *Release history* describes them. Release
 1.0's views are in ``handoff/`` of its commit and release 1.1's in
-``handoff_1_1/`` of its commit. Release 2.0 has release 1.1's function and
+``handoff_1_1/`` of its commit. Release 2.0.1 has release 1.1's function and
 differs from it as follows.
 
 ============================== ================================== ======================================
-Item                           Release 1.1                        Release 2.0
+Item                           Release 1.1                        Release 2.0.1
 ============================== ================================== ======================================
 ``clk`` period                 909 ps (1.1 GHz)                   800 ps (1.25 GHz)
 Hit latency                    10 cycles                          12 cycles, against the same limit of
@@ -698,71 +698,70 @@ Port budgets, other ports      request 320, response 365, L2 500  unchanged in p
 Bounding box                   145.80 x 233.28 um                 149.04 x 238.68 um
 Notch                          48.60 x 58.32 um                   49.68 x 59.40 um
 Inner corner of the L          (48.60, 174.96)                    (49.68, 179.28)
-Pin places                     run 13's layout                    run 35's layout, as run 26's (see
-                                                                  *Pins*)
-``clk`` scan chains            930 or 931 flops (run 15)          960 or 961 flops (run 35)
+Pin places                     run 13's layout                    run 44's layout, as release 2.0's
+                                                                  (see *Pins*)
+``clk`` scan chains            930 or 931 flops (run 15)          960 or 961 flops (run 44)
 Spare cells                    none                               570 in 38 clusters, with the spare
                                                                   list among the views
-Power at TT, workload          90.2 mW (run 15)                   104.6 mW (run 38), against the
+Power at TT, workload          90.2 mW (run 15)                   104.6 mW (run 45), against the
                                                                   specification's 110 mW
 ============================== ================================== ======================================
 
-Release 2.0 keeps the ports, the edge or face of every pin and the pin order
+Release 2.0.1 keeps the ports, the edge or face of every pin and the pin order
 along each, the L shape of 1.6 by 1 with the notch at the northwest, the
 macros, the layers (signal pins on M4 and M5, supply straps on M7), the
 ``ring_clk`` period, the two modes with the 10 ns shift, the 16 chains and
 their lockup latches, the resets and their synchronizers, the contract at the
 ring and the way the Liberty models are derated at the core.
 
-A release 2.0 copy does not replace a release 1.x copy without changes to the
+A release 2.0.1 copy does not replace a release 1.x copy without changes to the
 core's floorplan and constraints, because the functional scan budgets scale
 with the period and the pin places move with the outline.
 
-Changes from run 26
--------------------
+Changes from release 2.0
+------------------------
 
-Run 26's views were committed at commit aa29e6e, and run 28 signed its layout
-off. Run 35 has the same RTL, ports, pins, outline, floorplan and macro
-places, and its spare cells, scan chains and clock trees are made by the same
-scripts. It differs in the following:
-
-- Hold on the 257 L2 response inputs is repaired once, in the ECO stage, by
-  delay cells on each input's net ahead of its fan-out. The router no longer
-  pads endpoints that already meet the hold margin.
-- The L2 response inputs have x4 port buffers, and repairs keep 25 ps of setup
-  in hand on them.
-- Port budgets count from the register nearest the mean at each corner (see
-  *Clocks*).
-- The response register, its valid bit, the skid count, the taken flag and the
-  response clock gate stand in a strip by the response pins (see *Response
-  port*), which closes finding G6 of *Design review*.
+Release 2.0 is commit ba8cbbb and release 2.1 commit 7e28c66. Both take a
+request at the third ``clk`` edge that samples ``rst_n`` low, the edge at
+which the core's registers load their reset values, and never answer it.
+Releases 2.0.1 and 2.1.1 hold ``req_ready`` low at that edge, which is the one
+change at the ports (*Boomslang-TXC interface*, section *Resets*). The request
+port takes ``rst_n`` through a synchronizer of its own, so the block has one
+more flop, and release 2.0.1 is a new layout of the mended RTL by the same
+flow (run 44). Its ports, pins, pin order, outline, macro places, layers,
+budgets, chains and clock trees are made as release 2.0's, and the pin tables
+are equal. Placement, routing, the scan order and the spares' places within
+their clusters are new, so the GDS, the LEF's obstructions, the Liberty
+models' values, the scan order and the spare list differ from release 2.0's,
+and so do the constraints' reference registers. Release 2.1.1 is release 2.1's
+patch made again on release 2.0.1's layout (see *Release 2.1.1*).
 
 ================================================= ================== ==================
-Figure                                            Run 26             Run 35
+Figure                                            Release 2.0        Release 2.0.1
+                                                  (runs 35, 36, 38)  (runs 44, 45)
 ================================================= ================== ==================
-Setup at SS, worst L2 input                       +1.4 ps (run 27)   +18.4 ps (run 36)
-Setup at SS, response outputs                     +144.3 ps (run 27) +168.0 ps (run 36)
-Setup at SS, ``rsp_ready``                        +65.0 ps (run 27)  +63.7 ps (run 36)
-Hold at FF, worst                                 +8.6 ps (run 27)   +3.6 ps (run 36)
-Hold buffers                                      2,519              1,276
-Hold buffers behind the 257 L2 response inputs    771                314
-Hold buffers behind the other inputs              31                 46
-Placed cells, flow's count                        60,871             59,502
+Setup at SS, worst                                +18.4 ps           +23.6 ps
+Setup at SS, worst L2 input                       +18.4 ps           +26.3 ps
+Setup at SS, response outputs                     +168.0 ps          +159.8 ps
+Setup at SS, ``rsp_ready``                        +63.7 ps           +42.3 ps
+Hold at FF, worst                                 +3.6 ps            +3.5 ps
+Hold buffers, all / behind the 257 L2 inputs      1,276 / 314        1,264 / 448
+Placed cells, census                              60,136             59,743
+Power at TT                                       104.6 mW           104.6 mW
+Static drop, worst rail                           1.82%              1.82%
+Clock mean arrival / skew at SS, sign-off         199.8 / 24.8 ps    197.0 / 20.9 ps
 ================================================= ================== ==================
 
-The cell census (``make cell-census``) counts 60,136 placed cells in run 35,
-tie cells included.
+Release 2.1.1
+-------------
 
-Release 2.1
------------
-
-Release 2.1 is release 2.0 with ring operation 3, *invalidate surface*, made
-as a metal-only ECO on run 35's routed layout (*Boomslang-TXC texel cache*,
-section *Release 2.1: invalidation of one surface*). Every cell, its master
-and its place are run 35's, fill and spares included, so the base layers of
-both releases are the same masks. Ports, pins, outline, clock tree, scan
-chains and budgets are unchanged, and so is every outcome at the ports except
-those of operation 3.
+Release 2.1.1 is release 2.0.1 with ring operation 3, *invalidate surface*,
+made as a metal-only ECO on run 44's routed layout (*Boomslang-TXC texel
+cache*, section *Release 2.1: invalidation of one surface*). Every cell, its
+master and its place are run 44's, fill and spares included, so the base
+layers of both releases are the same masks. Ports, pins, outline, clock tree,
+scan chains and budgets are unchanged, and so is every outcome at the ports
+except those of operation 3.
 
 Sending operation 3
 ~~~~~~~~~~~~~~~~~~~
@@ -770,77 +769,78 @@ Sending operation 3
 The core's owner sends operation 3 on the ring as it sends a write, one packet
 at a time: word 0 holds 3 in bits 15:12 and the surface in bits 11:8, and the
 register number and both data words are ignored (zero is the usual value). A
-release 2.1 copy takes the four-phase handshake, drains like a write, drops
+release 2.1.1 copy takes the four-phase handshake, drains like a write, drops
 every line that the surface owns and every metadata entry, and forwards the
-packet unchanged. A copy of release 2.0 or earlier takes operation 3 for a
+packet unchanged. A copy of release 2.0.1 or earlier takes operation 3 for a
 no-op and forwards it at once, so the packet comes back from a chain of such
 copies without effect. Software that has to drop a surface's lines on every
-copy sends operation 3 only where every copy is release 2.1, and writes BASE,
-META or CLEAR with their current values otherwise (*Boomslang-TXC interface*,
-section *Ring and registers*).
+copy sends operation 3 only where every copy is release 2.1 or 2.1.1, and
+writes BASE, META or CLEAR with their current values otherwise
+(*Boomslang-TXC interface*, section *Ring and registers*).
 
-Views of release 2.1
-~~~~~~~~~~~~~~~~~~~~
+Views of release 2.1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-2.1`` writes release 2.1's views into ``build/handoff-2.1/``,
+``make handoff-2.1`` writes release 2.1.1's views into ``build/handoff-2.1/``,
 and ``make handoff-commit-2.1`` copies the committed ones into
-``handoff_2_1/``, beside release 2.0's in ``handoff/``. Sign-off's
-configuration of release 2.1 (``signoff/texel_cache_2_1.toml``) proves them
-equal to the rebuilt ones. The constraints and the scan order are release
-2.0's files byte for byte. The LEF differs only in obstructions on the metal
-around spare cluster 27, where the patch is routed, and the Liberty models in
-the arcs' values.
+``handoff_2_1/``, beside release 2.0.1's in ``handoff/``. Sign-off's
+configuration of release 2.1.1 (``signoff/texel_cache_2_1.toml``) proves them
+equal to the rebuilt ones. The scan order is release 2.0.1's file byte for
+byte. The LEF differs only in obstructions on the metal around spare cluster
+27, where the patch is routed, and the Liberty models in the arcs' values. The
+constraints name another ``ring_clk`` reference register, because the patch's
+wires on the ring node's nets move that clock's mean arrival by 0.1 ps.
 
 =============================== ====================================================================
 File                            SHA-256
 =============================== ====================================================================
-``texel_cache.lef``             ``ee58aae02e6936ed51c8c282fe01ca1fc5709b6ad7098bca8330148be470a6ff``
-``texel_cache_SS.lib``          ``551142d78155dd6091e42368fa6da3de4b22e8e729b4363f55372b5b734d9f7d``
-``texel_cache_TT.lib``          ``cc34e8ae47c5039d6a8c47305e56c456d58d1ebc4e344a595e5485620f6f40d3``
-``texel_cache_FF.lib``          ``3e6978b7ddacd423e2a019a1ad24d7d37ff038d4acc1ce05ea688ffbcd6f14b5``
-``texel_cache_func.sdc``        ``e6789a18171de833d7828d0cb7cbd8d58294454ed1c4e9d4f8ee7aa1069d2dfc``
-``texel_cache_shift.sdc``       ``ef737e662a291f6e336f68e34ca9fcac459fdd4f9bb3fd1a37cdd6c78f91708e``
-``texel_cache_scan_chains.txt`` ``c3efe8d05b70b9264112e8ef1fa0cd77644ef0c8b4465dacbee228f3c5d2abd1``
-``texel_cache_spares.txt``      ``275ee9d90d89d9585d037501d6c3b14a0d112a022202e96c7cf755fcd40603f9``
+``texel_cache.lef``             ``e5a7873da8235c64020f2c1542fe2896967e7a675ff97d3e384cd66f71d20b8e``
+``texel_cache_SS.lib``          ``077d25a8567318d65f9b9fc756cd62c841a4bac6ade8876fd7f4114926e9967b``
+``texel_cache_TT.lib``          ``05053a4610170cc7d77369640e386a0495c7716af1e2dc8c63439aa328725658``
+``texel_cache_FF.lib``          ``4eaa11836fa9b69c564823e1c67227ed5448b3c4b978923b031086a729086ca3``
+``texel_cache_func.sdc``        ``852413f660cba320f36d5676a2935f100d74c190678fbf7dcad15162e5f50392``
+``texel_cache_shift.sdc``       ``b981941b15c2e5afe976e721d684bd1efa1fe422f850bd67b4407a467d9e5483``
+``texel_cache_scan_chains.txt`` ``a883e822b47f22022a98407c311f6b47684e87bdb0aca3ae071e5a9f3d4ae287``
+``texel_cache_spares.txt``      ``37643aa2b0309d3d3bdc2012df97cef4f329932f206347df5c44ce6b436d5609``
 =============================== ====================================================================
 
-Spares after release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~
+Spares after release 2.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch uses five spares of cluster 27: ``spare_27_aoi_0``,
-``spare_27_aoi_1``, ``spare_27_oai_0``, ``spare_27_nand2_0`` and
-``spare_27_mux2_0``. They keep their names, and the spare list of release 2.1
-leaves them out because their pins are connected. 565 spares are left. With
-cluster 27's only OAI22, NAND2 and MUX2 used, those kinds are farther from
-the sites around it, and no longer within release 2.0's bound of 27.5 um
-there. ``make check-spares SPARE_RELEASE=2.1`` on release 2.1's layout (run 42's
-build), and the default setting on release 2.0's (run 35), gave:
+``spare_27_aoi_2``, ``spare_27_oai_0``, ``spare_27_nand2_0`` and
+``spare_27_mux2_0``. They keep their names, and the spare list of release
+2.1.1 leaves them out because their pins are connected. 565 spares are left.
+With cluster 27's only OAI22, NAND2 and MUX2 used, those kinds are farther
+from the sites around it, and no longer within release 2.0.1's bound of 27.5
+um there. ``make check-spares SPARE_RELEASE=2.1`` on release 2.1.1's layout,
+and the default setting on release 2.0.1's (both run 44's build), gave:
 
 ========== ==== ================= =================
-Kind       Left Worst distance    Release 2.0
+Kind       Left Worst distance    Release 2.0.1
 ========== ==== ================= =================
-inv        190  22.8 um           22.8 um
-buf        38   22.5 um           22.5 um
-aoi        112  22.2 um           21.2 um
+inv        190  22.9 um           22.9 um
+buf        38   22.4 um           22.4 um
+aoi        112  21.2 um           21.2 um
 oai        37   28.9 um           23.1 um
-nand2      37   29.2 um           22.6 um
+nand2      37   29.4 um           22.6 um
 nor2       38   22.3 um           22.3 um
 xor2       38   21.8 um           21.8 um
-mux2       37   28.6 um           23.6 um
-sdf        38   22.6 um           22.6 um
+mux2       37   28.6 um           23.7 um
+sdf        38   22.8 um           22.8 um
 ========== ==== ================= =================
 
-Changes from release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~
+Changes from release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch moves four pins of start cells and connects the five spares. 21
+The patch moves four pins of start cells and connects the five spares. 22
 nets changed their pins and were routed again, and every other net kept its
-wires. Sign-off timing of release 2.1's layout (run 41) equals release 2.0's
-(run 42) at the worst path of every mode and corner except the shift mode's
-setup. There the worst path, ``packet_op`` to a descriptor clock gate's
-enable, has +179.5 ps at SS against +158.6 ps, because the four-input OR that
-decoded operation 2 is off it. Hold at FF is +3.6 ps in both. In the router's
-own extracted timing, the 80 enables lost up to 15.7 ps of setup in the
-functional mode from ``apply``'s new load (worst +107.4 to +92.3 ps), and
-``cfg_drop`` lost 68.4 ps (+391.8 to +323.4 ps). Power (104.6 mW at TT) and
-IR drop (1.82%) are unchanged.
+wires. Sign-off timing of release 2.1.1's layout (run 45) equals release
+2.0.1's at the worst path of every mode and corner except setup at FF
+(+50.1 ps against +51.1) and the shift mode's setup. There the worst path is
+now ``cfg_drop``'s from the operation bits, with +155.2 ps at SS against
++220.1 ps, because the drop's decode passes an AOI221 and a NAND2 spare;
+release 2.0.1's worst shift path, ``packet_op`` to a descriptor clock gate's
+enable, has +214.8 ps against +215.1. In the functional mode the 80 enables
+lost at most 3.1 ps at SS (worst +125.2 to +122.3 ps). Hold at FF is +3.5 ps
+in both. Power (104.6 mW at TT) and IR drop (1.82%) are unchanged.
