@@ -121,6 +121,9 @@ Run  Commit     Decode Stage        WNS ps  TNS ps  Hold       Overflow  DRC   C
      4eed156           record                                                         SIGNOFF PASS (30 checks), --record;
                                                                                       2.1.1: 22 nets rerouted, shift setup
                                                                                       +155.2 ps (2.0.1 +215.1)
+46   9f879b1    8      release      +23.6   0       +3.5       0         0     59,743 both layouts rebuilt byte for byte;
+                                                                                      2.0.1 SIGNOFF PASS (30 checks), 2.1.1
+                                                                                      SIGNOFF PASS (31 checks), --release
 ==== ========== ====== ============ ======= ======= ========== ========= ===== ====== ======================================
 
 Records:
